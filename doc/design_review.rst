@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone,
+by working concrete cases through it. Each finding below was shown with a
+failing case and fixed in the plan or the specification, without easing a
+requirement. A second reading of the plan later added D1 and D2. The last
+column names the test or run that covers the finding and its latest result.
+The runs are the testbench's (``+test=NAME``), the reference model's own
+tests (``make model-test``) and the layout runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A last beat held until 160 cycles after the previous frame started,
+       with frames starting 7 cycles after their last beat, gives frames
+       167 cycles apart.
+     - blocks throughput
+     - A last beat is held until 160 cycles after the previous last beat.
+     - ``workload``: cycles per pixel, and the check that last beats and
+       scores are exactly 160 cycles apart at full rate
+   * - R2
+     - Scoring with E minus the rounded p_k squared flags bright background
+       pixels of a flat spectrum at rank 1, since the stored vector's
+       squared length is 0.99979.
+     - wrong results
+     - Each p_k is scaled by the reciprocal square root of its stored
+       vector's measured squared length, with 8 fractional bits before
+       squaring.
+     - model test ``flat_spectrum`` at rank 1 and 8 against double
+       precision; ``scenes``
+   * - R3
+     - Power-step sums in 16-bit fields round a 16-count direction under an
+       800-count one to zero.
+     - wrong results
+     - Exact 32-bit sums with w narrowed by a fixed shift, narrowed once
+       after the last sample with one exponent for all lanes.
+     - model test ``exact_sums``
+   * - R4
+     - A featureless line gives a zero norm and a basis that stays zero, and
+       vectors beyond the rank at reset were never seeded.
+     - wrong results, permanent
+     - The step computes (C + aI)U with a floor on a, the reciprocal square
+       root of 0 is defined, all eight vectors are seeded at reset.
+     - model test ``degenerate_lines``; ``scenes``
+   * - R5
+     - A one-word intake register per lane loses half a word after a
+       one-cycle tvalid gap.
+     - wrong results
+     - Each lane assembles its whole slice, and sample writes take any free
+       SRAM cycle.
+     - ``gaps``
+   * - R6
+     - A change of line length between images, a tuser inside a line or an
+       early tlast lets a swap activate an unfinished step.
+     - wrong results
+     - Lines are delimited by LINE_LENGTH, tlast is only checked, a step is
+       made active only when complete and abandoned otherwise.
+     - ``lengths``, ``framing``; the update engine's assertion that no swap
+       comes before Gram-Schmidt ends
+   * - R7
+     - Reset synchronizers stitched as scan flops reset the design while a
+       0 is shifted through them.
+     - blocks scan sign-off
+     - In test mode each reset synchronizer passes its pin through, and the
+       reset pins are held inactive in shift.
+     - scan shift simulation of a 0011 pattern through every chain
+   * - R8
+     - One threshold reference for all ranks flags every pixel after a rank
+       change from 8 to 1 and hides anomalies from 1 to 8.
+     - wrong results
+     - The largest sample score is kept for every rank, and no pixel is
+       flagged before line 3 after a core reset.
+     - ``config`` (rank changes), ``anomaly``
+   * - R9
+     - A write acknowledged on clk_cfg before the core holds it lets the next
+       image start with the old rank.
+     - wrong results
+     - A write is acknowledged once the core's shadow holds it, the shadow
+       is copied to the active set at the tuser beat, rank and threshold
+       travel with each frame.
+     - ``config``, ``resets``
+   * - R10
+     - The six-lane fallback needs more than 256 words a lane.
+     - blocks the fallback
+     - The fallback is not planned further. The model's memory-map check
+       reports its size.
+     - model test ``memory_map``
+   * - R11
+     - Update passes confined to a 16-cycle slot with intake writes on odd
+       cycles need about 356 frames for a 256-pixel line.
+     - blocks the update deadline
+     - Update accesses take fixed places across the frame, with operand
+       and working registers in each lane.
+     - model test ``port_check``; the lane's assertion of one access a
+       cycle in every bench run
+   * - R12
+     - SRAM input hold of about 1 ns at the slow corner fails by 0.72 ns
+       with the SRAM clock level with the lane's registers.
+     - degrades margin and area
+     - The SRAM clock is taken from an early point of the lane's tree.
+     - post-clock-tree hold report on the SRAM pins (not run yet)
+   * - D1
+     - A new image that starts after 20 pixels of a line leaves it open
+       whether the threshold reference, the running step and the partial
+       line's samples survive, so the model and the RTL can differ.
+     - wrong results
+     - A restart inside a line discards the partial line's samples, sums,
+       sample energy and maxima, abandons the running step, and keeps the
+       active basis, means and the last complete line's reference.
+     - ``framing`` (restart after 20 complete pixels)
+   * - D2
+     - An asynchronous clk_cfg reset changes the register bus that the
+       core's shadow is sampling, so a shadow can capture neither the old,
+       the written nor the reset value.
+     - wrong results
+     - The crossing's data come from a holding register without reset that
+       changes only between completed transfers, and the reset values
+       cross after the reset as a normal transfer.
+     - ``resets`` with the crossing's assertion that the holding register is
+       stable while a request is up

@@ -1,0 +1,181 @@
+Colonsay-HAD interface
+======================
+
+``colonsay_had`` has a pixel stream in, a score stream out, a register port
+and the test ports. The pixel and score streams follow AXI4-Stream: a beat is
+transferred in a cycle in which both ``tvalid`` and ``tready`` are high at the
+rising edge of ``clk_core``. The register port is a request/acknowledge port
+on ``clk_cfg``. This document gives what you see at the ports, and the outcome
+wherever two requests can meet.
+
+Ports
+-----
+
+====================  ===  =====  ========  ===========================================
+port                  dir  width  clock     function
+====================  ===  =====  ========  ===========================================
+``clk_core``          in   1                core clock, 140 MHz
+``clk_cfg``           in   1                register clock, 50 MHz, asynchronous to
+                                            ``clk_core``
+``rst_core_n``        in   1                core reset, active low, asynchronous assert
+``rst_cfg_n``         in   1                register reset, active low, asynchronous
+                                            assert
+``s_pix_tdata``       in   32     clk_core  two samples: band 2i in 11:0, band 2i+1 in
+                                            27:16; bits 15:12 and 31:28 are ignored
+``s_pix_tvalid``      in   1      clk_core  beat valid
+``s_pix_tlast``       in   1      clk_core  last beat of a line, checked only
+``s_pix_tuser``       in   1      clk_core  first beat of an image
+``s_pix_tready``      out  1      clk_core  beat accepted when high with tvalid
+``m_score_tdata``     out  32     clk_core  flag in bit 31, score in 30:0
+``m_score_tvalid``    out  1      clk_core  score valid
+``m_score_tlast``     out  1      clk_core  last score of a line
+``m_score_tuser``     out  1      clk_core  first score of an image
+``m_score_tready``    in   1      clk_core  score taken when high with tvalid
+``cfg_req``           in   1      clk_cfg   request, held until acknowledged
+``cfg_we``            in   1      clk_cfg   1 for a write, 0 for a read
+``cfg_addr``          in   4      clk_cfg   register address
+``cfg_wdata``         in   32     clk_cfg   write data
+``cfg_ack``           out  1      clk_cfg   one-cycle acknowledge
+``cfg_rdata``         out  32     clk_cfg   read data, valid with ``cfg_ack``, else 0
+``scan_en``           in   1      shift     scan shift enable
+``test_mode``         in   1      static    test mode: reset pins pass straight
+                                            through the synchronizers and clock gates
+                                            stay open
+``scan_in``           in   8      shift     scan chain inputs
+``scan_out``          out  8      shift     scan chain outputs
+====================  ===  =====  ========  ===========================================
+
+In functional use ``scan_en`` and ``test_mode`` are held at 0, and
+``scan_out`` carries no meaning.
+
+Pixel stream
+------------
+
+A pixel is 64 beats, beat ``i`` carrying bands ``2i`` and ``2i+1``. A line is
+``LINE_LENGTH`` pixels, counted by the core, and an image is a sequence of
+lines that starts with a beat carrying ``s_pix_tuser``. The core takes the
+active settings (``LINE_LENGTH``, ``RANK``, ``THRESHOLD``) from its shadow
+copy of the registers at every ``s_pix_tuser`` beat. The settings then stay
+fixed until the next ``s_pix_tuser`` beat. Rank and threshold travel with each
+pixel through the pipeline.
+
+``s_pix_tready`` is high except in these cases:
+
+* during a core reset, and after it until the reset basis is written and the
+  shadow copy holds the current register values;
+* on a pixel's last beat (beat 63), until 160 cycles have passed since the
+  previous pixel's last beat was accepted;
+* on a pixel's last beat, while the four-entry score FIFO has no room for the
+  pixel, counting the pixels in flight.
+
+``s_pix_tready`` depends on the beat position, not on ``s_pix_tvalid``. Gaps
+in ``s_pix_tvalid`` of any length and at any beat position are allowed and
+change no result.
+
+Special cases
+~~~~~~~~~~~~~
+
+=========================================  ====================================================
+case                                       outcome
+=========================================  ====================================================
+beats after a core reset, before the       accepted and discarded
+first ``s_pix_tuser`` beat
+``s_pix_tuser`` on beat 0 of a pixel at    new image; the line ends complete and nothing is
+a line boundary                            recorded
+``s_pix_tuser`` on beat 0 inside a line    new image; the partial line's pixels already have
+                                           their scores, the line gets no ``m_score_tlast``
+                                           and is discarded for the update, STATUS bit 3
+``s_pix_tuser`` on a beat other than 0     the partial pixel is dropped without a score, the
+                                           beat starts pixel 0 of a new image, STATUS bit 2
+                                           (and bit 3 if the line was not at its start)
+``s_pix_tlast`` on a beat that is not      no effect on framing, STATUS bit 0
+the line's last
+the line's last beat without               no effect on framing, STATUS bit 1
+``s_pix_tlast``
+``s_pix_tuser`` and ``s_pix_tlast`` on     both rules apply
+one beat
+=========================================  ====================================================
+
+A line is delimited by ``LINE_LENGTH`` alone. ``s_pix_tlast`` is only
+checked.
+
+Score stream
+------------
+
+Every accepted complete pixel gives exactly one score beat, in order.
+``m_score_tdata[31]`` is the flag and ``m_score_tdata[30:0]`` the score.
+``m_score_tuser`` is high on the score of pixel 0 of line 0 of an image, and
+``m_score_tlast`` on the score of pixel ``LINE_LENGTH - 1`` of a line. The
+latency from a pixel's last beat to its score is 162 cycles while
+``m_score_tready`` is high, the same for every pixel. A beat held with
+``m_score_tready`` low keeps its data and side bands stable until taken. The
+four-entry FIFO absorbs backpressure, and the intake stops at a pixel's last
+beat before the FIFO could overflow, so no score is lost.
+
+Register port
+-------------
+
+A request is presented by raising ``cfg_req`` with ``cfg_we``, ``cfg_addr``
+and ``cfg_wdata``, all held until ``cfg_ack`` is high for one cycle. In the
+cycle after the acknowledge, a ``cfg_req`` that is still high is a new
+request. Reads are acknowledged in the cycle after the request is seen.
+Writes to ``LINE_LENGTH``, ``RANK`` and ``THRESHOLD`` are acknowledged only
+once the core's shadow copy holds the new value, at once while the core is in
+reset. Other writes are acknowledged in the cycle after the request.
+
+========  ===============  ====  =========  ==========================================
+address   register         type  reset      contents
+========  ===============  ====  =========  ==========================================
+0         ``ID``           RO    0x48414401 identifier and version
+1         ``LINE_LENGTH``  RW    256        pixels per line, 256 to 1,024, in 10:0
+2         ``RANK``         RW    8          background rank, 1 to 8, in 3:0
+3         ``THRESHOLD``    RW    0x18       threshold multiple, Q4.4, in 7:0
+4         ``STATUS``       W1C   0          sticky events, see below
+5 to 15                    RO    0          reads give 0, writes are ignored
+========  ===============  ====  =========  ==========================================
+
+A write of ``LINE_LENGTH`` or ``RANK`` outside its range leaves the register
+unchanged, sets STATUS bit 4 and is acknowledged in the cycle after the
+request. Unused bits read as 0 and are ignored on writes.
+
+=====  ======================================================================
+bit    STATUS event
+=====  ======================================================================
+0      ``s_pix_tlast`` on a beat that is not the last of a line
+1      the last beat of a line without ``s_pix_tlast``
+2      ``s_pix_tuser`` inside a pixel (a partial pixel was dropped)
+3      ``s_pix_tuser`` inside a line (a partial line was discarded)
+4      a register write out of range
+=====  ======================================================================
+
+Writing 1 to a STATUS bit clears it. An event in the same cycle as its clear
+leaves the bit set. Core events reach STATUS about four ``clk_cfg`` cycles
+after they happen.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+========================================  ===================================================
+case                                      outcome
+========================================  ===================================================
+a write acknowledged, then a              the image uses the new value, on any cycle after
+``s_pix_tuser`` beat                      the acknowledge
+a ``s_pix_tuser`` beat accepted before    the order is free: the image uses either the old
+the write's acknowledge                   or the new value, never a mixture
+a write while the core is in reset        acknowledged at once; the core takes the value
+                                          when it leaves reset, before its first beat
+``rst_cfg_n`` during a write              the write is lost and the register returns to its
+                                          reset value, which reaches the shadow as a
+                                          normal transfer after the reset ends
+``rst_cfg_n`` across a ``s_pix_tuser``    the image uses the old shadow value or the reset
+beat                                      value, never a mixture
+``rst_core_n`` during a write             the write completes in ``clk_cfg``; the core takes
+                                          the value after its reset
+the first request after ``rst_cfg_n``     served normally; a write waits for the transfer
+ends                                      of the reset values to finish first
+the first beat after ``rst_core_n``       not accepted until the reset basis and the
+ends                                      registers are in the core
+backpressure on the score of a line's     the score waits with ``m_score_tlast`` high, and
+last pixel                                the intake keeps accepting beats until its
+                                          pixel-last rule stops it
+========================================  ===================================================

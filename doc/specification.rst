@@ -1,0 +1,506 @@
+Colonsay-HAD specification
+==========================
+
+Colonsay-HAD scores every pixel of a pushbroom hyperspectral image by its
+energy outside a background subspace of rank 1 to 8, and flags a pixel when
+that score exceeds a programmable multiple of the largest residual among the
+previous line's sample pixels. The background subspace is estimated on the
+fly. During each line the detector runs one block power step on the previous
+line's samples, orthonormalizes the result by Gram-Schmidt and makes it active
+two lines after the samples were taken.
+
+It is one flat macro, ``colonsay_had``, on IHP SG13G2, with eight lanes of
+sixteen bands each, one 256 x 64 single-port SRAM per lane, a central
+reduction tree, a score unit and an update engine. The core clock
+``clk_core`` runs at 140 MHz (7.142 ns), and the register port has its own
+clock ``clk_cfg`` at 50 MHz. The ports and registers are specified in the
+interface document. This document gives the algorithm exactly, with every
+number format and rounding, the frame schedule, the memory map, the update
+schedule and what each reset does. The reference model in ``model/`` follows
+it bit for bit, and the RTL is checked against the model.
+
+The reference documents (the FPGA detector of this kind) describe a
+line-by-line subspace detector whose fixed-point sizing and threshold rule
+carry over: pixels are centred by a line mean, projected on an orthonormal
+background basis, and their residual energy is compared against a multiple
+of a residual taken from the background (the FPGA study uses 1.5 times the
+largest remaining brightness).
+
+Data flow
+---------
+
+A pixel has 128 bands of 12-bit unsigned samples and arrives as 64 beats of
+the pixel stream. Beat ``i`` carries band ``2i`` in bits 11:0 and band
+``2i+1`` in bits 27:16. Lane ``l`` owns bands ``16l`` to ``16l+15``, that is
+beats ``8l`` to ``8l+7``. Every lane assembles its slice of the pixel, centres
+it by the active band means and runs the pixel's frame.
+
+A frame takes 160 ``clk_core`` cycles and has ten passes of 16 cycles. In
+every cycle each lane makes one signed 13 x 16 bit product, and the
+reduction tree adds the eight lanes' products. The tree accumulates the 16
+cycles of a pass into one exact sum.
+
+========================  ===========  =====================  ===========================
+pass                      frame cycle  lane operands          tree result
+========================  ===========  =====================  ===========================
+energy                    0 to 15      c[b] x c[b]            E, the pixel's energy
+projection k = 0 to 7     16 + 16k     c[b] x u_k[b]          p_k
+                          to 31 + 16k
+update                    144 to 159   set by the update      a cross-lane sum for the
+                                       engine                 update engine, or nothing
+========================  ===========  =====================  ===========================
+
+In frame cycle ``16q + b`` (pass ``q``), every lane uses its band ``b``
+(global band ``16l + b``). The frame's schedule never depends on rank, line
+position or update state.
+
+Number formats
+--------------
+
+=============================  ==========================================================
+quantity                       format
+=============================  ==========================================================
+sample x                       12-bit unsigned
+band mean                      12-bit unsigned
+centred value c                13-bit signed, x minus the mean
+basis entry u                  16-bit signed, Q1.15 (one is 32768, saturated to 32767)
+lane product                   29-bit signed (13-bit signed times 16-bit signed)
+tree sum of one cycle          32-bit signed
+pass sum                       36-bit signed, exact
+power-step sum V               32-bit signed, exact
+E                              31-bit unsigned
+q_k                            25-bit signed, 8 fractional bits
+score                          31-bit unsigned
+threshold multiple             8-bit unsigned, Q4.4 (1.5 after reset)
+=============================  ==========================================================
+
+Rounding
+~~~~~~~~
+
+Every narrowing rounds half to even. ``rne(v, n)`` is the integer nearest to
+``v / 2^n`` for a signed integer ``v`` and ``n >= 0``, with ties to the even
+integer. For ``n = 0`` it returns ``v``. ``shift(v, t)`` is ``v * 2^t`` for
+``t >= 0`` and ``rne(v, -t)`` for ``t < 0``. ``sat(v, w)`` clamps ``v`` to the
+range of a ``w``-bit signed integer. ``n13(v) = sat(rne(v, 3), 13)`` narrows a
+Q1.15 value to the 13-bit port as Q1.12. ``bitlen(v)`` is the number of bits
+of the unsigned integer ``v`` (0 for 0).
+
+Detection
+---------
+
+Centring
+~~~~~~~~
+
+``c[b] = x[b] - mean[b]`` with the active means. The lane computes it for all
+sixteen bands when the pixel's last beat has reached the lanes, and holds it
+for the whole frame.
+
+Projection and score
+~~~~~~~~~~~~~~~~~~~~
+
+The tree gives ``E = sum over b of c[b]^2`` and, for ``k = 0 .. 7``,
+``p_k = sum over b of c[b] u_k[b]`` over all 128 bands, exactly. ``p_k`` has
+15 fractional bits.
+
+The stored basis vectors are not exactly of unit length, so each ``p_k`` is
+scaled by the reciprocal of its stored vector's measured length. For each
+active vector the score unit holds a norm scale ``(y_k, h_k)`` (see the update
+engine) and forms
+
+``q_k = shift(p_k * y_k, h_k - 27)``
+
+which has 8 fractional bits. For every rank ``r`` from 1 to 8 the score unit
+forms the partial residual
+
+``Q_r = sum over k < r of q_k^2``
+
+``score_r = max(0, rne(E * 2^16 - Q_r, 16))``
+
+All eight are formed for every pixel. The pixel's score is ``score_R`` for
+the frame's rank ``R``.
+
+Threshold
+~~~~~~~~~
+
+The sample pixels of a line are pixels ``32j + 31`` for ``j = 0 .. m-1``,
+with ``m = floor(N / 32)`` and ``N`` the line length (256 to 1,024 pixels,
+so ``m`` is 8 to 32). For every rank ``r`` the score unit keeps the largest
+``score_r`` among the line's sample pixels. When a line ends complete, these
+maxima become the reference set of the next line, and the running maxima
+restart from zero.
+
+A pixel is flagged when its line's reference is valid and
+
+``16 * score > M * reference_R``
+
+where ``M`` is the threshold multiple of the frame and ``reference_R`` the
+reference for the frame's rank. The compare is exact. A line's reference is
+valid when the line it came from was scored entirely with an estimated basis,
+that is, its first pixel was scored after at least one update had been made
+active since the core reset. After a core reset no pixel is flagged before
+line 3 of the stream (lines counted from 0 after the reset), the first line
+whose reference was scored with an estimate. Rank changes take effect at an
+image start, and the reference for the new rank is always at hand, since all
+eight maxima are kept.
+
+Background update
+-----------------
+
+During line ``L+1`` the update engine runs one block power step on line
+``L``'s samples. A step is started at the first pixel of every line whose
+previous line ended complete, and it works on that previous line. The step
+advances by one update pass in each frame, so its progress counts frames,
+not time. Let ``s`` be the pixel index within line ``L+1`` (the frame's step
+index), ``m`` the number of samples of line ``L`` and ``U`` the active basis.
+
+Step schedule
+~~~~~~~~~~~~~
+
+===================================  ====================================================
+step index s                         pass
+===================================  ====================================================
+0, 1                                 no update pass; each lane divides its band sums by m
+2 + 16j + 2k (j < m, k < 8)          sample dot product, sample j with vector k
+3 + 16j + 2k                         sample accumulation, sample j into sum k
+G + k^2 + 3k, with G = 2 + 16m       narrowing of sum k into vector k of the new basis
+then for i = 0 .. k-1                Gram-Schmidt dot of vector k with vector i,
+                                     then subtraction of vector i from vector k
+then                                 norm of vector k, scale of vector k,
+                                     stored-vector norm of vector k
+===================================  ====================================================
+
+Vector ``k`` takes ``2k + 4`` passes, so Gram-Schmidt with the norms takes
+88 passes at any rank, and the last pass falls on step index
+``G + 87 = 16m + 89``. The step is complete when the update engine has the
+last stored-vector norm's scale, during the following frame. A step is
+complete by the end of line ``L+1`` when ``N(L+1) >= 16m + 91``, where
+``N(L+1)`` is the length of line ``L+1``. For lines of equal length this
+holds from 256 pixels up (``16 * 8 + 91 = 219``), so the update uses at most
+86% of a line's frames.
+
+At the first pixel of every line, including the first line of an image:
+
+1. If the running step is complete, its basis, means and norm scales become
+   active for this pixel and the rest of the line, and the basis is marked
+   estimated. This is the swap.
+2. A step that is not complete is abandoned. The active set stays.
+3. If the previous line ended complete, a new step starts on it.
+
+A line ends complete when its last pixel (pixel ``N - 1``) has been accepted.
+A new image that starts inside a line (a ``s_pix_tuser`` beat before the
+line's last pixel) discards the partial line. Its samples, band sums, sample
+energy and running maxima are dropped, the running step is abandoned, and the
+active basis, means and the reference of the last complete line stay until
+the new image replaces them. A step on the last complete line of an image
+continues into the next image's first line and is made active at its second
+line if it completes in time. A step whose next line is too short (for
+example 1,024-pixel lines followed by an image of 256-pixel lines) is
+abandoned, and the active basis stays until the new image's own first
+estimate.
+
+Band means
+~~~~~~~~~~
+
+Each lane adds the samples of the line's sample pixels into sixteen band sums
+``S[b]`` (at most ``32 * 4095``, 17 bits). At step indices 0 and 1 it divides
+them:
+
+``mean_next[b] = rne_div(S[b], m)``
+
+where ``rne_div`` is the quotient rounded half to even: with
+``q = floor(S / m)`` and ``r = S - q m``, the result is ``q + 1`` if
+``2r > m``, ``q + (q mod 2)`` if ``2r = m``, and ``q`` otherwise. The sums
+restart with the line's first sample pixel. The step's centred samples are
+``cs_j[b] = x_j[b] - mean_next[b]`` (13-bit signed).
+
+Shift of the power step
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The step computes ``(C + aI) U`` with ``C`` the scatter matrix of the centred
+samples, so that every vector keeps its rank when a line is featureless or
+has fewer samples than the rank. The update engine adds up the energy ``E``
+of the line's sample pixels as the detection scored them, ``T`` (37 bits),
+and sets the exponent
+
+``e = min(12, max(0, bitlen(T) - 25))``
+
+which adds ``2^e u_k[b]`` to every sum. In real terms ``a = 2^(e+17)``,
+between 1/256 and 1/128 of the samples' energy and never below ``2^17``.
+
+Sample dot product and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample dot product of sample ``j`` with vector ``k`` gives the tree sum
+``d = sum over b of cs_j[b] u_k[b]`` (lane operands ``cs_j[b]`` on the 13-bit
+port and the active ``u_k[b]`` on the 16-bit port). The update engine narrows
+it by a fixed shift so that 32 products fit 31 bits:
+
+``w = rne(d, 17)``  (at most 11,583 in magnitude)
+
+The accumulation of sample ``j`` into sum ``k`` is lane-local:
+
+``V_k[b] = (j = 0 ? 0 : V_k[b]) + cs_j[b] * w + (j = m-1 ? u_k[b] * 2^e : 0)``
+
+The sums are exact in 32-bit signed fields (at most ``32 * 4095 * 11583 +
+2^27``). In the last accumulation of sum ``k`` every lane also reports the
+bit length of the largest magnitude among its sixteen new ``V_k[b]``, and the
+update engine keeps the largest over the lanes as ``Mv_k``.
+
+Narrowing
+~~~~~~~~~
+
+The narrowing of sum ``k`` writes vector ``k`` of the new basis, with one
+exponent for all lanes:
+
+``sh_k = max(0, Mv_k - 15)``
+
+``v_k[b] = sat(rne(V_k[b], sh_k), 16)``
+
+Gram-Schmidt
+~~~~~~~~~~~~
+
+Vector ``k`` is then orthogonalised against the finished vectors
+``u'_0 .. u'_{k-1}`` of the new basis in modified Gram-Schmidt order, and
+normalised. Each lane holds its sixteen entries of ``v_k`` in a working
+register. The narrowing and every subtraction report the bit length of the
+largest new magnitude in each lane, and the update engine takes the largest
+over the lanes as ``Mg``. Before a Gram-Schmidt dot and before the norm, every
+lane renormalises the working vector in place:
+
+``v_k[b] = v_k[b] * 2^t`` with ``t = max(0, 15 - Mg)``
+
+which is exact, since no entry then reaches ``2^15`` in magnitude. The
+direction of ``v_k`` is all that matters until the scale pass.
+
+=====================  ===================================================  =========================================
+pass                   lane operation                                       update engine
+=====================  ===================================================  =========================================
+Gram-Schmidt dot       product ``n13(v_k[b]) * u'_i[b]``                    ``g = sat(rne(d, 16), 16)``, Q5.11
+subtraction            ``v_k[b] = sat(v_k[b] - rne(g * n13(u'_i[b]), 8),    takes ``Mg``
+                       16)``
+norm                   product ``n13(v_k[b]) * v_k[b]``                     ``(y, h) = rsqrt(2n)``,
+                                                                            ``y16 = min(rne(y, 8), 32767)``
+scale                  ``v_k[b] = sat(shift(n13(v_k[b]) * y16, h - 9),      none
+                       16)``, which is ``u'_k``
+stored-vector norm     product ``n13(u'_k[b]) * u'_k[b]``                   ``(y_k, h_k) = rsqrt(2n)``, the norm
+                                                                            scale of vector k for the score
+=====================  ===================================================  =========================================
+
+Here ``d`` and ``n`` are the tree sums of the pass. Norms are in units of
+``2^-27``, so ``2n`` has an even number of fractional bits, and the scale of a
+vector whose measured squared length is ``n 2^-27`` is ``y 2^(h-20)``.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(x)`` takes an unsigned integer ``x`` of up to 38 bits and returns a
+mantissa ``y`` (24-bit unsigned, at most ``2^23``) and an exponent ``h``
+(5-bit signed, -7 to 11) with ``1 / sqrt(x)`` close to ``y * 2^(h - 34)``. It uses a fixed
+number of integer Newton iterations, so that the RTL and the model agree to
+the bit.
+
+1. If ``x = 0``, the result is ``y = 0, h = 0``. A zero vector then keeps
+   zero entries, and a zero stored vector scales its projection to zero.
+2. Find the integer ``h`` with ``2^22 <= x * 4^h < 2^24``.
+3. ``z = x * 4^h`` for ``h >= 0``, else ``z = min(rne(x, -2h), 2^24 - 1)``.
+4. ``y = Y0[floor(z / 2^20)]`` from the table below, which holds
+   ``round(2^23 / sqrt((i + 0.5) / 4))``.
+5. Three times:
+
+   ``a = rne(y * y, 23)``
+
+   ``f = rne(z * a, 22)``
+
+   ``y = min(2^23, max(0, rne(y * (3 * 2^23 - f), 24)))``
+
+====  =========  ====  =========  ====  =========
+i     Y0[i]      i     Y0[i]      i     Y0[i]
+====  =========  ====  =========  ====  =========
+4     7908855    8     5754538    12    4745313
+5     7153829    9     5443248    13    4566180
+6     6580566    10    5177561    14    4405913
+7     6126173    11    4947331    15    4261417
+====  =========  ====  =========  ====  =========
+
+Each iteration roughly squares the relative error, which starts below 6%.
+After three the result is within ``3 * 10^-7`` of ``1 / sqrt(x)``, two units
+of ``y``'s last place.
+
+Reset state
+-----------
+
+After a core reset every lane's active basis holds, in vector ``k``, the
+value 32767 at the first band of lane ``k`` (global band ``16k``) and zero
+elsewhere, whatever the rank. The means are zero, the norm scales are those
+of this basis (``rsqrt(2 * 4096 * 32767)``, that is ``y = 4194368`` and
+``h = -2``, the value a stored-vector norm pass would measure), the reference is invalid and no step runs. The lanes
+write this basis into the SRAM before the core accepts its first beat.
+
+Lane memory
+-----------
+
+Each lane's SRAM holds 256 words of 64 bits.
+
+===========  ===================================================================
+words        contents
+===========  ===================================================================
+0 to 95      32 sample slots of 3 words, sixteen packed 12-bit samples
+96 to 127    basis buffer 0, 8 vectors x 16 entries, four Q1.15 entries a word
+128 to 159   basis buffer 1
+160 to 223   power-step sums V, 8 sums x 16 bands, two 32-bit fields a word
+224 to 255   unused
+===========  ===================================================================
+
+A sample slot holds the lane's 192-bit slice with band ``b`` in bits
+``12b + 11 : 12b``. Word ``w`` of the slot holds bits ``64w + 63 : 64w``. In a
+basis buffer, vector ``k`` occupies words ``4k`` to ``4k + 3`` and band ``b``
+sits in bits ``16(b mod 4) + 15 : 16(b mod 4)`` of word ``4k + b/4``. Sum
+``k`` occupies words ``160 + 8k`` to ``167 + 8k`` with band ``b`` in bits
+``32(b mod 2) + 31 : 32(b mod 2)`` of word ``160 + 8k + b/2``. One basis
+buffer is active (read by the detection and the sample passes), the other
+receives the new basis, and the swap exchanges them. The means, band sums and
+the next means are held in registers, not in the SRAM. The map takes 224 of
+256 words with eight lanes. A six-lane build would need 22 bands a lane and
+``3 * 32 * 22 * 12 / 64 + 2 * 8 * 22 * 16 / 64 + 8 * 22 * 32 / 64``
+= 132 + 88 + 88 = 308 words, so it does not fit, and the lane count is not
+changed without a new plan.
+
+Slot table
+~~~~~~~~~~
+
+The port does one access a cycle. The lane reads its SRAM with a latency of
+two cycles: a read issued in lane cycle ``t`` leaves its word in the read
+register at the SRAM's pins during cycles ``t + 2`` onwards, until the next
+read. Every access has a fixed place in the frame except the intake's sample
+writes, which take any cycle that the table leaves free. Lane cycle ``t`` is
+the frame cycle, and 160 to 171 are cycles 0 to 11 of the next frame.
+
+=====================  =============================================  ===============================
+pass type              reads (lane cycle)                             writes (lane cycle)
+=====================  =============================================  ===============================
+energy                 none                                           none
+projection k           u_k words 0 to 3 at 14 + 16k + 4w              none
+sample dot product     u_k (active buffer) at 142, 146, 150, 154;     none
+                       at k = 0 also the sample's 3 words at 8, 9,
+                       10
+sample accumulation    V_k words 0 to 7 at 142 + 2w                   V_k words 0 to 7 at 149 + 2w
+narrowing              V_k words 0 to 7 at 142 + 2w                   none
+Gram-Schmidt dot       u'_i (new buffer) at 142, 146, 150, 154        none
+subtraction            u'_i (new buffer) at 142, 146, 150, 154        none
+norm                   none                                           none
+scale                  none                                           u'_k words 0 to 3 at 164 to 167
+stored-vector norm     none                                           none
+sample write           none                                           3 words, any free cycle
+=====================  =============================================  ===============================
+
+The detection uses 32 cycles a frame, the update at most 16, and the intake
+3 for a sample pixel, out of 160. A sample slice waits in the lane's
+assembly register, which the next pixel's beats for that lane overwrite at
+the earliest 56 cycles after its last beat. Those 56 cycles always hold more
+than three free cycles, so a sample write never waits past that point. Sample
+``j`` of line ``L`` is loaded into the lane's sample register at step index
+``2 + 16j``, before pixel ``32j + 31`` of line ``L+1`` overwrites its slot
+(at frame ``32j + 30`` at the earliest). The model prints the update's frames
+per line, and the RTL asserts that no two requesters meet on a port.
+
+Timing
+------
+
+Frame spacing
+~~~~~~~~~~~~~
+
+The intake holds ``s_pix_tready`` low on a pixel's last beat until 160 cycles
+have passed since the previous pixel's last beat was accepted. A frame starts
+a fixed number of cycles after its pixel's last beat is accepted, so frames
+start exactly 160 cycles apart at full rate, and the latency from the last
+beat to the score is the same for every pixel. While ``m_score_tready`` is
+high, nothing else stalls the pipeline. A score FIFO of four entries takes
+output backpressure, and the intake accepts a pixel's last beat only while
+the FIFO has room for every pixel in flight.
+
+Latency
+~~~~~~~
+
+The latency counts from the cycle in which the pixel's last beat is accepted
+to the cycle in which its score is first valid at ``m_score_tvalid`` with
+the score stream ready.
+
+==========================================  ======
+step                                        cycles
+==========================================  ======
+intake register and distribution to lanes   3
+centring                                    1
+frame start                                 1
+energy and projection to the last product   144
+multiplier, two stages                      2
+lane output and tree input registers        2
+tree and accumulator                        2
+norm scale, square and sum                  4
+clamp, threshold compare, output register   3
+total, against the bound of 176             162
+==========================================  ======
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. While ``test_mode`` is
+1 each synchronizer passes its pin straight through, so that shifting a 0
+through its flops cannot reset the design.
+
+A reset of ``clk_core`` alone returns the detector to its reset state and
+loses the image in flight, the scores in the FIFO and the running step.
+While it lasts, ``s_pix_tready`` and ``m_score_tvalid`` are low. After it
+ends, the core writes the reset basis into the SRAMs and takes the current
+register values from ``clk_cfg`` before it accepts a beat, and it then
+discards beats until one carries ``s_pix_tuser``. The registers on
+``clk_cfg`` keep their values. A write made while the core is in reset is
+acknowledged at once and reaches the core with that transfer.
+
+A reset of ``clk_cfg`` alone returns the registers to their reset values,
+clears STATUS and holds ``cfg_ack`` low. The core keeps running with its
+shadow copy. After the reset ends, the reset values cross to the shadow as a
+normal transfer, so they apply at the next image start as if they had been
+written. The crossing's data come from a holding register without reset that
+changes only between completed transfers, so a reset in the middle of a
+transfer can never show the core a mixture of two values.
+
+Clocking
+--------
+
+``clk_core`` drives every unit except the register file. It enters at the
+north centre of the spine, runs down the spine and branches into the four
+lane channels. Each SRAM's clock pin hangs on an early point of its lane's
+tree, about 1 ns ahead of the lane's registers, because the SRAM's input
+hold time reaches 1 ns at the slow corner, and the read path gains that time
+too. Each lane and the update engine have a clock gate on ``sg13g2_slgcp_1``
+that stops them while they have nothing to do, and ``test_mode`` holds every
+gate open.
+
+``clk_cfg`` drives the register file and its half of the crossing. The
+crossing carries the register values to the core as a four-phase handshake
+on two-stage synchronizers, with the data held stable in a holding register
+while a request is up. STATUS events cross the other way as toggles.
+
+Floorplan
+---------
+
+The core is a rectangle near 1.6:1 with the long side along the data flow,
+sized for 46% utilization counted as cell and macro area over core area.
+The SRAMs sit flush with the west and east core edges in two columns of four,
+lanes 0 to 3 to the west and 4 to 7 to the east, with their pin edges facing
+a channel shared by two lanes. The middle pair of each column stands back to
+back. Each lane's logic runs along its SRAM's pin edge and ends at the spine
+in the middle, which holds the reduction tree, the score unit, the update
+engine, the register file and the output. Product buses and the broadcast
+run along the channels and never cross an SRAM. Pixel pins sit on the west
+edge within the channels' height, score pins on the east edge, the register
+port and the clocks on the north edge over the spine, and scan on the south
+edge. The intake register sits at the west pins.
+
+Signals use Metal1 to Metal5. The power grid has Metal1 rails, horizontal
+Metal5 straps over cells and SRAMs and vertical TopMetal1 straps, which are
+the block's supply pins. The Metal5 straps cross the SRAMs' Metal4 supply
+stripes. TopMetal2 belongs to the chip. Static IR drop is judged with feed
+points where the chip's TopMetal2 straps, assumed horizontal at a 100 um
+pitch, cross the TopMetal1 straps.

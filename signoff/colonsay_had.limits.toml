@@ -1,0 +1,83 @@
+# Colonsay-HAD sign-off limits, from the specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size ceiling, twice the estimate of about 30,000 cells
+cells = 60000
+
+[limits]
+ir_drop_pct = 3.0
+
+[timing]
+# crossings and asynchronous inputs, bounded to one clk_core period
+max_delay_ns = 7.142
+
+# functional clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "clk_cfg"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+# scan shift, both clock ports at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+# pixel stream, the imager interface abuts
+[[timing.port]]
+name = "s_pix_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# score stream, the packetizer sits across a channel
+[[timing.port]]
+name = "m_score_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+# register port on clk_cfg
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# eight 256x64 SRAMs of 93,180 um2
+[[goal]]
+figure = "macro_area_um2"
+min = 745000
+
+# sustained run of the testbench
+[[goal]]
+figure = "bench_cycles_per_pixel"
+max = 160
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 176
+
+[[goal]]
+figure = "bench_latency_spread_cycles"
+max = 0
