@@ -171,10 +171,12 @@ then                                 norm of vector k, scale of vector k,
 
 Vector ``k`` takes ``2k + 4`` passes, so Gram-Schmidt with the norms takes
 88 passes at any rank, and the last pass falls on step index
-``G + 87 = 16m + 89``. The step is complete when the update engine has the
-last stored-vector norm's scale, during the following frame. A step is
-complete by the end of line ``L+1`` when ``N(L+1) >= 16m + 91``, where
-``N(L+1)`` is the length of line ``L+1``. For lines of equal length this
+``G + 87 = 16m + 89``. The update engine has the last stored-vector norm's
+scale during the following frame (step index ``16m + 90``), and the step
+counts as complete once that frame has started, whatever the input timing,
+so that the result never depends on gaps in the pixel stream. A step is therefore complete at the end
+of line ``L+1`` exactly when ``N(L+1) >= 16m + 91``, where ``N(L+1)`` is the
+length of line ``L+1``. For lines of equal length this
 holds from 256 pixels up (``16 * 8 + 91 = 219``), so the update uses at most
 86% of a line's frames.
 
@@ -191,9 +193,9 @@ A new image that starts inside a line (a ``s_pix_tuser`` beat before the
 line's last pixel) discards the partial line. Its samples, band sums, sample
 energy and running maxima are dropped, the running step is abandoned, and the
 active basis, means and the reference of the last complete line stay until
-the new image replaces them. A step on the last complete line of an image
-continues into the next image's first line and is made active at its second
-line if it completes in time. A step whose next line is too short (for
+the new image replaces them. When an image ends with a complete line, the
+step on that line runs during the next image's first line and is made active
+at its second line if it completes in time. A step whose next line is too short (for
 example 1,024-pixel lines followed by an image of 256-pixel lines) is
 abandoned, and the active basis stays until the new image's own first
 estimate.
