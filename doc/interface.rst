@@ -106,7 +106,7 @@ Every accepted complete pixel gives exactly one score beat, in order.
 ``m_score_tdata[31]`` is the flag and ``m_score_tdata[30:0]`` the score.
 ``m_score_tuser`` is high on the score of pixel 0 of line 0 of an image, and
 ``m_score_tlast`` on the score of pixel ``LINE_LENGTH - 1`` of a line. The
-latency from a pixel's last beat to its score is 162 cycles while
+latency from a pixel's last beat to its score is 167 cycles while
 ``m_score_tready`` is high, the same for every pixel. A beat held with
 ``m_score_tready`` low keeps its data and side bands stable until taken. The
 four-entry FIFO absorbs backpressure, and the intake stops at a pixel's last

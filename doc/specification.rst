@@ -107,9 +107,11 @@ scaled by the reciprocal of its stored vector's measured length. For each
 active vector the score unit holds a norm scale ``(y_k, h_k)`` (see the update
 engine) and forms
 
-``q_k = shift(p_k * y_k, h_k - 27)``
+``q_k = sat(shift(p_k * y_k, h_k - 27), 25)``
 
-which has 8 fractional bits. For every rank ``r`` from 1 to 8 the score unit
+which has 8 fractional bits. The saturation never acts for a stored vector
+of unit or zero length, since ``|q_k|`` is then at most the pixel's centred
+length, about ``1.2 * 10^7`` with 8 fractional bits. For every rank ``r`` from 1 to 8 the score unit
 forms the partial residual
 
 ``Q_r = sum over k < r of q_k^2``
@@ -432,14 +434,14 @@ step                                        cycles
 ==========================================  ======
 intake register and distribution to lanes   3
 centring                                    1
-frame start                                 1
 energy and projection to the last product   144
 multiplier, two stages                      2
 lane output and tree input registers        2
 tree and accumulator                        2
-norm scale, square and sum                  4
-clamp, threshold compare, output register   3
-total, against the bound of 176             162
+norm scale, square and sum of the last q    10
+clamp and threshold compare                 2
+output register                             1
+total, against the bound of 176             167
 ==========================================  ======
 
 Resets
