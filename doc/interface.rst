@@ -166,9 +166,12 @@ a write while the core is in reset        acknowledged at once; the core takes t
                                           when it leaves reset, before its first beat
 ``rst_cfg_n`` during a write              the write is lost and the register returns to its
                                           reset value, which reaches the shadow as a
-                                          normal transfer after the reset ends
-``rst_cfg_n`` across a ``s_pix_tuser``    the image uses the old shadow value or the reset
-beat                                      value, never a mixture
+                                          normal transfer after the reset ends; if the
+                                          core took the lost write before the reset, the
+                                          shadow holds it until then
+``rst_cfg_n`` across a ``s_pix_tuser``    the image uses a value the shadow held (the old
+beat                                      value, a write lost in the reset, or the reset
+                                          value), never a mixture
 ``rst_core_n`` during a write             the write completes in ``clk_cfg``; the core takes
                                           the value after its reset
 the first request after ``rst_cfg_n``     served normally; a write waits for the transfer

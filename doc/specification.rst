@@ -484,7 +484,10 @@ gate open.
 ``clk_cfg`` drives the register file and its half of the crossing. The
 crossing carries the register values to the core as a four-phase handshake
 on two-stage synchronizers, with the data held stable in a holding register
-while a request is up. STATUS events cross the other way as toggles.
+while a request is up. STATUS events cross the other way as pulses held
+high for four core cycles and low for four, which ``clk_cfg`` counts by
+their rising edges. Toggles would not serve, since a core reset returns a
+toggle to 0 and two events within one ``clk_cfg`` period would cancel.
 
 Floorplan
 ---------
