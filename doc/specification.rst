@@ -68,6 +68,7 @@ lane product                   29-bit signed (13-bit signed times 16-bit signed)
 tree sum of one cycle          32-bit signed
 pass sum                       36-bit signed, exact
 power-step sum V               32-bit signed, exact
+Gram-Schmidt working entry     20-bit signed
 E                              31-bit unsigned
 q_k                            25-bit signed, 8 fractional bits
 score                          31-bit unsigned
@@ -162,25 +163,27 @@ Step schedule
 step index s                         pass
 ===================================  ====================================================
 0, 1                                 no update pass; each lane divides its band sums by m
-2 + 16j + 2k (j < m, k < 8)          sample dot product, sample j with vector k
-3 + 16j + 2k                         sample accumulation, sample j into sum k
-G + k^2 + 3k, with G = 2 + 16m       narrowing of sum k into vector k of the new basis
+2                                    mean shift
+3 + 16j + 2k (j < m, k < 8)          sample dot product, sample j with vector k
+4 + 16j + 2k                         sample accumulation, sample j into sum k
+G + k^2 + 4k, with G = 3 + 16m       narrowing of sum k into vector k of the new basis
 then for i = 0 .. k-1                Gram-Schmidt dot of vector k with vector i,
                                      then subtraction of vector i from vector k
 then                                 norm of vector k, scale of vector k,
-                                     stored-vector norm of vector k
+                                     coarse and fine stored-vector norm of vector k
 ===================================  ====================================================
 
-Vector ``k`` takes ``2k + 4`` passes, so Gram-Schmidt with the norms takes
-88 passes at any rank, and the last pass falls on step index
-``G + 87 = 16m + 89``. The update engine has the last stored-vector norm's
-scale during the following frame (step index ``16m + 90``), and the step
+Vector ``k`` takes ``2k + 5`` passes, so Gram-Schmidt with the norms takes
+96 passes at any rank, and the last pass falls on step index
+``G + 95 = 16m + 98``. The update engine has the last stored-vector norm's
+scale during the following frame (step index ``16m + 99``), and the step
 counts as complete once that frame has started, whatever the input timing,
-so that the result never depends on gaps in the pixel stream. A step is therefore complete at the end
-of line ``L+1`` exactly when ``N(L+1) >= 16m + 91``, where ``N(L+1)`` is the
-length of line ``L+1``. For lines of equal length this
-holds from 256 pixels up (``16 * 8 + 91 = 219``), so the update uses at most
-86% of a line's frames.
+so that the result never depends on gaps in the pixel stream. A step is
+therefore complete at the end of line ``L+1`` exactly when
+``N(L+1) >= 16m + 100``, where ``N(L+1)`` is the length of line ``L+1``. For
+lines of equal length this holds from 256 pixels up
+(``16 * 8 + 100 = 228``), so the update uses at most 89% of a line's
+frames.
 
 At the first pixel of every line, including the first line of an image:
 
@@ -222,11 +225,21 @@ Shift of the power step
 
 The step computes ``(C + aI) U`` with ``C`` the scatter matrix of the centred
 samples, so that every vector keeps its rank when a line is featureless or
-has fewer samples than the rank. The update engine adds up the energy ``E``
-of the line's sample pixels as the detection scored them, ``T`` (37 bits),
-and sets the exponent
+has fewer samples than the rank. The shift follows the samples' energy about
+their own mean. The update engine adds up the energy ``E`` of the line's
+sample pixels as the detection scored them (centred by the means active
+then), ``TE`` (37 bits). The mean-shift pass at step index 2 gives the tree
+sum ``D = sum over b of (mean_next[b] - mean[b])^2``, with both lane
+operands the difference of the next and the active mean. Then
+
+``T = max(0, TE - m D)``
 
 ``e = min(12, max(0, bitlen(T) - 25))``
+
+``T`` equals the samples' energy about the new means up to the rounding of
+those means. Without the correction the first steps after a reset, scored
+with zero means, would take a shift near ``2^29`` and barely move the
+basis.
 
 which adds ``2^e u_k[b]`` to every sum. In real terms ``a = 2^(e+17)``,
 between 1/256 and 1/128 of the samples' energy and never below ``2^17``.
@@ -266,33 +279,41 @@ Gram-Schmidt
 Vector ``k`` is then orthogonalised against the finished vectors
 ``u'_0 .. u'_{k-1}`` of the new basis in modified Gram-Schmidt order, and
 normalised. Each lane holds its sixteen entries of ``v_k`` in a working
-register. The narrowing and every subtraction report the bit length of the
-largest new magnitude in each lane, and the update engine takes the largest
-over the lanes as ``Mg``. Before a Gram-Schmidt dot and before the norm, every
-lane renormalises the working vector in place:
+register of 20-bit signed entries, so that a subtraction never saturates.
+The narrowing and every subtraction report the bit length of the largest new
+magnitude in each lane, and the update engine takes the largest over the
+lanes as ``Mg``. Before a Gram-Schmidt dot and before the norm, every lane
+renormalises the working vector in place to 16 bits:
 
-``v_k[b] = v_k[b] * 2^t`` with ``t = max(0, 15 - Mg)``
+``v_k[b] = sat(shift(v_k[b], t), 16)`` with ``t = 15 - Mg``
 
-which is exact, since no entry then reaches ``2^15`` in magnitude. The
-direction of ``v_k`` is all that matters until the scale pass.
+which is exact for ``t >= 0`` and rounds for ``t < 0``. The direction of
+``v_k`` is all that matters until the scale pass.
 
 =====================  ===================================================  =========================================
 pass                   lane operation                                       update engine
 =====================  ===================================================  =========================================
 Gram-Schmidt dot       product ``n13(v_k[b]) * u'_i[b]``                    ``g = sat(rne(d, 16), 16)``, Q5.11
 subtraction            ``v_k[b] = sat(v_k[b] - rne(g * n13(u'_i[b]), 8),    takes ``Mg``
-                       16)``
+                       20)``
 norm                   product ``n13(v_k[b]) * v_k[b]``                     ``(y, h) = rsqrt(2n)``,
-                                                                            ``y16 = min(rne(y, 8), 32767)``
-scale                  ``v_k[b] = sat(shift(n13(v_k[b]) * y16, h - 9),      none
-                       16)``, which is ``u'_k``
-stored-vector norm     product ``n13(u'_k[b]) * u'_k[b]``                   ``(y_k, h_k) = rsqrt(2n)``, the norm
-                                                                            scale of vector k for the score
+                                                                            ``y12 = min(rne(y, 11), 4095)``
+scale                  ``v_k[b] = sat(shift(y12 * v_k[b], h - 9), 16)``,    none
+                       with ``y12`` on the 13-bit port; this is ``u'_k``
+coarse stored norm     product ``n13(u'_k[b]) * u'_k[b]``                   keeps ``n1``
+fine stored norm       product ``(u'_k[b] - 8 n13(u'_k[b])) * u'_k[b]``     ``n = 8 n1 + n2``, exactly the sum of
+                                                                            ``u'_k[b]^2``; ``(y, h) = rsqrt(n)``,
+                                                                            norm scale ``(y_k, h_k) = (y, h + 1)``
 =====================  ===================================================  =========================================
 
-Here ``d`` and ``n`` are the tree sums of the pass. Norms are in units of
-``2^-27``, so ``2n`` has an even number of fractional bits, and the scale of a
-vector whose measured squared length is ``n 2^-27`` is ``y 2^(h-20)``.
+Here ``d``, ``n``, ``n1`` and ``n2`` are the tree sums of the pass. The norm
+pass measures in units of ``2^-27``, so ``2n`` has an even number of
+fractional bits, and the scale of a vector whose measured squared length is
+``n 2^-27`` is ``y 2^(h-20)``. The scale pass keeps the full 16 bits of the
+direction and takes the 12-bit scale on the other port, so a vector's length
+is only known to about ``2^-12``, and the stored-vector norm measures it
+exactly (in units of ``2^-30``, hence ``h + 1``). The fine pass's operand
+``u' - 8 n13(u')`` lies between -4 and 7.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -336,8 +357,9 @@ Reset state
 After a core reset every lane's active basis holds, in vector ``k``, the
 value 32767 at the first band of lane ``k`` (global band ``16k``) and zero
 elsewhere, whatever the rank. The means are zero, the norm scales are those
-of this basis (``rsqrt(2 * 4096 * 32767)``, that is ``y = 4194368`` and
-``h = -2``, the value a stored-vector norm pass would measure), the reference is invalid and no step runs. The lanes
+of this basis (``rsqrt(32767^2)`` with one added to its exponent, that is
+``y = 4194432`` and ``h = -2``, the value the stored-vector norm passes
+measure), the reference is invalid and no step runs. The lanes
 write this basis into the SRAM before the core accepts its first beat.
 
 Lane memory
@@ -365,7 +387,7 @@ buffer is active (read by the detection and the sample passes), the other
 receives the new basis, and the swap exchanges them. The means, band sums and
 the next means are held in registers, not in the SRAM. The map takes 224 of
 256 words with eight lanes. A six-lane build would need 22 bands a lane and
-``3 * 32 * 22 * 12 / 64 + 2 * 8 * 22 * 16 / 64 + 8 * 22 * 32 / 64``
+``32 * 22 * 12 / 64 + 2 * 8 * 22 * 16 / 64 + 8 * 22 * 32 / 64``
 = 132 + 88 + 88 = 308 words, so it does not fit, and the lane count is not
 changed without a new plan.
 
@@ -384,26 +406,31 @@ pass type              reads (lane cycle)                             writes (la
 =====================  =============================================  ===============================
 energy                 none                                           none
 projection k           u_k words 0 to 3 at 14 + 16k + 4w              none
+mean shift             none                                           none
 sample dot product     u_k (active buffer) at 142, 146, 150, 154;     none
                        at k = 0 also the sample's 3 words at 8, 9,
                        10
-sample accumulation    V_k words 0 to 7 at 142 + 2w                   V_k words 0 to 7 at 149 + 2w
-narrowing              V_k words 0 to 7 at 142 + 2w                   none
+sample accumulation    V_k words 0 to 7 at 144 + 2w                   V_k words 0 to 7 at 149 + 2w
+narrowing              V_k words 0 to 7 at 144 + 2w                   none
 Gram-Schmidt dot       u'_i (new buffer) at 142, 146, 150, 154        none
 subtraction            u'_i (new buffer) at 142, 146, 150, 154        none
 norm                   none                                           none
 scale                  none                                           u'_k words 0 to 3 at 164 to 167
-stored-vector norm     none                                           none
+stored norms           none                                           none
 sample write           none                                           3 words, any free cycle
 =====================  =============================================  ===============================
 
-The detection uses 32 cycles a frame, the update at most 16, and the intake
-3 for a sample pixel, out of 160. A sample slice waits in the lane's
+The read register holds one word, so a read must not land while an earlier
+word is still in use: the projection's last word (read at 138) is used until
+cycle 143, which is why no update read comes before 142, and the sample's
+words read at 8, 9 and 10 are taken from the read register in cycles 10, 11
+and 12. The detection uses 32 cycles a frame, the update at most 16, and the
+intake 3 for a sample pixel, out of 160. A sample slice waits in the lane's
 assembly register, which the next pixel's beats for that lane overwrite at
 the earliest 56 cycles after its last beat. Those 56 cycles always hold more
 than three free cycles, so a sample write never waits past that point. Sample
 ``j`` of line ``L`` is loaded into the lane's sample register at step index
-``2 + 16j``, before pixel ``32j + 31`` of line ``L+1`` overwrites its slot
+``3 + 16j``, before pixel ``32j + 31`` of line ``L+1`` overwrites its slot
 (at frame ``32j + 30`` at the earliest). The model prints the update's frames
 per line, and the RTL asserts that no two requesters meet on a port.
 
