@@ -19,25 +19,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "clk_cfg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "colonsay_had_tb",
-    "files": ["model/had_model_pkg.sv", "tb/colonsay_had_tb.sv"],
+    "files": [
+      "model/had_model_pkg.sv",
+      "tb/had_bench_pkg.sv",
+      "tb/colonsay_had_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=anomaly",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=gaps",
+      "+test=config",
+      "+test=lengths",
+      "+test=framing",
+      "+test=scenes",
+      "+test=flat"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/had_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/colonsay_had_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_pixel", "claimed": 160},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/colonsay_had_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pixel",
+    "claimed": 160
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
