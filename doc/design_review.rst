@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work, against the requirements alone,
 by working concrete cases through it. Each finding below was shown with a
 failing case and fixed in the plan or the specification, without easing a
-requirement. A second reading of the plan later added D1 and D2. The last
+requirement. A second reading of the plan added D1 and D2, and the reference model's
+own tests found D3 to D5 in the first specification. The last
 column names the test or run that covers the finding and its latest result.
 The runs are the testbench's (``+test=NAME``), the reference model's own
 tests (``make model-test``) and the layout runs recorded in ``runs/``.
@@ -34,22 +35,23 @@ tests (``make model-test``) and the layout runs recorded in ``runs/``.
      - Each p_k is scaled by the reciprocal square root of its stored
        vector's measured squared length, with 8 fractional bits before
        squaring.
-     - model test ``flat_spectrum`` at rank 1 and 8 against double
-       precision; ``scenes``
+     - model test ``flat_scene`` at rank 1 and 8 against double
+       precision; bench ``flat``
    * - R3
      - Power-step sums in 16-bit fields round a 16-count direction under an
        800-count one to zero.
      - wrong results
      - Exact 32-bit sums with w narrowed by a fixed shift, narrowed once
        after the last sample with one exponent for all lanes.
-     - model test ``exact_sums``
+     - model test ``power_step_sums``
    * - R4
      - A featureless line gives a zero norm and a basis that stays zero, and
        vectors beyond the rank at reset were never seeded.
      - wrong results, permanent
      - The step computes (C + aI)U with a floor on a, the reciprocal square
        root of 0 is defined, all eight vectors are seeded at reset.
-     - model test ``degenerate_lines``; ``scenes``
+     - model test ``seeded_basis``; bench ``scenes`` and ``flat`` (core
+       reset at rank 1, then rank 8)
    * - R5
      - A one-word intake register per lane loses half a word after a
        one-cycle tvalid gap.
@@ -78,7 +80,8 @@ tests (``make model-test``) and the layout runs recorded in ``runs/``.
      - wrong results
      - The largest sample score is kept for every rank, and no pixel is
        flagged before line 3 after a core reset.
-     - ``config`` (rank changes), ``anomaly``
+     - bench ``anomaly`` (rank 8 to 1 to 8 across image starts, core reset
+       before an anomaly in line 2)
    * - R9
      - A write acknowledged on clk_cfg before the core holds it lets the next
        image start with the old rank.
@@ -86,7 +89,8 @@ tests (``make model-test``) and the layout runs recorded in ``runs/``.
      - A write is acknowledged once the core's shadow holds it, the shadow
        is copied to the active set at the tuser beat, rank and threshold
        travel with each frame.
-     - ``config``, ``resets``
+     - bench ``config``, ``resets``, and ``anomaly`` (``rst_cfg_n`` held
+       across a tuser beat)
    * - R10
      - The six-lane fallback needs more than 256 words a lane.
      - blocks the fallback
@@ -99,7 +103,7 @@ tests (``make model-test``) and the layout runs recorded in ``runs/``.
      - blocks the update deadline
      - Update accesses take fixed places across the frame, with operand
        and working registers in each lane.
-     - model test ``port_check``; the lane's assertion of one access a
+     - model test ``sram_port``; the lane's assertion of one access a
        cycle in every bench run
    * - R12
      - SRAM input hold of about 1 ns at the slow corner fails by 0.72 ns
@@ -126,3 +130,32 @@ tests (``make model-test``) and the layout runs recorded in ``runs/``.
        cross after the reset as a normal transfer.
      - ``resets`` with the crossing's assertion that the holding register is
        stable while a request is up
+   * - D3
+     - The first Gram-Schmidt arithmetic saturated the subtraction at 16
+       bits, measured stored norms with entries rounded to steps of 8 and
+       scaled a 13-bit direction, leaving the Gram matrix up to 0.17 from
+       identity at rank 8 and flagging 241 background pixels of a flat
+       scene at rank 1.
+     - wrong results
+     - A 20-bit working register renormalised both ways, a scale pass that
+       keeps the 16-bit direction, and an exact stored norm from a coarse
+       and a fine pass.
+     - model tests ``seeded_basis`` and ``flat_scene``
+   * - D4
+     - The power step's shift taken from the pixels' energy as scored: after
+       a reset the means are zero, so the shift reached about 2^29 and the
+       first estimates barely moved from the reset basis.
+     - degrades detection
+     - The shift comes from the samples' energy about the new means, from a
+       sample energy pass per sample.
+     - model test ``power_step_sums`` (means and shift exponent)
+   * - D5
+     - The first estimate is built from the reset basis, far from the data,
+       and its Gram matrix is up to about 10^-2 from identity. At rank 8 the
+       bright background of line 2 then scores zero, line 3's reference is
+       too small and line 3 flags background pixels (12 of 64 flat scenes).
+     - wrong results
+     - A reference is valid only from a line scored with the second
+       estimate, so no pixel is flagged before line 4 after a core reset.
+     - model test ``flat_scene`` over seeds; bench ``anomaly`` and
+       ``workload``

@@ -123,16 +123,16 @@ Writes to ``LINE_LENGTH``, ``RANK`` and ``THRESHOLD`` are acknowledged only
 once the core's shadow copy holds the new value, at once while the core is in
 reset. Other writes are acknowledged in the cycle after the request.
 
-========  ===============  ====  =========  ==========================================
-address   register         type  reset      contents
-========  ===============  ====  =========  ==========================================
-0         ``ID``           RO    0x48414401 identifier and version
-1         ``LINE_LENGTH``  RW    256        pixels per line, 256 to 1,024, in 10:0
-2         ``RANK``         RW    8          background rank, 1 to 8, in 3:0
-3         ``THRESHOLD``    RW    0x18       threshold multiple, Q4.4, in 7:0
-4         ``STATUS``       W1C   0          sticky events, see below
-5 to 15                    RO    0          reads give 0, writes are ignored
-========  ===============  ====  =========  ==========================================
+========  ===============  ====  ==========  ==========================================
+address   register         type  reset       contents
+========  ===============  ====  ==========  ==========================================
+0         ``ID``           RO    0x48414401  identifier and version
+1         ``LINE_LENGTH``  RW    256         pixels per line, 256 to 1,024, in 10:0
+2         ``RANK``         RW    8           background rank, 1 to 8, in 3:0
+3         ``THRESHOLD``    RW    0x18        threshold multiple, Q4.4, in 7:0
+4         ``STATUS``       W1C   0           sticky events, see below
+5 to 15                    RO    0           reads give 0, writes are ignored
+========  ===============  ====  ==========  ==========================================
 
 A write of ``LINE_LENGTH`` or ``RANK`` outside its range leaves the register
 unchanged, sets STATUS bit 4 and is acknowledged in the cycle after the

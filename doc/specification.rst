@@ -138,11 +138,14 @@ A pixel is flagged when its line's reference is valid and
 
 where ``M`` is the threshold multiple of the frame and ``reference_R`` the
 reference for the frame's rank. The compare is exact. A line's reference is
-valid when the line it came from was scored entirely with an estimated basis,
-that is, its first pixel was scored after at least one update had been made
-active since the core reset. After a core reset no pixel is flagged before
-line 3 of the stream (lines counted from 0 after the reset), the first line
-whose reference was scored with an estimate. Rank changes take effect at an
+valid when the line it came from was scored entirely with the second or a
+later estimate since the core reset, that is, its first pixel was scored
+after at least two swaps. The first estimate is built from the reset basis,
+whose vectors are far from the data, and its Gram-Schmidt leaves entries of
+the Gram matrix up to about ``10^-2`` from identity, enough to drive the
+scores of bright background pixels to zero at rank 8 and so to leave the
+next line a reference that is too small. After a core reset no pixel is
+flagged before line 4 of the stream (lines counted from 0 after the reset). Rank changes take effect at an
 image start, and the reference for the new rank is always at hand, since all
 eight maxima are kept.
 
@@ -163,10 +166,10 @@ Step schedule
 step index s                         pass
 ===================================  ====================================================
 0, 1                                 no update pass; each lane divides its band sums by m
-2                                    mean shift
-3 + 16j + 2k (j < m, k < 8)          sample dot product, sample j with vector k
-4 + 16j + 2k                         sample accumulation, sample j into sum k
-G + k^2 + 4k, with G = 3 + 16m       narrowing of sum k into vector k of the new basis
+2 + 17j (j < m)                      sample energy of sample j
+3 + 17j + 2k (k < 8)                 sample dot product, sample j with vector k
+4 + 17j + 2k                         sample accumulation, sample j into sum k
+G + k^2 + 4k, with G = 2 + 17m       narrowing of sum k into vector k of the new basis
 then for i = 0 .. k-1                Gram-Schmidt dot of vector k with vector i,
                                      then subtraction of vector i from vector k
 then                                 norm of vector k, scale of vector k,
@@ -175,14 +178,14 @@ then                                 norm of vector k, scale of vector k,
 
 Vector ``k`` takes ``2k + 5`` passes, so Gram-Schmidt with the norms takes
 96 passes at any rank, and the last pass falls on step index
-``G + 95 = 16m + 98``. The update engine has the last stored-vector norm's
-scale during the following frame (step index ``16m + 99``), and the step
+``G + 95 = 17m + 97``. The update engine has the last stored-vector norm's
+scale during the following frame (step index ``17m + 98``), and the step
 counts as complete once that frame has started, whatever the input timing,
 so that the result never depends on gaps in the pixel stream. A step is
 therefore complete at the end of line ``L+1`` exactly when
-``N(L+1) >= 16m + 100``, where ``N(L+1)`` is the length of line ``L+1``. For
+``N(L+1) >= 17m + 99``, where ``N(L+1)`` is the length of line ``L+1``. For
 lines of equal length this holds from 256 pixels up
-(``16 * 8 + 100 = 228``), so the update uses at most 89% of a line's
+(``17 * 8 + 99 = 235``), so the update uses at most 92% of a line's
 frames.
 
 At the first pixel of every line, including the first line of an image:
@@ -226,23 +229,17 @@ Shift of the power step
 The step computes ``(C + aI) U`` with ``C`` the scatter matrix of the centred
 samples, so that every vector keeps its rank when a line is featureless or
 has fewer samples than the rank. The shift follows the samples' energy about
-their own mean. The update engine adds up the energy ``E`` of the line's
-sample pixels as the detection scored them (centred by the means active
-then), ``TE`` (37 bits). The mean-shift pass at step index 2 gives the tree
-sum ``D = sum over b of (mean_next[b] - mean[b])^2``, with both lane
-operands the difference of the next and the active mean. Then
-
-``T = max(0, TE - m D)``
+their own mean. The sample energy pass of sample ``j`` gives the tree sum of
+``cs_j[b]^2`` (the centred sample on both lane ports), and the update engine
+adds these up over the line's samples into ``T`` (37 bits). Then
 
 ``e = min(12, max(0, bitlen(T) - 25))``
 
-``T`` equals the samples' energy about the new means up to the rounding of
-those means. Without the correction the first steps after a reset, scored
-with zero means, would take a shift near ``2^29`` and barely move the
-basis.
-
-which adds ``2^e u_k[b]`` to every sum. In real terms ``a = 2^(e+17)``,
-between 1/256 and 1/128 of the samples' energy and never below ``2^17``.
+and the last accumulation adds ``2^e u_k[b]`` to every sum. In real terms
+``a = 2^(e+17)``, about 1/256 to 1/128 of the samples' energy, never below
+``2^17`` and at most ``2^29``. The energy of the pixels as the detection
+scored them would not serve, since the means active then may be far from
+the line's own, as they are after a reset.
 
 Sample dot product and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,10 +403,8 @@ pass type              reads (lane cycle)                             writes (la
 =====================  =============================================  ===============================
 energy                 none                                           none
 projection k           u_k words 0 to 3 at 14 + 16k + 4w              none
-mean shift             none                                           none
-sample dot product     u_k (active buffer) at 142, 146, 150, 154;     none
-                       at k = 0 also the sample's 3 words at 8, 9,
-                       10
+sample energy          the sample's 3 words at 8, 9, 10               none
+sample dot product     u_k (active buffer) at 142, 146, 150, 154      none
 sample accumulation    V_k words 0 to 7 at 144 + 2w                   V_k words 0 to 7 at 149 + 2w
 narrowing              V_k words 0 to 7 at 144 + 2w                   none
 Gram-Schmidt dot       u'_i (new buffer) at 142, 146, 150, 154        none
@@ -430,7 +425,7 @@ assembly register, which the next pixel's beats for that lane overwrite at
 the earliest 56 cycles after its last beat. Those 56 cycles always hold more
 than three free cycles, so a sample write never waits past that point. Sample
 ``j`` of line ``L`` is loaded into the lane's sample register at step index
-``3 + 16j``, before pixel ``32j + 31`` of line ``L+1`` overwrites its slot
+``2 + 17j``, before pixel ``32j + 31`` of line ``L+1`` overwrites its slot
 (at frame ``32j + 30`` at the earliest). The model prints the update's frames
 per line, and the RTL asserts that no two requesters meet on a port.
 
