@@ -38,10 +38,21 @@ module had_lane
   localparam logic [7:0] UPDATE_FIRST = 8'd136;
   localparam logic [7:0] UPDATE_LAST = 8'd191;
   localparam logic [7:0] REPORT_CYCLE = 8'd165;
+  localparam logic [7:0] DETECT_LAST = 8'd143;
+  localparam logic [7:0] DETECT_NEXT_LAST = 8'd142;
+  localparam logic [7:0] FIRST_PASS_LAST = 8'd14;
 
   localparam logic [1:0] DIVIDE_LOAD = 2'd0;
   localparam logic [1:0] DIVIDE_ITERATE = 2'd1;
   localparam logic [1:0] DIVIDE_ROUND = 2'd2;
+
+  // The sign corrections of the eight partial product rows, without bits 14 to 16, which depend on the last digit
+  localparam logic [28:0] BOOTH_CONSTANT = 29'b01010101010100000000000000000;
+
+  // Add three rows into a sum row and a carry row
+  function automatic logic [57:0] carry_save(input logic [28:0] x, input logic [28:0] y, input logic [28:0] z);
+    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
 
   // Narrow Q1.15 to Q1.12, rounding half to even and saturating
   function automatic logic signed [12:0] narrow13(input logic signed [15:0] value);
@@ -58,11 +69,11 @@ module had_lane
   endfunction
 
   // Saturate to a signed 16-bit entry
-  function automatic logic signed [15:0] saturate16(input logic signed [31:0] value);
-    if (value > 32'sd32767) begin
+  function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
       return 16'sd32767;
     end
-    if (value < -32'sd32768) begin
+    if (value < -18'sd32768) begin
       return -16'sd32768;
     end
     return value[15:0];
@@ -122,16 +133,35 @@ module had_lane
   logic       pass_scale;
   logic       pass_stored;
 
-  // Slice, sums, means and centred values
-  logic [191:0]       assembly;
-  logic [16:0]        band_sum [LANE_BANDS];
-  logic [3:0]         band_low;
-  logic [3:0]         band_high;
-  logic               sums_restart;
-  logic [SAMPLE_BITS-1:0]         mean [LANE_BANDS];
-  logic [SAMPLE_BITS-1:0]         mean_next [LANE_BANDS];
-  logic signed [CENTRED_BITS-1:0] centred [LANE_BANDS];
-  logic               active_buffer;
+  // Assembly register
+  logic [7:0][23:0] assembly;
+  logic [191:0]     assembly_bits;
+  logic [11:0]      assembly_first_band;
+  logic             slice_end;
+  logic             slice_sample;
+
+  // Attributes of the running frame
+  logic active_buffer;
+  logic swap_running;
+  logic sums_running;
+  logic sums_restarting;
+  logic detect_next;
+  logic swap_window;
+  logic accumulate_window;
+  logic accumulate_restart;
+
+  // Frame slice, means and band sums
+  logic [LANE_BANDS-1:0][SAMPLE_BITS-1:0] slice;
+  logic [SAMPLE_BITS-1:0]                 slice_head;
+  logic [LANE_BANDS-1:0][SAMPLE_BITS-1:0] mean;
+  logic [SAMPLE_BITS-1:0]                 mean_head;
+  logic [LANE_BANDS-1:0][SAMPLE_BITS-1:0] mean_next;
+  logic                                   mean_next_rotate;
+  logic [SAMPLE_BITS-1:0]                 mean_next_tail;
+  logic [LANE_BANDS-1:0][16:0]            band_sum;
+  logic                                   band_sum_rotate;
+  logic [16:0]                            band_sum_tail;
+  logic signed [CENTRED_BITS-1:0]         centred;
 
   // Mean divider
   logic        divide_start;
@@ -140,22 +170,22 @@ module had_lane
   logic [3:0]  divide_band;
   logic [3:0]  divide_count;
   logic [5:0]  divide_samples;
+  logic        divide_load;
+  logic        divide_round;
   logic [5:0]  divide_remainder;
-  logic [11:0] divide_low;
   logic [11:0] divide_quotient;
-  logic [16:0] divide_sum;
   logic [5:0]  divide_trial;
   logic        divide_fits;
   logic [6:0]  divide_twice;
   logic        divide_up;
 
   // Sample write of the intake
-  logic       slice_complete;
-  logic       sample_pending;
-  logic [1:0] sample_word;
-  logic [4:0] sample_slot;
-  logic       sample_pixel_ended;
-  logic       sample_issue;
+  logic        slice_complete;
+  logic        sample_pending;
+  logic [1:0]  sample_word;
+  logic [4:0]  sample_slot;
+  logic        sample_pixel_ended;
+  logic        sample_issue;
 
   // Reset basis
   logic [4:0] init_word;
@@ -169,53 +199,58 @@ module had_lane
   logic [63:0] read_q;
 
   // Fixed slots of the next cycle
-  logic       detect_read;
-  logic [4:0] detect_word;
-  logic       sample_read;
-  logic [1:0] sample_read_word;
-  logic       basis_read;
-  logic       basis_read_new;
-  logic [2:0] basis_read_vector;
-  logic [1:0] basis_read_word;
-  logic       sum_read;
-  logic [2:0] sum_read_word;
-  logic       sum_write;
-  logic [2:0] sum_write_word;
-  logic       scale_write;
-  logic [1:0] scale_write_word;
-  logic       init_write;
-  logic       fixed_request;
-  logic       fixed_write;
-  logic [7:0] next_address;
+  logic        detect_read;
+  logic [4:0]  detect_word;
+  logic        sample_read;
+  logic [1:0]  sample_read_word;
+  logic        basis_read;
+  logic        basis_read_new;
+  logic [2:0]  basis_read_vector;
+  logic [1:0]  basis_read_word;
+  logic        sum_read;
+  logic [2:0]  sum_read_word;
+  logic        sum_write;
+  logic [2:0]  sum_write_word;
+  logic        scale_write;
+  logic [1:0]  scale_write_word;
+  logic        init_write;
+  logic        fixed_request;
+  logic        fixed_write;
+  logic [4:0]  slot_select;
+  logic [1:0]  slot_word;
+  logic [7:0]  slot_address;
+  logic [7:0]  next_address;
+  logic [63:0] sample_data;
+  logic [63:0] scale_data;
+  logic [63:0] init_data;
   logic [63:0] next_write_data;
 
-  // Sample and working registers
+  // Sample register
   logic [191:0]       sample_register;
-  logic signed [BASIS_BITS-1:0] work [LANE_BANDS];
-  logic [3:0]         work_index;
-  logic [3:0]         work_index_q;
-  logic signed [15:0] work_read;
-  logic [3:0]         renorm_shift;
-  logic signed [15:0] work_shifted;
-  logic signed [15:0] work_shifted_q;
-  logic               work_write;
-  logic [3:0]         work_write_index;
-  logic signed [15:0] work_write_value;
+  logic               sample_load;
+  logic               sample_window;
+  logic signed [12:0] centred_sample;
+
+  // Working register
+  logic [LANE_BANDS-1:0][BASIS_BITS-1:0] work;
+  logic signed [15:0]                    work_head;
+  logic                                  work_rotate;
+  logic signed [15:0]                    work_tail;
+  logic [3:0]                            shift_amount;
+  logic signed [27:0]                    work_shifted;
+  logic signed [15:0]                    work_shifted_q;
 
   // Update windows
-  logic       prestage_window;
-  logic [3:0] prestage_band;
-  logic       operand_window;
-  logic [3:0] operand_band;
-  logic       term_window;
-  logic       sum_window;
+  logic dot_window;
+  logic term_window;
+  logic prestage_window;
+  logic operand_window;
+  logic sum_window;
 
   // Operands
-  logic signed [12:0] centred_sample;
-  logic signed [12:0] narrowed;
   logic signed [12:0] operand_a;
+  logic signed [12:0] operand_a_next;
   logic signed [15:0] operand_b;
-  logic               select_centred;
   logic               select_energy;
   logic               select_read;
   logic               select_read_narrow;
@@ -231,12 +266,23 @@ module had_lane
   logic signed [15:0] multiplier_b;
 
   // Multiplier
-  logic signed [17:0] partial [4];
-  logic signed [17:0] partial_q [4];
+  logic [2:0]         booth_triple [8];
+  logic               booth_one [8];
+  logic               booth_two [8];
+  logic               booth_negative [8];
+  logic [14:0]        booth_selected [8];
+  logic [14:0]        booth_partial [8];
+  logic [28:0]        booth_row [9];
+  logic [28:0]        level1 [6];
+  logic [28:0]        level2 [4];
+  logic [28:0]        level3 [3];
+  logic [28:0]        level4 [2];
+  logic [28:0]        product_sum_q;
+  logic [28:0]        product_carry_q;
   logic signed [28:0] product_q;
 
   // Accumulation of the power-step sums
-  logic signed [31:0] unit_term_q;
+  logic signed [27:0] unit_term_q;
   logic signed [31:0] sum_old;
   logic signed [31:0] sum_new;
   logic signed [31:0] result_q;
@@ -245,27 +291,26 @@ module had_lane
 
   // Rounder
   logic               round_valid;
-  logic [3:0]         round_band;
   logic signed [31:0] round_input;
   logic [4:0]         round_amount;
   logic signed [4:0]  scale_exponent;
   logic signed [31:0] round_floor;
-  logic [31:0]        round_below;
-  logic [31:0]        round_sticky_mask;
-  logic [31:0]        round_guard_mask;
+  logic               round_guard;
+  logic               round_sticky;
   logic               round_up;
+  logic signed [16:0] round_clamped;
   logic               round_valid_q;
-  logic [3:0]         round_band_q;
-  logic signed [31:0] round_floor_q;
+  logic signed [16:0] round_floor_q;
   logic               round_up_q;
-  logic               round_keep;
-  logic signed [31:0] round_result;
-  logic signed [31:0] round_difference;
+  logic signed [17:0] round_result;
+  logic signed [17:0] round_difference;
   logic signed [15:0] round_entry;
 
   // Magnitude report
-  logic [31:0] magnitude_q;
   logic [31:0] result_magnitude;
+  logic [5:0]  result_length;
+  logic [5:0]  length_q;
+  logic [5:0]  length_max;
 
   // Take this lane's beats from the distribution bus
   assign own_beat = beat_valid & (beat_index[5:3] == LANE_ID);
@@ -369,57 +414,94 @@ module had_lane
   assign pass_scale = update_pass == STEP_SCALE;
   assign pass_stored = update_pass == STEP_STORED_NORM;
 
-  // Assemble the lane's slice of the pixel
+  // Write each beat into its own slot
   always_ff @(posedge clk) begin
-    if (beat_valid_q) begin
-      assembly[24*beat_position_q +: 24] <= beat_data_q;
+    for (int i = 0; i < 8; i++) begin
+      if (beat_valid_q && beat_position_q == 3'(i)) begin
+        assembly[i] <= beat_data_q;
+      end
     end
   end
 
-  // Add the sample pixels into the band sums
-  assign band_low = {beat_position_q, 1'b0};
-  assign band_high = {beat_position_q, 1'b1};
-  assign sums_restart = beat_slot_q == 5'd0;
+  assign assembly_bits = assembly;
+  assign assembly_first_band = assembly_bits[11:0];
 
-  always_ff @(posedge clk) begin
-    if (beat_valid_q && beat_sample_q) begin
-      band_sum[band_low] <= (sums_restart ? 17'd0 : band_sum[band_low]) + 17'(beat_data_q[11:0]);
-      band_sum[band_high] <= (sums_restart ? 17'd0 : band_sum[band_high]) + 17'(beat_data_q[23:12]);
+  // Note whether the slice just completed is a sample
+  assign slice_end = beat_valid_q & (beat_position_q == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_sample <= 1'b0;
+    end else if (slice_end) begin
+      slice_sample <= beat_sample_q;
     end
   end
 
-  // Swap the means and the basis buffers
+  // Hold the swap and the band sum work of the frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_buffer <= 1'b0;
-      for (int b = 0; b < LANE_BANDS; b++) begin
-        mean[b] <= '0;
-      end
-    end else if (frame_load_q && frame_swap_q) begin
-      active_buffer <= ~active_buffer;
-      for (int b = 0; b < LANE_BANDS; b++) begin
-        mean[b] <= mean_next[b];
-      end
+      swap_running <= 1'b0;
+      sums_running <= 1'b0;
+      sums_restarting <= 1'b0;
+    end else if (frame_load_q) begin
+      active_buffer <= active_buffer ^ frame_swap_q;
+      swap_running <= frame_swap_q;
+      sums_running <= slice_sample;
+      sums_restarting <= sample_slot == 5'd0;
     end
   end
 
-  // Centre the slice, then rotate it so that the head holds the band of the cycle
+  // Place the rotations of the detection, whose next cycle is one of the detection passes
+  assign detect_next = frame_load_q | (frame_cycle <= DETECT_NEXT_LAST);
+  assign swap_window = frame_load_q ? frame_swap_q : (swap_running & (frame_cycle <= FIRST_PASS_LAST));
+  assign accumulate_window = frame_load_q ? slice_sample : (sums_running & (frame_cycle <= FIRST_PASS_LAST));
+  assign accumulate_restart = frame_load_q ? (sample_slot == 5'd0) : sums_restarting;
+
+  // The slice is loaded one band ahead and rotates freely, because the load cycle centres band 0 straight from the
+  // assembly register and every frame reloads it.
   always_ff @(posedge clk) begin
-    if (frame_load_q) begin
-      for (int b = 0; b < LANE_BANDS; b++) begin
-        centred[b] <= signed'({1'b0, assembly[12*b +: 12]}) - signed'({1'b0, (frame_swap_q ? mean_next[b] : mean[b])});
-      end
-    end else begin
-      for (int b = 0; b < LANE_BANDS; b++) begin
-        centred[b] <= centred[(b + 1) % LANE_BANDS];
+    for (int b = 0; b < LANE_BANDS; b++) begin
+      if (frame_load_q) begin
+        slice[b] <= assembly_bits[12*((b+1)%LANE_BANDS) +: 12];
+      end else begin
+        slice[b] <= slice[(b+1)%LANE_BANDS];
       end
     end
   end
 
-  // Divide the band sums by the sample count
+  assign slice_head = frame_load_q ? assembly_first_band : slice[0];
+
+  // Rotate the means in step with the slice. A swap frame centres with the next means during its first pass and
+  // copies them in at the tail, so the active means hold the new values from the second pass on.
+  assign mean_head = swap_window ? mean_next[0] : mean[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mean <= '0;
+    end else if (detect_next) begin
+      mean <= {mean_head, mean[LANE_BANDS-1:1]};
+    end
+  end
+
+  // Centre the band of the next cycle
+  assign centred = signed'({1'b0, slice_head}) - signed'({1'b0, mean_head});
+
+  // Add a sample slice into the band sums during the first pass
+  assign band_sum_rotate = accumulate_window | divide_load;
+  assign band_sum_tail = accumulate_window ? ((accumulate_restart ? 17'd0 : band_sum[0]) + 17'(slice_head)) : band_sum[0];
+
+  always_ff @(posedge clk) begin
+    if (band_sum_rotate) begin
+      band_sum <= {band_sum_tail, band_sum[LANE_BANDS-1:1]};
+    end
+  end
+
+  // Divide the band sums by the sample count, taking each from the head
   assign divide_start = (frame_cycle == 8'd4) & (frame_pass == STEP_DIVIDE);
-  assign divide_sum = band_sum[divide_band];
-  assign divide_trial = {divide_remainder[4:0], divide_low[11]};
+  assign divide_load = divide_busy & (divide_phase == DIVIDE_LOAD);
+  assign divide_round = divide_busy & (divide_phase == DIVIDE_ROUND);
+  assign divide_trial = {divide_remainder[4:0], divide_quotient[11]};
   assign divide_fits = divide_trial >= divide_samples;
   assign divide_twice = {divide_remainder, 1'b0};
   assign divide_up = (divide_twice > 7'(divide_samples)) | ((divide_twice == 7'(divide_samples)) & divide_quotient[0]);
@@ -459,27 +541,30 @@ module had_lane
     end
   end
 
-  // The quotient fits 12 bits, since a sum never exceeds 4095 times the count.
+  // The dividend's low bits leave the quotient register at the top as the quotient bits enter at the bottom. The
+  // quotient fits 12 bits, since a sum never exceeds 4095 times the count.
   always_ff @(posedge clk) begin
-    if (divide_busy && divide_phase == DIVIDE_LOAD) begin
-      divide_remainder <= {1'b0, divide_sum[16:12]};
-      divide_low <= divide_sum[11:0];
-      divide_quotient <= '0;
+    if (divide_load) begin
+      divide_remainder <= {1'b0, band_sum[0][16:12]};
+      divide_quotient <= band_sum[0][11:0];
     end else if (divide_busy && divide_phase == DIVIDE_ITERATE) begin
       divide_remainder <= divide_fits ? divide_trial - divide_samples : divide_trial;
-      divide_low <= {divide_low[10:0], 1'b0};
       divide_quotient <= {divide_quotient[10:0], divide_fits};
     end
   end
 
+  // Rotate the next means with the sample passes and the swap, and shift each new mean in at the tail
+  assign mean_next_rotate = swap_window | sample_window | divide_round;
+  assign mean_next_tail = divide_round ? divide_quotient + 12'(divide_up) : mean_next[0];
+
   always_ff @(posedge clk) begin
-    if (divide_busy && divide_phase == DIVIDE_ROUND) begin
-      mean_next[divide_band] <= divide_quotient + 12'(divide_up);
+    if (mean_next_rotate) begin
+      mean_next <= {mean_next_tail, mean_next[LANE_BANDS-1:1]};
     end
   end
 
   // Queue the sample slice for its slot
-  assign slice_complete = beat_valid_q & beat_sample_q & (beat_position_q == 3'd7);
+  assign slice_complete = slice_end & beat_sample_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -553,14 +638,18 @@ module had_lane
   assign fixed_write = sum_write | scale_write | init_write;
   assign sample_issue = sample_pending & ~fixed_request;
 
+  // Address a sample slot word for the intake's write or the sample read
+  assign slot_select = sample_read ? frame_sample_slot : sample_slot;
+  assign slot_word = sample_read ? sample_read_word : sample_word;
+  assign slot_address = 8'(3 * slot_select) + 8'(slot_word);
+
   always_comb begin
-    next_address = 8'(3 * sample_slot) + 8'(sample_word);
-    next_write_data = assembly[64*sample_word +: 64];
+    next_address = slot_address;
     if (detect_read) begin
       next_address = BASIS_BASE + {2'b00, active_buffer, detect_word};
     end
     if (sample_read) begin
-      next_address = 8'(3 * frame_sample_slot) + 8'(sample_read_word);
+      next_address = slot_address;
     end
     if (basis_read) begin
       next_address = BASIS_BASE + {2'b00, active_buffer ^ basis_read_new, basis_read_vector, basis_read_word};
@@ -570,17 +659,39 @@ module had_lane
     end
     if (sum_write) begin
       next_address = SUM_BASE + {2'b00, update_vector, sum_write_word};
-      next_write_data = {result_q, low_result_q};
     end
     if (scale_write) begin
       next_address = BASIS_BASE + {2'b00, ~active_buffer, update_vector, scale_write_word};
-      next_write_data = {work[{scale_write_word, 2'd3}], work[{scale_write_word, 2'd2}], work[{scale_write_word, 2'd1}], work[{scale_write_word, 2'd0}]};
     end
     if (init_write) begin
       next_address = BASIS_BASE + {3'b000, init_word};
-      next_write_data = (init_word == RESET_WORD) ? 64'(RESET_BASIS_ENTRY) : 64'd0;
     end
   end
+
+  // Take a sample word from the assembly register and a basis word from the working register at rest
+  always_comb begin
+    case (sample_word)
+      2'd0: sample_data = assembly_bits[63:0];
+      2'd1: sample_data = assembly_bits[127:64];
+      default: sample_data = assembly_bits[191:128];
+    endcase
+  end
+
+  always_comb begin
+    case (scale_write_word)
+      2'd0: scale_data = work[3:0];
+      2'd1: scale_data = work[7:4];
+      2'd2: scale_data = work[11:8];
+      default: scale_data = work[15:12];
+    endcase
+  end
+
+  assign init_data = (init_word == RESET_WORD) ? 64'(RESET_BASIS_ENTRY) : 64'd0;
+
+  // The writers are merged without priority, since at most one fixed slot is active and the intake writes only in a
+  // cycle without one.
+  assign next_write_data = ({64{~fixed_write}} & sample_data) | ({64{sum_write}} & {result_q, low_result_q})
+                         | ({64{scale_write}} & scale_data) | ({64{init_write}} & init_data);
 
   // Register the port request
   always_ff @(posedge clk or negedge rst_n) begin
@@ -614,120 +725,108 @@ module had_lane
     read_q <= ram_read_data;
   end
 
-  // Load the sample of the step
+  // Shift the sample in a word at a time, then rotate it with the next means in each operand window
+  assign sample_load = (frame_cycle >= 8'd10) & (frame_cycle <= 8'd12) & (frame_pass == STEP_SAMPLE_DOT) & (frame_vector == 3'd0);
+  assign sample_window = (pass_dot | pass_accumulate) & (update_cycle >= 8'd143) & (update_cycle <= 8'd158);
+
   always_ff @(posedge clk) begin
-    if ((frame_cycle >= 8'd10) && (frame_cycle <= 8'd12) && (frame_pass == STEP_SAMPLE_DOT) && (frame_vector == 3'd0)) begin
-      sample_register[64*(frame_cycle - 8'd10) +: 64] <= read_q;
+    if (sample_load) begin
+      sample_register <= {read_q, sample_register[191:64]};
+    end else if (sample_window) begin
+      sample_register <= {sample_register[11:0], sample_register[191:12]};
     end
   end
+
+  // Centre the sample by the next means
+  assign centred_sample = signed'({1'b0, sample_register[11:0]}) - signed'({1'b0, mean_next[0]});
 
   // Place the update stages in the pass
-  assign prestage_window = (pass_gs_dot | pass_norm | pass_scale | pass_stored) & (update_cycle >= 8'd142) & (update_cycle <= 8'd157);
-  assign prestage_band = 4'(update_cycle - 8'd142);
-  assign operand_window = (update_cycle >= 8'd143) & (update_cycle <= 8'd158);
-  assign operand_band = 4'(update_cycle - 8'd143);
+  assign dot_window = pass_dot & (update_cycle >= 8'd144) & (update_cycle <= 8'd159);
   assign term_window = pass_accumulate & (update_cycle >= 8'd145) & (update_cycle <= 8'd160);
+  assign prestage_window = ((pass_gs_dot | pass_norm | pass_stored) & (update_cycle >= 8'd142) & (update_cycle <= 8'd157))
+                         | (pass_scale & (update_cycle >= 8'd142) & (update_cycle <= 8'd162));
+  assign operand_window = (update_cycle >= 8'd143) & (update_cycle <= 8'd158);
   assign sum_window = pass_accumulate & (update_cycle >= 8'd146) & (update_cycle <= 8'd161);
 
-  // Select the working register entry of the next cycle
+  // Shift the working head for the renormalisation and for the unit term
+  assign work_head = work[0];
+  assign shift_amount = (pass_gs_dot | pass_norm | pass_accumulate) ? operand_shift[3:0] : 4'd0;
+  assign work_shifted = 28'(work_head) <<< shift_amount;
+
+  // Every new entry enters at the tail as the old one leaves the head. The scale pass rotates 21 times, because its
+  // results arrive five cycles after their entries were read, so each takes the place of the entry five bands on and
+  // the vector ends at rest.
+  assign work_rotate = dot_window | term_window | prestage_window | round_valid_q;
+
   always_comb begin
-    work_index = round_band;
-    if ((pass_gs_dot || pass_norm || pass_scale || pass_stored) && (update_cycle >= 8'd141) && (update_cycle <= 8'd156)) begin
-      work_index = 4'(update_cycle - 8'd141);
+    work_tail = work_head;
+    if (pass_gs_dot || pass_norm) begin
+      work_tail = work_shifted[15:0];
     end
-    if (pass_accumulate && (update_cycle >= 8'd144) && (update_cycle <= 8'd159)) begin
-      work_index = 4'(update_cycle - 8'd144);
+    if (pass_dot) begin
+      work_tail = read_entry;
     end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      work_index_q <= '0;
-    end else begin
-      work_index_q <= work_index;
+    if (round_valid_q) begin
+      work_tail = round_entry;
     end
   end
 
-  assign work_read = work[work_index_q];
-  assign renorm_shift = (pass_gs_dot | pass_norm) ? operand_shift[3:0] : 4'd0;
-  assign work_shifted = work_read <<< renorm_shift;
+  always_ff @(posedge clk) begin
+    if (work_rotate) begin
+      work <= {work_tail, work[LANE_BANDS-1:1]};
+    end
+  end
 
   // Renormalise the working vector ahead of the operands
   always_ff @(posedge clk) begin
-    if (prestage_window) begin
-      work_shifted_q <= work_shifted;
-    end
+    work_shifted_q <= work_shifted[15:0];
   end
 
-  // Write the working register
+  // Form the first operand, the centred band in the detection and the update operand after it
   always_comb begin
-    work_write = 1'b0;
-    work_write_index = round_band_q;
-    work_write_value = round_entry;
-    if (prestage_window && (pass_gs_dot || pass_norm)) begin
-      work_write = 1'b1;
-      work_write_index = prestage_band;
-      work_write_value = work_shifted;
-    end
-    if (pass_dot && (update_cycle >= 8'd144) && (update_cycle <= 8'd159)) begin
-      work_write = 1'b1;
-      work_write_index = 4'(update_cycle - 8'd144);
-      work_write_value = read_entry;
-    end
-    if (round_valid_q) begin
-      work_write = 1'b1;
+    operand_a_next = '0;
+    if (detect_next) begin
+      operand_a_next = centred;
+    end else if (operand_window) begin
+      if (pass_dot || pass_accumulate) begin
+        operand_a_next = centred_sample;
+      end
+      if (pass_gs_dot || pass_norm || pass_scale || pass_stored) begin
+        operand_a_next = narrow13(work_shifted_q);
+      end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (work_write) begin
-      work[work_write_index] <= work_write_value;
-    end
-  end
-
-  // Form the update operands one cycle ahead of the multiplier
-  assign centred_sample = signed'({1'b0, sample_register[12*operand_band +: 12]}) - signed'({1'b0, mean_next[operand_band]});
-  assign narrowed = narrow13(work_shifted_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a <= '0;
       operand_b <= '0;
-    end else if (!operand_window) begin
-      operand_a <= '0;
-      operand_b <= '0;
     end else begin
-      operand_a <= '0;
+      operand_a <= operand_a_next;
       operand_b <= '0;
-      if (pass_dot || pass_accumulate) begin
-        operand_a <= centred_sample;
-      end
-      if (pass_gs_dot || pass_norm || pass_scale || pass_stored) begin
-        operand_a <= narrowed;
-      end
-      if (pass_accumulate || pass_gs_sub || pass_scale) begin
-        operand_b <= operand_scalar;
-      end
-      if (pass_norm || pass_stored) begin
-        operand_b <= work_shifted_q;
+      if (operand_window) begin
+        if (pass_accumulate || pass_gs_sub || pass_scale) begin
+          operand_b <= operand_scalar;
+        end
+        if (pass_norm || pass_stored) begin
+          operand_b <= work_shifted_q;
+        end
       end
     end
   end
 
   // Select the operand sources of the next cycle
   assign energy_next = frame_cycle_next <= 8'd15;
-  assign projection_next = (frame_cycle_next >= 8'd16) & (frame_cycle_next <= 8'd143);
+  assign projection_next = (frame_cycle_next >= 8'd16) & (frame_cycle_next <= DETECT_LAST);
   assign update_next = (frame_cycle_next >= 8'd144) & (frame_cycle_next <= 8'd159);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_centred <= 1'b0;
       select_energy <= 1'b0;
       select_read <= 1'b0;
       select_read_narrow <= 1'b0;
       read_lane <= '0;
     end else begin
-      select_centred <= energy_next | projection_next;
       select_energy <= energy_next;
       select_read <= projection_next | (update_next & (pass_dot | pass_gs_dot));
       select_read_narrow <= update_next & pass_gs_sub;
@@ -737,20 +836,53 @@ module had_lane
 
   // The subtraction multiplies g by n13 of an entry as it leaves the read register. The A port takes the entry's floor, and the
   // multiplier's second stage adds g once more where the entry rounds up, so no rounding sits in front of the multiplier.
-  assign read_entry = read_q[16*read_lane +: 16];
+  always_comb begin
+    case (read_lane)
+      2'd0: read_entry = read_q[15:0];
+      2'd1: read_entry = read_q[31:16];
+      2'd2: read_entry = read_q[47:32];
+      default: read_entry = read_q[63:48];
+    endcase
+  end
+
   assign read_floor = read_entry[15:3];
   assign read_round_up = read_entry[2] & ((|read_entry[1:0]) | read_entry[3]) & (read_entry[15:3] != 13'h0fff);
-  assign multiplier_a = select_centred ? centred[0] : (select_read_narrow ? read_floor : operand_a);
-  assign multiplier_b = select_energy ? 16'(centred[0]) : (select_read ? read_entry : operand_b);
+  assign multiplier_a = select_read_narrow ? read_floor : operand_a;
+  assign multiplier_b = select_energy ? 16'(operand_a) : (select_read ? read_entry : operand_b);
 
-  // Multiply in two stages, four 13 x 4 partial products first
-  assign partial[0] = 18'(multiplier_a) * signed'({14'd0, multiplier_b[3:0]});
-  assign partial[1] = 18'(multiplier_a) * signed'({14'd0, multiplier_b[7:4]});
-  assign partial[2] = 18'(multiplier_a) * signed'({14'd0, multiplier_b[11:8]});
-  assign partial[3] = 18'(multiplier_a) * 18'(signed'(multiplier_b[15:12]));
+  // Recode the B operand into eight radix-4 digits, each selecting 0, A or 2A and inverting it when negative. A row keeps its
+  // sign as an inverted top bit, takes the previous digit's increment in a free low bit, and the last row holds the constants.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      booth_triple[k] = {multiplier_b[2*k+1], multiplier_b[2*k], (k == 0) ? 1'b0 : multiplier_b[2*k-1]};
+      booth_one[k] = booth_triple[k][0] ^ booth_triple[k][1];
+      booth_two[k] = (booth_triple[k] == 3'b011) | (booth_triple[k] == 3'b100);
+      booth_negative[k] = booth_triple[k][2];
+      booth_selected[k] = booth_one[k] ? 15'(multiplier_a) : (booth_two[k] ? 15'(multiplier_a) << 1 : 15'd0);
+      booth_partial[k] = booth_selected[k] ^ {15{booth_negative[k]}};
+      booth_row[k] = 29'({~booth_partial[k][14], booth_partial[k][13:0]}) << (2*k);
+      if (k > 0) begin
+        booth_row[k][2*k-2] = booth_negative[k-1];
+      end
+    end
+    booth_row[8] = BOOTH_CONSTANT | (29'({booth_negative[7], ~booth_negative[7], ~booth_negative[7]}) << 14);
+  end
+
+  // Reduce the nine rows to a sum and a carry row
+  always_comb begin
+    {level1[1], level1[0]} = carry_save(booth_row[0], booth_row[1], booth_row[2]);
+    {level1[3], level1[2]} = carry_save(booth_row[3], booth_row[4], booth_row[5]);
+    {level1[5], level1[4]} = carry_save(booth_row[6], booth_row[7], booth_row[8]);
+    {level2[1], level2[0]} = carry_save(level1[0], level1[1], level1[2]);
+    {level2[3], level2[2]} = carry_save(level1[3], level1[4], level1[5]);
+    {level3[1], level3[0]} = carry_save(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    {level4[1], level4[0]} = carry_save(level3[0], level3[1], level3[2]);
+  end
 
   always_ff @(posedge clk) begin
-    partial_q <= partial;
+    product_sum_q <= level4[0];
+    product_carry_q <= level4[1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -761,8 +893,9 @@ module had_lane
     end
   end
 
+  // Add the two rows and the rounding correction
   always_ff @(posedge clk) begin
-    product_q <= 29'(partial_q[0]) + (29'(partial_q[1]) <<< 4) + (29'(partial_q[2]) <<< 8) + (29'(partial_q[3]) <<< 12) + (correction_q ? 29'(signed'(operand_scalar)) : 29'sd0);
+    product_q <= signed'(product_sum_q + product_carry_q + (correction_q ? 29'(signed'(operand_scalar)) : 29'd0));
   end
 
   // Lane output register
@@ -772,26 +905,16 @@ module had_lane
 
   // Add the sample term and the shift term into the power-step sums
   always_ff @(posedge clk) begin
-    if (term_window) begin
-      unit_term_q <= update_last ? (32'(work_read) <<< operand_shift[3:0]) : 32'sd0;
-    end
+    unit_term_q <= update_last ? work_shifted : 28'sd0;
   end
 
   // A sum word arrives in the read register just as its two bands reach the adder
   assign sum_old = update_cycle[0] ? signed'(read_q[63:32]) : signed'(read_q[31:0]);
-  assign sum_new = (update_first ? 32'sd0 : sum_old) + 32'(product_q) + unit_term_q;
-
-  always_ff @(posedge clk) begin
-    if (pass_accumulate && update_cycle[0] && (update_cycle >= 8'd147) && (update_cycle <= 8'd161)) begin
-      low_result_q <= result_q;
-    end
-  end
+  assign sum_new = (update_first ? 32'sd0 : sum_old) + 32'(product_q) + 32'(unit_term_q);
 
   // Round a sum, a correction or a scaled entry
   assign round_valid = (pass_narrow | pass_gs_sub | pass_scale) & (update_cycle >= 8'd146) & (update_cycle <= 8'd161);
   assign scale_exponent = signed'(operand_shift);
-
-  assign round_band = 4'(update_cycle - 8'd146);
 
   always_comb begin
     round_input = 32'(product_q);
@@ -806,31 +929,49 @@ module had_lane
     end
   end
 
-  assign round_floor = round_input >>> round_amount;
-  assign round_below = (32'd1 << round_amount) - 32'd1;
-  assign round_sticky_mask = round_below >> 1;
-  assign round_guard_mask = round_below ^ round_sticky_mask;
-  assign round_up = (|(round_input & round_guard_mask)) & ((|(round_input & round_sticky_mask)) | round_floor[0]);
+  // Shift in five stages from the smallest, so the last stage that shifts drops the guard bit, and gather the rest as sticky
+  always_comb begin
+    round_floor = round_input;
+    round_guard = 1'b0;
+    round_sticky = 1'b0;
+    for (int s = 0; s < 5; s++) begin
+      if (round_amount[s]) begin
+        round_sticky = round_sticky | round_guard | ((round_floor & ((32'd1 << ((1 << s) - 1)) - 32'd1)) != 32'd0);
+        round_guard = round_floor[(1 << s) - 1];
+        round_floor = round_floor >>> (1 << s);
+      end
+    end
+  end
+
+  assign round_up = round_guard & (round_sticky | round_floor[0]);
+
+  // A floor clamped to 17 bits still saturates every result and difference as the full value would
+  always_comb begin
+    round_clamped = round_floor[16:0];
+    if (round_floor > 32'sd65535) begin
+      round_clamped = 17'sd65535;
+    end
+    if (round_floor < -32'sd65536) begin
+      round_clamped = -17'sd65536;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_valid_q <= 1'b0;
-      round_band_q <= '0;
     end else begin
       round_valid_q <= round_valid;
-      round_band_q <= round_band;
     end
   end
 
   always_ff @(posedge clk) begin
-    round_floor_q <= round_floor;
+    round_floor_q <= round_clamped;
     round_up_q <= round_up;
   end
 
-  // The subtraction folds its rounding into the carry: w - (f + u) = w + ~f + (1 - u).
-  assign round_keep = ~round_up_q;
-  assign round_result = round_floor_q + 32'(round_up_q);
-  assign round_difference = 32'(work_read) + ~round_floor_q + 32'(round_keep);
+  // Subtract from the working head, or take the rounded value
+  assign round_result = 18'(round_floor_q) + 18'(round_up_q);
+  assign round_difference = 18'(work_head) - 18'(round_floor_q) - 18'(round_up_q);
   assign round_entry = saturate16(pass_gs_sub ? round_difference : round_result);
 
   // Hold the newest result for the port and the report
@@ -843,30 +984,30 @@ module had_lane
   end
 
   always_ff @(posedge clk) begin
-    if (sum_window) begin
-      result_q <= sum_new;
-    end else if (round_valid_q) begin
-      result_q <= 32'(round_entry);
-    end
+    result_q <= sum_window ? sum_new : 32'(round_entry);
+    low_result_q <= result_q;
   end
 
-  // Report the bit length of the largest new magnitude
+  // Report the bit length of the largest new magnitude, one register after the result
   assign result_magnitude = result_q[31] ? 32'(-result_q) : 32'(result_q);
+  assign result_length = bit_length(result_magnitude);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude_q <= '0;
+      length_q <= '0;
+      length_max <= '0;
       report_valid <= 1'b0;
       report_length <= '0;
     end else begin
+      length_q <= result_valid_q ? result_length : 6'd0;
       if (update_cycle == 8'd143) begin
-        magnitude_q <= '0;
-      end else if (result_valid_q) begin
-        magnitude_q <= magnitude_q | result_magnitude;
+        length_max <= '0;
+      end else if (length_q > length_max) begin
+        length_max <= length_q;
       end
       report_valid <= (update_cycle == REPORT_CYCLE) & (pass_accumulate | pass_narrow | pass_gs_sub);
       if (update_cycle == REPORT_CYCLE) begin
-        report_length <= bit_length(magnitude_q);
+        report_length <= length_max;
       end
     end
   end
