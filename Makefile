@@ -1,0 +1,27 @@
+# Colonsay-HAD build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+CONFIG := signoff/colonsay_had.toml
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: help ci lock-check bench-signoff mutants
+
+help:
+	@echo "make ci          checks run on every landing (bench, model, flow to global placement, equivalence, early sign-off)"
+	@echo "make bench-signoff  sign-off's design and bench checks on the RTL"
+	@echo "make model-test  the reference model's own tests"
+
+# Sign-off's function checks on the RTL
+bench-signoff:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff-mutants
+
+# Everything CI runs, in order
+ci: tools-present bench-signoff model-test flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault
