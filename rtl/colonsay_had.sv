@@ -77,7 +77,6 @@ module colonsay_had
   logic             frame_swap;
   logic             frame_estimated;
   logic             frame_step_start;
-  logic [4:0]       frame_slot;
   logic [5:0]       frame_step_samples;
 
   // Lanes
@@ -226,7 +225,6 @@ module colonsay_had
     .frame_swap(frame_swap),
     .frame_estimated(frame_estimated),
     .frame_step_start(frame_step_start),
-    .frame_slot(frame_slot),
     .frame_step_samples(frame_step_samples)
   );
 
@@ -295,8 +293,6 @@ module colonsay_had
     .frame_step_start(frame_step_start),
     .frame_line_start(frame_line_start),
     .frame_swap(frame_swap),
-    .frame_sample(frame_sample),
-    .frame_slot(frame_slot),
     .frame_step_samples(frame_step_samples),
     .tree_valid(tree_valid),
     .tree_pass(tree_pass),

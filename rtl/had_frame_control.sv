@@ -33,17 +33,19 @@ module had_frame_control
   output logic             frame_swap,
   output logic             frame_estimated,
   output logic             frame_step_start,
-  output logic [4:0]       frame_slot,
   output logic [5:0]       frame_step_samples
 );
+
+  localparam int SWAP_COUNT_BITS = $clog2(ESTIMATES_BEFORE_FLAGS + 1);
 
   // Decision at the first pixel of a line
   logic swap;
   logic step_start;
 
   // State across lines
-  logic       estimated;
-  logic [5:0] line_samples;
+  logic [SWAP_COUNT_BITS-1:0] swaps;
+  logic [SWAP_COUNT_BITS-1:0] swaps_next;
+  logic [5:0]                 line_samples;
 
   // Frame start delay, one stage per cycle from T+2 to T+5
   logic load_pulse;
@@ -73,7 +75,6 @@ module had_frame_control
       frame_swap <= 1'b0;
       frame_estimated <= 1'b0;
       frame_step_start <= 1'b0;
-      frame_slot <= '0;
       frame_step_samples <= '0;
     end else if (pix_done) begin
       frame_rank <= pix_rank;
@@ -84,22 +85,24 @@ module had_frame_control
       frame_image_start <= pix_image_start;
       frame_line_last <= pix_line_last;
       frame_swap <= swap;
-      frame_estimated <= estimated | swap;
+      frame_estimated <= 32'(swaps_next) >= ESTIMATES_BEFORE_FLAGS;
       frame_step_start <= step_start;
-      frame_slot <= pix_slot;
       if (pix_line_start) begin
         frame_step_samples <= line_samples;
       end
     end
   end
 
-  // Track the estimate and the sample count of the line in progress
+  // Count the swaps since the core reset, up to the number that lets a line's reference flag
+  assign swaps_next = (swap && 32'(swaps) < ESTIMATES_BEFORE_FLAGS) ? swaps + 1'b1 : swaps;
+
+  // Track the swaps and the sample count of the line in progress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      estimated <= 1'b0;
+      swaps <= '0;
       line_samples <= '0;
     end else if (pix_done) begin
-      estimated <= estimated | swap;
+      swaps <= swaps_next;
       if (pix_line_start) begin
         line_samples <= pix_samples;
       end
@@ -145,6 +148,12 @@ module had_frame_control
   line_start_at_pixel_zero: assert property (
     @(posedge clk) disable iff (!rst_n)
     pix_done |-> pix_line_start == (pix_index == 10'd0)
+  );
+
+  // Sample j is pixel 32j + 31, whose slot the lanes write
+  sample_slot_of_index: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    pix_done && pix_sample |-> pix_slot == pix_index[9:5] && pix_index[4:0] == 5'd31
   );
 
 endmodule

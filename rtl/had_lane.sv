@@ -69,14 +69,25 @@ module had_lane
   endfunction
 
   // Saturate to a signed 16-bit entry
-  function automatic logic signed [15:0] saturate16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
+  function automatic logic signed [15:0] saturate16(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
       return 16'sd32767;
     end
-    if (value < -18'sd32768) begin
+    if (value < -22'sd32768) begin
       return -16'sd32768;
     end
     return value[15:0];
+  endfunction
+
+  // Saturate to a signed working entry
+  function automatic logic signed [WORK_BITS-1:0] saturate_work(input logic signed [21:0] value);
+    if (value > 22'sd524287) begin
+      return 20'sd524287;
+    end
+    if (value < -22'sd524288) begin
+      return -20'sd524288;
+    end
+    return value[WORK_BITS-1:0];
   endfunction
 
   // Count the bits of an unsigned value
@@ -124,6 +135,7 @@ module had_lane
   logic [2:0] update_other;
   logic       update_first;
   logic       update_last;
+  logic       pass_energy;
   logic       pass_dot;
   logic       pass_accumulate;
   logic       pass_narrow;
@@ -131,7 +143,9 @@ module had_lane
   logic       pass_gs_sub;
   logic       pass_norm;
   logic       pass_scale;
-  logic       pass_stored;
+  logic       pass_coarse;
+  logic       pass_fine;
+  logic       pass_renormalise;
 
   // Assembly register
   logic [7:0][23:0] assembly;
@@ -232,13 +246,13 @@ module had_lane
   logic signed [12:0] centred_sample;
 
   // Working register
-  logic [LANE_BANDS-1:0][BASIS_BITS-1:0] work;
-  logic signed [15:0]                    work_head;
-  logic                                  work_rotate;
-  logic signed [15:0]                    work_tail;
-  logic [3:0]                            shift_amount;
-  logic signed [27:0]                    work_shifted;
-  logic signed [15:0]                    work_shifted_q;
+  logic [LANE_BANDS-1:0][WORK_BITS-1:0] work;
+  logic signed [WORK_BITS-1:0]          work_head;
+  logic                                 work_rotate;
+  logic signed [WORK_BITS-1:0]          work_tail;
+  logic [3:0]                           shift_amount;
+  logic signed [27:0]                   work_shifted;
+  logic signed [15:0]                   renormalised_q;
 
   // Update windows
   logic dot_window;
@@ -248,21 +262,20 @@ module had_lane
   logic sum_window;
 
   // Operands
+  logic signed [15:0] prestage_value;
+  logic signed [12:0] prestage_narrow;
+  logic               fine_sign;
+  logic signed [12:0] fine_operand;
   logic signed [12:0] operand_a;
   logic signed [12:0] operand_a_next;
   logic signed [15:0] operand_b;
   logic               select_energy;
   logic               select_read;
-  logic               select_read_narrow;
   logic [1:0]         read_lane;
   logic               energy_next;
   logic               projection_next;
   logic               update_next;
   logic signed [15:0] read_entry;
-  logic signed [12:0] read_floor;
-  logic               read_round_up;
-  logic               correction_q;
-  logic signed [12:0] multiplier_a;
   logic signed [15:0] multiplier_b;
 
   // Multiplier
@@ -290,21 +303,20 @@ module had_lane
   logic signed [31:0] low_result_q;
 
   // Rounder
-  logic               round_valid;
-  logic signed [31:0] round_input;
-  logic [4:0]         round_amount;
-  logic signed [4:0]  scale_exponent;
-  logic signed [31:0] round_floor;
-  logic               round_guard;
-  logic               round_sticky;
-  logic               round_up;
-  logic signed [16:0] round_clamped;
-  logic               round_valid_q;
-  logic signed [16:0] round_floor_q;
-  logic               round_up_q;
-  logic signed [17:0] round_result;
-  logic signed [17:0] round_difference;
-  logic signed [15:0] round_entry;
+  logic                        round_valid;
+  logic signed [31:0]          round_input;
+  logic [4:0]                  round_amount;
+  logic signed [31:0]          round_floor;
+  logic                        round_guard;
+  logic                        round_sticky;
+  logic                        round_up;
+  logic signed [20:0]          round_clamped;
+  logic                        round_valid_q;
+  logic signed [20:0]          round_floor_q;
+  logic                        round_up_q;
+  logic signed [21:0]          round_base;
+  logic signed [21:0]          round_sum;
+  logic signed [WORK_BITS-1:0] round_entry;
 
   // Magnitude report
   logic [31:0] result_magnitude;
@@ -405,6 +417,7 @@ module had_lane
     end
   end
 
+  assign pass_energy = update_pass == STEP_SAMPLE_ENERGY;
   assign pass_dot = update_pass == STEP_SAMPLE_DOT;
   assign pass_accumulate = update_pass == STEP_SAMPLE_ACC;
   assign pass_narrow = update_pass == STEP_NARROW;
@@ -412,7 +425,9 @@ module had_lane
   assign pass_gs_sub = update_pass == STEP_GS_SUB;
   assign pass_norm = update_pass == STEP_NORM;
   assign pass_scale = update_pass == STEP_SCALE;
-  assign pass_stored = update_pass == STEP_STORED_NORM;
+  assign pass_coarse = update_pass == STEP_STORED_COARSE;
+  assign pass_fine = update_pass == STEP_STORED_FINE;
+  assign pass_renormalise = pass_gs_dot | pass_norm;
 
   // Write each beat into its own slot
   always_ff @(posedge clk) begin
@@ -609,7 +624,7 @@ module had_lane
   assign detect_read = (frame_cycle >= 8'd13) & (frame_cycle <= 8'd137) & (frame_cycle[1:0] == 2'b01);
   assign detect_word = 5'((frame_cycle - 8'd13) >> 2);
 
-  assign sample_read = (frame_cycle >= 8'd7) & (frame_cycle <= 8'd9) & (frame_pass == STEP_SAMPLE_DOT) & (frame_vector == 3'd0);
+  assign sample_read = (frame_cycle >= 8'd7) & (frame_cycle <= 8'd9) & (frame_pass == STEP_SAMPLE_ENERGY);
   assign sample_read_word = 2'(frame_cycle - 8'd7);
 
   always_comb begin
@@ -679,10 +694,10 @@ module had_lane
 
   always_comb begin
     case (scale_write_word)
-      2'd0: scale_data = work[3:0];
-      2'd1: scale_data = work[7:4];
-      2'd2: scale_data = work[11:8];
-      default: scale_data = work[15:12];
+      2'd0: scale_data = {work[3][15:0], work[2][15:0], work[1][15:0], work[0][15:0]};
+      2'd1: scale_data = {work[7][15:0], work[6][15:0], work[5][15:0], work[4][15:0]};
+      2'd2: scale_data = {work[11][15:0], work[10][15:0], work[9][15:0], work[8][15:0]};
+      default: scale_data = {work[15][15:0], work[14][15:0], work[13][15:0], work[12][15:0]};
     endcase
   end
 
@@ -726,8 +741,8 @@ module had_lane
   end
 
   // Shift the sample in a word at a time, then rotate it with the next means in each operand window
-  assign sample_load = (frame_cycle >= 8'd10) & (frame_cycle <= 8'd12) & (frame_pass == STEP_SAMPLE_DOT) & (frame_vector == 3'd0);
-  assign sample_window = (pass_dot | pass_accumulate) & (update_cycle >= 8'd143) & (update_cycle <= 8'd158);
+  assign sample_load = (frame_cycle >= 8'd10) & (frame_cycle <= 8'd12) & (frame_pass == STEP_SAMPLE_ENERGY);
+  assign sample_window = (pass_energy | pass_dot | pass_accumulate) & (update_cycle >= 8'd143) & (update_cycle <= 8'd158);
 
   always_ff @(posedge clk) begin
     if (sample_load) begin
@@ -743,28 +758,26 @@ module had_lane
   // Place the update stages in the pass
   assign dot_window = pass_dot & (update_cycle >= 8'd144) & (update_cycle <= 8'd159);
   assign term_window = pass_accumulate & (update_cycle >= 8'd145) & (update_cycle <= 8'd160);
-  assign prestage_window = ((pass_gs_dot | pass_norm | pass_stored) & (update_cycle >= 8'd142) & (update_cycle <= 8'd157))
-                         | (pass_scale & (update_cycle >= 8'd142) & (update_cycle <= 8'd162));
+  assign prestage_window = (pass_renormalise & (update_cycle >= 8'd141) & (update_cycle <= 8'd157))
+                         | ((pass_coarse | pass_fine) & (update_cycle >= 8'd143) & (update_cycle <= 8'd158))
+                         | (pass_scale & (update_cycle >= 8'd143) & (update_cycle <= 8'd162));
   assign operand_window = (update_cycle >= 8'd143) & (update_cycle <= 8'd158);
   assign sum_window = pass_accumulate & (update_cycle >= 8'd146) & (update_cycle <= 8'd161);
 
-  // Shift the working head for the renormalisation and for the unit term
+  // Shift the working head left for the unit term and the upward renormalisation
   assign work_head = work[0];
-  assign shift_amount = (pass_gs_dot | pass_norm | pass_accumulate) ? operand_shift[3:0] : 4'd0;
+  assign shift_amount = operand_shift[4] ? 4'd0 : operand_shift[3:0];
   assign work_shifted = 28'(work_head) <<< shift_amount;
 
-  // Every new entry enters at the tail as the old one leaves the head. The scale pass rotates 21 times, because its
-  // results arrive five cycles after their entries were read, so each takes the place of the entry five bands on and
-  // the vector ends at rest.
+  // Every new entry enters at the tail as the old one leaves the head. A pass whose results arrive d cycles after their
+  // entries were read rotates 16 + d times, so each result takes the place of the entry d bands on and the vector ends
+  // at rest: one extra rotation for the renormalisation, four for the scale.
   assign work_rotate = dot_window | term_window | prestage_window | round_valid_q;
 
   always_comb begin
     work_tail = work_head;
-    if (pass_gs_dot || pass_norm) begin
-      work_tail = work_shifted[15:0];
-    end
     if (pass_dot) begin
-      work_tail = read_entry;
+      work_tail = WORK_BITS'(read_entry);
     end
     if (round_valid_q) begin
       work_tail = round_entry;
@@ -777,10 +790,18 @@ module had_lane
     end
   end
 
-  // Renormalise the working vector ahead of the operands
+  // Hold the renormalised entry for the operands, a cycle after the rounder
   always_ff @(posedge clk) begin
-    work_shifted_q <= work_shifted[15:0];
+    renormalised_q <= round_entry[15:0];
   end
+
+  // Take the renormalised entry, or the stored entry straight from the head
+  assign prestage_value = pass_renormalise ? renormalised_q : work_head[15:0];
+  assign prestage_narrow = narrow13(prestage_value);
+
+  // The fine operand u - 8 n13(u) lies between -4 and 7, so its low four bits carry it
+  assign fine_sign = prestage_value[3] ^ prestage_narrow[0];
+  assign fine_operand = {{9{fine_sign}}, fine_sign, prestage_value[2:0]};
 
   // Form the first operand, the centred band in the detection and the update operand after it
   always_comb begin
@@ -788,11 +809,17 @@ module had_lane
     if (detect_next) begin
       operand_a_next = centred;
     end else if (operand_window) begin
-      if (pass_dot || pass_accumulate) begin
+      if (pass_energy || pass_dot || pass_accumulate) begin
         operand_a_next = centred_sample;
       end
-      if (pass_gs_dot || pass_norm || pass_scale || pass_stored) begin
-        operand_a_next = narrow13(work_shifted_q);
+      if (pass_gs_dot || pass_norm || pass_coarse) begin
+        operand_a_next = prestage_narrow;
+      end
+      if (pass_fine) begin
+        operand_a_next = fine_operand;
+      end
+      if (pass_gs_sub || pass_scale) begin
+        operand_a_next = operand_scalar[12:0];
       end
     end
   end
@@ -805,11 +832,11 @@ module had_lane
       operand_a <= operand_a_next;
       operand_b <= '0;
       if (operand_window) begin
-        if (pass_accumulate || pass_gs_sub || pass_scale) begin
+        if (pass_accumulate) begin
           operand_b <= operand_scalar;
         end
-        if (pass_norm || pass_stored) begin
-          operand_b <= work_shifted_q;
+        if (pass_norm || pass_scale || pass_coarse || pass_fine) begin
+          operand_b <= prestage_value;
         end
       end
     end
@@ -824,18 +851,15 @@ module had_lane
     if (!rst_n) begin
       select_energy <= 1'b0;
       select_read <= 1'b0;
-      select_read_narrow <= 1'b0;
       read_lane <= '0;
     end else begin
-      select_energy <= energy_next;
-      select_read <= projection_next | (update_next & (pass_dot | pass_gs_dot));
-      select_read_narrow <= update_next & pass_gs_sub;
+      select_energy <= energy_next | (update_next & pass_energy);
+      select_read <= projection_next | (update_next & (pass_dot | pass_gs_dot | pass_gs_sub));
       read_lane <= frame_cycle_next[1:0];
     end
   end
 
-  // The subtraction multiplies g by n13 of an entry as it leaves the read register. The A port takes the entry's floor, and the
-  // multiplier's second stage adds g once more where the entry rounds up, so no rounding sits in front of the multiplier.
+  // Pick the entry of the cycle from the read register
   always_comb begin
     case (read_lane)
       2'd0: read_entry = read_q[15:0];
@@ -845,9 +869,7 @@ module had_lane
     endcase
   end
 
-  assign read_floor = read_entry[15:3];
-  assign read_round_up = read_entry[2] & ((|read_entry[1:0]) | read_entry[3]) & (read_entry[15:3] != 13'h0fff);
-  assign multiplier_a = select_read_narrow ? read_floor : operand_a;
+  // Take the B operand from the A register, the read entry or its own register
   assign multiplier_b = select_energy ? 16'(operand_a) : (select_read ? read_entry : operand_b);
 
   // Recode the B operand into eight radix-4 digits, each selecting 0, A or 2A and inverting it when negative. A row keeps its
@@ -858,7 +880,7 @@ module had_lane
       booth_one[k] = booth_triple[k][0] ^ booth_triple[k][1];
       booth_two[k] = (booth_triple[k] == 3'b011) | (booth_triple[k] == 3'b100);
       booth_negative[k] = booth_triple[k][2];
-      booth_selected[k] = booth_one[k] ? 15'(multiplier_a) : (booth_two[k] ? 15'(multiplier_a) << 1 : 15'd0);
+      booth_selected[k] = booth_one[k] ? 15'(operand_a) : (booth_two[k] ? 15'(operand_a) << 1 : 15'd0);
       booth_partial[k] = booth_selected[k] ^ {15{booth_negative[k]}};
       booth_row[k] = 29'({~booth_partial[k][14], booth_partial[k][13:0]}) << (2*k);
       if (k > 0) begin
@@ -885,17 +907,9 @@ module had_lane
     product_carry_q <= level4[1];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      correction_q <= 1'b0;
-    end else begin
-      correction_q <= select_read_narrow & read_round_up;
-    end
-  end
-
-  // Add the two rows and the rounding correction
+  // Add the two rows
   always_ff @(posedge clk) begin
-    product_q <= signed'(product_sum_q + product_carry_q + (correction_q ? 29'(signed'(operand_scalar)) : 29'd0));
+    product_q <= signed'(product_sum_q + product_carry_q);
   end
 
   // Lane output register
@@ -905,27 +919,30 @@ module had_lane
 
   // Add the sample term and the shift term into the power-step sums
   always_ff @(posedge clk) begin
-    unit_term_q <= update_last ? work_shifted : 28'sd0;
+    unit_term_q <= update_last ? work_shifted[27:0] : 28'sd0;
   end
 
   // A sum word arrives in the read register just as its two bands reach the adder
   assign sum_old = update_cycle[0] ? signed'(read_q[63:32]) : signed'(read_q[31:0]);
   assign sum_new = (update_first ? 32'sd0 : sum_old) + 32'(product_q) + 32'(unit_term_q);
 
-  // Round a sum, a correction or a scaled entry
-  assign round_valid = (pass_narrow | pass_gs_sub | pass_scale) & (update_cycle >= 8'd146) & (update_cycle <= 8'd161);
-  assign scale_exponent = signed'(operand_shift);
+  // Round a sum, a subtraction term, a scaled entry or a working entry on its way down. The scale's product enters shifted up
+  // by two, since its exponent h - 9 reaches 2.
+  assign round_valid = ((pass_narrow | pass_gs_sub | pass_scale) & (update_cycle >= 8'd146) & (update_cycle <= 8'd161))
+                     | (pass_renormalise & (update_cycle >= 8'd141) & (update_cycle <= 8'd156));
 
   always_comb begin
     round_input = 32'(product_q);
-    round_amount = 5'd8;
+    round_amount = operand_shift;
     if (pass_narrow) begin
       round_input = sum_old;
-      round_amount = operand_shift;
     end
     if (pass_scale) begin
       round_input = 32'(product_q) <<< 2;
-      round_amount = 5'(5'sd11 - scale_exponent);
+    end
+    if (pass_renormalise) begin
+      round_input = 32'(work_shifted);
+      round_amount = operand_shift[4] ? {1'b0, operand_shift[3:0]} : 5'd0;
     end
   end
 
@@ -945,14 +962,14 @@ module had_lane
 
   assign round_up = round_guard & (round_sticky | round_floor[0]);
 
-  // A floor clamped to 17 bits still saturates every result and difference as the full value would
+  // A floor clamped to 21 bits still saturates every result and difference as the full value would
   always_comb begin
-    round_clamped = round_floor[16:0];
-    if (round_floor > 32'sd65535) begin
-      round_clamped = 17'sd65535;
+    round_clamped = round_floor[20:0];
+    if (round_floor > 32'sd1048575) begin
+      round_clamped = 21'sd1048575;
     end
-    if (round_floor < -32'sd65536) begin
-      round_clamped = -17'sd65536;
+    if (round_floor < -32'sd1048576) begin
+      round_clamped = -21'sd1048576;
     end
   end
 
@@ -969,10 +986,11 @@ module had_lane
     round_up_q <= round_up;
   end
 
-  // Subtract from the working head, or take the rounded value
-  assign round_result = 18'(round_floor_q) + 18'(round_up_q);
-  assign round_difference = 18'(work_head) - 18'(round_floor_q) - 18'(round_up_q);
-  assign round_entry = saturate16(pass_gs_sub ? round_difference : round_result);
+  // Subtract from the working head, or take the rounded value. The difference adds the inverted floor and the inverted
+  // round-up bit, since -f - u = ~f + ~u for a single bit u.
+  assign round_base = pass_gs_sub ? 22'(work_head) : 22'sd0;
+  assign round_sum = round_base + (22'(round_floor_q) ^ {22{pass_gs_sub}}) + 22'(round_up_q ^ pass_gs_sub);
+  assign round_entry = pass_gs_sub ? saturate_work(round_sum) : WORK_BITS'(saturate16(round_sum));
 
   // Hold the newest result for the port and the report
   always_ff @(posedge clk or negedge rst_n) begin

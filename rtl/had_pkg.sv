@@ -40,17 +40,23 @@ package had_pkg;
   localparam logic [3:0] STEP_IDLE = 4'd0;
   localparam logic [3:0] STEP_DIVIDE = 4'd1;
   localparam logic [3:0] STEP_DIVIDE_WAIT = 4'd2;
-  localparam logic [3:0] STEP_SAMPLE_DOT = 4'd3;
-  localparam logic [3:0] STEP_SAMPLE_ACC = 4'd4;
-  localparam logic [3:0] STEP_NARROW = 4'd5;
-  localparam logic [3:0] STEP_GS_DOT = 4'd6;
-  localparam logic [3:0] STEP_GS_SUB = 4'd7;
-  localparam logic [3:0] STEP_NORM = 4'd8;
-  localparam logic [3:0] STEP_SCALE = 4'd9;
-  localparam logic [3:0] STEP_STORED_NORM = 4'd10;
-  localparam logic [3:0] STEP_DONE = 4'd11;
-  localparam logic [3:0] STEP_MEAN_SHIFT = 4'd12;
-  localparam logic [3:0] STEP_STORED_FINE = 4'd13;
+  localparam logic [3:0] STEP_SAMPLE_ENERGY = 4'd3;
+  localparam logic [3:0] STEP_SAMPLE_DOT = 4'd4;
+  localparam logic [3:0] STEP_SAMPLE_ACC = 4'd5;
+  localparam logic [3:0] STEP_NARROW = 4'd6;
+  localparam logic [3:0] STEP_GS_DOT = 4'd7;
+  localparam logic [3:0] STEP_GS_SUB = 4'd8;
+  localparam logic [3:0] STEP_NORM = 4'd9;
+  localparam logic [3:0] STEP_SCALE = 4'd10;
+  localparam logic [3:0] STEP_STORED_COARSE = 4'd11;
+  localparam logic [3:0] STEP_STORED_FINE = 4'd12;
+  localparam logic [3:0] STEP_DONE = 4'd13;
+
+  // Gram-Schmidt working entry
+  localparam int WORK_BITS = 20;
+
+  // swaps since the core reset before a line's reference may flag
+  localparam int ESTIMATES_BEFORE_FLAGS = 2;
 
   // broadcast timing in engine frame cycles
   localparam logic [7:0] BROADCAST_PASS_CYCLE = 8'd1;

@@ -10,8 +10,6 @@ module had_update_engine
   input  logic                           frame_step_start,
   input  logic                           frame_line_start,
   input  logic                           frame_swap,
-  input  logic                           frame_sample,
-  input  logic [4:0]                     frame_slot,
   input  logic [5:0]                     frame_step_samples,
   input  logic                           tree_valid,
   input  logic [3:0]                     tree_pass,
@@ -41,7 +39,6 @@ module had_update_engine
   localparam int VECTORS = 8;
   localparam logic [7:0] CYCLE_IDLE = 8'd255;
   localparam logic [3:0] UPDATE_TREE_PASS = 4'(PASS_UPDATE);
-  localparam logic [3:0] ENERGY_TREE_PASS = 4'(PASS_ENERGY);
 
   // Count the bits of the sample energy
   function automatic logic [5:0] bit_length(input logic [36:0] value);
@@ -74,37 +71,43 @@ module had_update_engine
   // Pass whose tree sum and reports come back
   logic [3:0] result_phase;
   logic [2:0] result_vector;
+  logic       result_first;
   logic       result_last;
   logic       result_current;
   logic       update_result;
 
-  // Scalars
+  // Sample weight
   logic signed [20:0] tree_floor17;
   logic               tree_up17;
   logic signed [15:0] w_value;
-  logic signed [20:0] tree_floor16;
-  logic               tree_up16;
-  logic signed [20:0] g_rounded;
-  logic signed [15:0] g_value;
-  logic signed [15:0] g_value_q;
-  logic [15:0]        y_floor;
-  logic               y_up;
-  logic [16:0]        y_rounded;
-  logic [15:0]        y16_value;
-  logic signed [4:0]  h_value;
-  logic [3:0]         shift_e;
-  logic [5:0]         energy_length;
-  logic [5:0]         sum_length [VECTORS];
-  logic [5:0]         gs_length;
-  logic [4:0]         narrow_shift;
-  logic [3:0]         renorm_shift;
-  logic [15:0]        scalar_value;
-  logic [4:0]         shift_value;
 
-  // Sample energy of the line
-  logic        frame_sample_q;
-  logic [4:0]  frame_slot_q;
-  logic [36:0] energy_run;
+  // Sample energy T and the shift exponent
+  logic [36:0] energy_sum;
+  logic [5:0]  energy_length;
+  logic [3:0]  shift_e;
+
+  // Gram-Schmidt coefficient, normalised one bit a cycle
+  logic        coefficient_negative;
+  logic [35:0] coefficient_magnitude;
+  logic [4:0]  coefficient_exponent;
+  logic        coefficient_guard;
+  logic        coefficient_sticky;
+  logic        coefficient_wide;
+  logic        coefficient_up;
+  logic [12:0] coefficient_rounded;
+  logic [11:0] coefficient_clamped;
+  logic [12:0] g_value;
+  logic [4:0]  subtract_shift;
+
+  // Norm scale of the working vector
+  logic [12:0] y_floor;
+  logic        y_up;
+  logic [13:0] y_rounded;
+  logic [11:0] y12_value;
+  logic [4:0]  scale_shift;
+
+  // Coarse stored norm
+  logic signed [PASS_SUM_BITS-1:0] coarse_norm;
 
   // Reciprocal square root in use
   logic       rsqrt_current;
@@ -113,14 +116,22 @@ module had_update_engine
   logic       scales_done;
 
   // Magnitude reports
-  logic [LANES-1:0]       report_valid_q;
-  logic [5:0]             report_q [LANES];
-  logic                   pair_valid;
-  logic [5:0]             pair_q [LANES/2];
-  logic                   length_valid;
-  logic [5:0]             length_max;
-  logic [5:0]             quad_low;
-  logic [5:0]             quad_high;
+  logic [LANES-1:0] report_valid_q;
+  logic [5:0]       report_q [LANES];
+  logic             pair_valid;
+  logic [5:0]       pair_q [LANES/2];
+  logic             length_valid;
+  logic [5:0]       length_max;
+  logic [5:0]       quad_low;
+  logic [5:0]       quad_high;
+  logic [5:0]       sum_length [VECTORS];
+  logic [5:0]       gs_length;
+  logic [4:0]       narrow_shift;
+  logic [4:0]       renorm_shift;
+
+  // Operands of the next pass
+  logic [15:0] scalar_value;
+  logic [4:0]  shift_value;
 
   // Broadcast copies, one per lane and kept apart so that each drives one lane
   (* keep = "true" *) logic [3:0]  copy_pass [LANES];
@@ -157,9 +168,12 @@ module had_update_engine
         phase_next = STEP_DIVIDE_WAIT;
       end
       STEP_DIVIDE_WAIT: begin
-        phase_next = STEP_SAMPLE_DOT;
+        phase_next = STEP_SAMPLE_ENERGY;
         sample_next = '0;
         vector_next = '0;
+      end
+      STEP_SAMPLE_ENERGY: begin
+        phase_next = STEP_SAMPLE_DOT;
       end
       STEP_SAMPLE_DOT: begin
         phase_next = STEP_SAMPLE_ACC;
@@ -171,6 +185,7 @@ module had_update_engine
           if (sample_last) begin
             phase_next = STEP_NARROW;
           end else begin
+            phase_next = STEP_SAMPLE_ENERGY;
             sample_next = sample_index + 5'd1;
           end
         end
@@ -190,9 +205,12 @@ module had_update_engine
         phase_next = STEP_SCALE;
       end
       STEP_SCALE: begin
-        phase_next = STEP_STORED_NORM;
+        phase_next = STEP_STORED_COARSE;
       end
-      STEP_STORED_NORM: begin
+      STEP_STORED_COARSE: begin
+        phase_next = STEP_STORED_FINE;
+      end
+      STEP_STORED_FINE: begin
         vector_next = vector_index + 3'd1;
         phase_next = (vector_index == 3'd7) ? STEP_DONE : STEP_NARROW;
       end
@@ -202,9 +220,6 @@ module had_update_engine
     endcase
   end
 
-  // Find the shift exponent of the power step from the sample energy
-  assign energy_length = bit_length(energy_run);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= STEP_IDLE;
@@ -212,7 +227,6 @@ module had_update_engine
       vector_index <= '0;
       other_index <= '0;
       samples <= '0;
-      shift_e <= '0;
     end else if (frame_start) begin
       if (frame_step_start) begin
         phase <= STEP_DIVIDE;
@@ -220,13 +234,6 @@ module had_update_engine
         vector_index <= '0;
         other_index <= '0;
         samples <= frame_step_samples;
-        if (energy_length >= 6'd37) begin
-          shift_e <= 4'd12;
-        end else if (energy_length > 6'd25) begin
-          shift_e <= 4'(energy_length - 6'd25);
-        end else begin
-          shift_e <= 4'd0;
-        end
       end else if (frame_line_start) begin
         phase <= STEP_IDLE;
       end else begin
@@ -245,6 +252,7 @@ module had_update_engine
     if (!rst_n) begin
       result_phase <= STEP_IDLE;
       result_vector <= '0;
+      result_first <= 1'b0;
       result_last <= 1'b0;
       result_current <= 1'b0;
     end else if (frame_start && frame_line_start) begin
@@ -252,6 +260,7 @@ module had_update_engine
     end else if (frame_cycle == RESULT_PASS_CYCLE) begin
       result_phase <= phase;
       result_vector <= vector_index;
+      result_first <= sample_index == 5'd0;
       result_last <= sample_last;
       result_current <= 1'b1;
     end
@@ -259,22 +268,9 @@ module had_update_engine
 
   assign update_result = tree_valid & (tree_pass == UPDATE_TREE_PASS) & result_current;
 
-  // Round the tree sums of the dot products
+  // Round the sample dot product to the weight
   assign tree_floor17 = 21'(tree_sum >>> 17);
   assign tree_up17 = tree_sum[16] & ((|tree_sum[15:0]) | tree_floor17[0]);
-  assign tree_floor16 = 21'(tree_sum >>> 16);
-  assign tree_up16 = tree_sum[15] & ((|tree_sum[14:0]) | tree_floor16[0]);
-  assign g_rounded = tree_floor16 + 21'(tree_up16);
-
-  always_comb begin
-    g_value = g_rounded[15:0];
-    if (g_rounded > 21'sd32767) begin
-      g_value = 16'sd32767;
-    end
-    if (g_rounded < -21'sd32768) begin
-      g_value = -16'sd32768;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (update_result && result_phase == STEP_SAMPLE_DOT) begin
@@ -282,7 +278,66 @@ module had_update_engine
     end
   end
 
-  // Send norms to the reciprocal square root
+  // Add up the sample energy passes of the line into T
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_sum <= '0;
+    end else if (update_result && result_phase == STEP_SAMPLE_ENERGY) begin
+      energy_sum <= (result_first ? 37'd0 : energy_sum) + 37'(tree_sum[30:0]);
+    end
+  end
+
+  // Take the shift exponent from T at every frame start. Only the last accumulations use it, and they come after the
+  // last sample energy pass.
+  assign energy_length = bit_length(energy_sum);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_e <= '0;
+    end else if (frame_start) begin
+      shift_e <= (energy_length > 6'd25) ? 4'(energy_length - 6'd25) : 4'd0;
+    end
+  end
+
+  // Narrow the Gram-Schmidt dot to a 13-bit coefficient, shifting its magnitude down until it fits 12 bits. Rounding
+  // half to even is symmetric, so the sign is put back afterwards.
+  assign coefficient_wide = |coefficient_magnitude[35:12];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coefficient_negative <= 1'b0;
+      coefficient_magnitude <= '0;
+      coefficient_exponent <= '0;
+      coefficient_guard <= 1'b0;
+      coefficient_sticky <= 1'b0;
+    end else if (update_result && result_phase == STEP_GS_DOT) begin
+      coefficient_negative <= tree_sum[PASS_SUM_BITS-1];
+      coefficient_magnitude <= tree_sum[PASS_SUM_BITS-1] ? 36'(-tree_sum) : 36'(tree_sum);
+      coefficient_exponent <= '0;
+      coefficient_guard <= 1'b0;
+      coefficient_sticky <= 1'b0;
+    end else if (coefficient_wide) begin
+      coefficient_magnitude <= coefficient_magnitude >> 1;
+      coefficient_exponent <= coefficient_exponent + 5'd1;
+      coefficient_guard <= coefficient_magnitude[0];
+      coefficient_sticky <= coefficient_sticky | coefficient_guard;
+    end
+  end
+
+  // A mantissa that rounds up to 4096 saturates to 4095 when positive and stays -4096 when negative
+  assign coefficient_up = coefficient_guard & (coefficient_sticky | coefficient_magnitude[0]);
+  assign coefficient_rounded = 13'(coefficient_magnitude[11:0]) + 13'(coefficient_up);
+  assign coefficient_clamped = coefficient_rounded[12] ? 12'd4095 : coefficient_rounded[11:0];
+  assign g_value = coefficient_negative ? 13'(-coefficient_rounded) : {1'b0, coefficient_clamped};
+  assign subtract_shift = 5'd27 - coefficient_exponent;
+
+  // Send norms to the reciprocal square root, 2n for the working vector and 8 n1 + n2 for a stored one
+  always_ff @(posedge clk) begin
+    if (update_result && result_phase == STEP_STORED_COARSE) begin
+      coarse_norm <= tree_sum;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsqrt_start <= 1'b0;
@@ -292,11 +347,15 @@ module had_update_engine
       rsqrt_vector <= '0;
     end else begin
       rsqrt_start <= 1'b0;
-      if (update_result && (result_phase == STEP_NORM || result_phase == STEP_STORED_NORM)) begin
+      if (update_result && (result_phase == STEP_NORM || result_phase == STEP_STORED_FINE)) begin
         rsqrt_start <= 1'b1;
-        rsqrt_x <= {1'b0, tree_sum, 1'b0};
+        if (result_phase == STEP_NORM) begin
+          rsqrt_x <= {1'b0, tree_sum, 1'b0};
+        end else begin
+          rsqrt_x <= 38'({coarse_norm, 3'b000}) + 38'(tree_sum);
+        end
         rsqrt_current <= 1'b1;
-        rsqrt_stored <= result_phase == STEP_STORED_NORM;
+        rsqrt_stored <= result_phase == STEP_STORED_FINE;
         rsqrt_vector <= result_vector;
       end else if (frame_start && frame_line_start) begin
         rsqrt_current <= 1'b0;
@@ -306,32 +365,27 @@ module had_update_engine
     end
   end
 
-  // Take the scale of the working vector, or the norm scale of a stored vector
-  assign y_floor = rsqrt_y[23:8];
-  assign y_up = rsqrt_y[7] & ((|rsqrt_y[6:0]) | y_floor[0]);
-  assign y_rounded = 17'(y_floor) + 17'(y_up);
-
-  always_ff @(posedge clk) begin
-    if (update_result && result_phase == STEP_GS_DOT) begin
-      g_value_q <= g_value;
-    end
-  end
+  // Take the 12-bit scale of the working vector, or the norm scale of a stored vector. The scale pass rounds its product
+  // shifted up by two, so its shift is 11 - h for the exponent h - 9.
+  assign y_floor = rsqrt_y[23:11];
+  assign y_up = rsqrt_y[10] & ((|rsqrt_y[9:0]) | y_floor[0]);
+  assign y_rounded = 14'(y_floor) + 14'(y_up);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      y16_value <= '0;
-      h_value <= '0;
+      y12_value <= '0;
+      scale_shift <= '0;
       scales_done <= 1'b0;
       next_scale_y <= {VECTORS{RESET_SCALE_Y}};
       next_scale_h <= {VECTORS{RESET_SCALE_H}};
     end else begin
       if (rsqrt_done && rsqrt_current && !rsqrt_stored) begin
-        y16_value <= (y_rounded > 17'd32767) ? 16'd32767 : y_rounded[15:0];
-        h_value <= rsqrt_h;
+        y12_value <= (y_rounded > 14'd4095) ? 12'd4095 : y_rounded[11:0];
+        scale_shift <= 5'(5'sd11 - rsqrt_h);
       end
       if (rsqrt_done && rsqrt_current && rsqrt_stored) begin
         next_scale_y[SCALE_BITS*rsqrt_vector +: SCALE_BITS] <= rsqrt_y;
-        next_scale_h[SCALE_EXP_BITS*rsqrt_vector +: SCALE_EXP_BITS] <= rsqrt_h;
+        next_scale_h[SCALE_EXP_BITS*rsqrt_vector +: SCALE_EXP_BITS] <= rsqrt_h + 5'sd1;
       end
       if (frame_start && frame_line_start) begin
         scales_done <= 1'b0;
@@ -343,23 +397,6 @@ module had_update_engine
 
   // The phase reaches done one frame after the last stored-vector norm, so completion counts frames and never depends on input timing.
   assign step_complete = (phase == STEP_DONE) & scales_done;
-
-  // Add up the energy of the line's sample pixels
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_sample_q <= 1'b0;
-      frame_slot_q <= '0;
-      energy_run <= '0;
-    end else begin
-      if (frame_start) begin
-        frame_sample_q <= frame_sample;
-        frame_slot_q <= frame_slot;
-      end
-      if (tree_valid && tree_pass == ENERGY_TREE_PASS && frame_sample_q) begin
-        energy_run <= ((frame_slot_q == 5'd0) ? 37'd0 : energy_run) + 37'(tree_sum[30:0]);
-      end
-    end
-  end
 
   // Take the largest bit length over the lanes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -396,9 +433,10 @@ module had_update_engine
     end
   end
 
-  // Derive the shifts of the next pass
+  // Derive the shifts of the next pass. The renormalisation sends t = 15 - Mg as a left shift, or with bit 4 set as a
+  // right shift by Mg - 15.
   assign narrow_shift = (sum_length[vector_index] > 6'd15) ? 5'(sum_length[vector_index] - 6'd15) : 5'd0;
-  assign renorm_shift = (gs_length < 6'd15) ? 4'(6'd15 - gs_length) : 4'd0;
+  assign renorm_shift = (gs_length > 6'd15) ? {1'b1, 4'(gs_length - 6'd15)} : {1'b0, 4'(6'd15 - gs_length)};
 
   always_comb begin
     scalar_value = '0;
@@ -412,14 +450,15 @@ module had_update_engine
         shift_value = narrow_shift;
       end
       STEP_GS_DOT, STEP_NORM: begin
-        shift_value = {1'b0, renorm_shift};
+        shift_value = renorm_shift;
       end
       STEP_GS_SUB: begin
-        scalar_value = g_value_q;
+        scalar_value = 16'(signed'(g_value));
+        shift_value = subtract_shift;
       end
       STEP_SCALE: begin
-        scalar_value = y16_value;
-        shift_value = h_value;
+        scalar_value = {4'd0, y12_value};
+        shift_value = scale_shift;
       end
       default: begin
         scalar_value = '0;
