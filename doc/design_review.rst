@@ -79,7 +79,7 @@ tests (``make model-test``) and the layout runs recorded in ``runs/``.
        change from 8 to 1 and hides anomalies from 1 to 8.
      - wrong results
      - The largest sample score is kept for every rank, and no pixel is
-       flagged before line 3 after a core reset.
+       flagged before line 5 after a core reset (D5).
      - bench ``anomaly`` (rank 8 to 1 to 8 across image starts, core reset
        before an anomaly in line 2)
    * - R9
@@ -150,12 +150,27 @@ tests (``make model-test``) and the layout runs recorded in ``runs/``.
        sample energy pass per sample.
      - model test ``power_step_sums`` (means and shift exponent)
    * - D5
-     - The first estimate is built from the reset basis, far from the data,
-       and its Gram matrix is up to about 10^-2 from identity. At rank 8 the
-       bright background of line 2 then scores zero, line 3's reference is
-       too small and line 3 flags background pixels (12 of 64 flat scenes).
+     - The first estimates are built from the reset basis, far from the
+       data, and their Gram matrices are up to about 6 x 10^-3 from
+       identity. At rank 8 the bright background of the line they score
+       then scores zero, the next line's reference is too small and it
+       flags background pixels (12 of 64 flat scenes with flags from line
+       3, 3 of 64 with flags from line 4).
      - wrong results
-     - A reference is valid only from a line scored with the second
-       estimate, so no pixel is flagged before line 4 after a core reset.
-     - model test ``flat_scene`` over seeds; bench ``anomaly`` and
+     - A reference is valid only from a line scored with the third
+       estimate, so no pixel is flagged before line 5 after a core reset.
+     - model test ``flat_scene`` over seeds 1 to 64; bench ``anomaly`` and
        ``workload``
+   * - D6
+     - The subtraction first used the stored vector rounded to 13 bits;
+       putting the coefficient on the 13-bit port as a mantissa with an
+       exponent instead was measured as no better (10 against 27 of 64
+       seeds within the old bounds). The remaining error comes from treating
+       the stored vectors as unit length, which they are to about
+       7 x 10^-4.
+     - degrades detection in the first lines
+     - None in this revision: with flags from the third estimate all 64
+       seeds pass. Dividing the coefficient by the measured squared length
+       would bring 59 of 64 within the old bounds and is listed as open.
+     - model test ``flat_scene`` (bounds per line stated in the model's
+       README)

@@ -138,14 +138,15 @@ A pixel is flagged when its line's reference is valid and
 
 where ``M`` is the threshold multiple of the frame and ``reference_R`` the
 reference for the frame's rank. The compare is exact. A line's reference is
-valid when the line it came from was scored entirely with the second or a
+valid when the line it came from was scored entirely with the third or a
 later estimate since the core reset, that is, its first pixel was scored
-after at least two swaps. The first estimate is built from the reset basis,
-whose vectors are far from the data, and its Gram-Schmidt leaves entries of
-the Gram matrix up to about ``10^-2`` from identity, enough to drive the
-scores of bright background pixels to zero at rank 8 and so to leave the
-next line a reference that is too small. After a core reset no pixel is
-flagged before line 4 of the stream (lines counted from 0 after the reset). Rank changes take effect at an
+after at least three swaps. The first estimates start from the reset basis,
+whose vectors are far from the data, and their Gram-Schmidt leaves entries
+of the Gram matrix up to about ``6 * 10^-3`` from identity (the third and
+later ones stay under ``10^-3``). That is enough to drive the scores of
+bright background pixels to zero at rank 8, which would leave the next line
+a reference that is too small. After a core reset no pixel is flagged
+before line 5 of the stream (lines counted from 0 after the reset). Rank changes take effect at an
 image start, and the reference for the new rank is always at hand, since all
 eight maxima are kept.
 
@@ -198,8 +199,8 @@ At the first pixel of every line, including the first line of an image:
 
 A line ends complete when its last pixel (pixel ``N - 1``) has been accepted.
 A new image that starts inside a line (a ``s_pix_tuser`` beat before the
-line's last pixel) discards the partial line. Its samples, band sums, sample
-energy and running maxima are dropped, the running step is abandoned, and the
+line's last pixel) discards the partial line. Its samples, band sums and
+running maxima are dropped, the running step is abandoned, and the
 active basis, means and the reference of the last complete line stay until
 the new image replaces them. When an image ends with a complete line, the
 step on that line runs during the next image's first line and is made active
@@ -235,7 +236,7 @@ adds these up over the line's samples into ``T`` (37 bits). Then
 
 ``e = min(12, max(0, bitlen(T) - 25))``
 
-and the last accumulation adds ``2^e u_k[b]`` to every sum. In real terms
+formed after the last sample energy pass, and the last accumulation adds ``2^e u_k[b]`` to every sum. In real terms
 ``a = 2^(e+17)``, about 1/256 to 1/128 of the samples' energy, never below
 ``2^17`` and at most ``2^29``. The energy of the pixels as the detection
 scored them would not serve, since the means active then may be far from
@@ -290,9 +291,10 @@ which is exact for ``t >= 0`` and rounds for ``t < 0``. The direction of
 =====================  ===================================================  =========================================
 pass                   lane operation                                       update engine
 =====================  ===================================================  =========================================
-Gram-Schmidt dot       product ``n13(v_k[b]) * u'_i[b]``                    ``g = sat(rne(d, 16), 16)``, Q5.11
-subtraction            ``v_k[b] = sat(v_k[b] - rne(g * n13(u'_i[b]), 8),    takes ``Mg``
-                       20)``
+Gram-Schmidt dot       product ``n13(v_k[b]) * u'_i[b]``                    ``sg = max(0, bitlen(abs(d)) - 12)``,
+                                                                            ``g = sat(rne(d, sg), 13)``
+subtraction            ``v_k[b] = sat(v_k[b] - rne(g * u'_i[b], 27 - sg),   takes ``Mg``
+                       20)``, with ``g`` on the 13-bit port
 norm                   product ``n13(v_k[b]) * v_k[b]``                     ``(y, h) = rsqrt(2n)``,
                                                                             ``y12 = min(rne(y, 11), 4095)``
 scale                  ``v_k[b] = sat(shift(y12 * v_k[b], h - 9), 16)``,    none
@@ -303,7 +305,10 @@ fine stored norm       product ``(u'_k[b] - 8 n13(u'_k[b])) * u'_k[b]``     ``n 
                                                                             norm scale ``(y_k, h_k) = (y, h + 1)``
 =====================  ===================================================  =========================================
 
-Here ``d``, ``n``, ``n1`` and ``n2`` are the tree sums of the pass. The norm
+Here ``d``, ``n``, ``n1`` and ``n2`` are the tree sums of the pass. The
+coefficient ``g`` is a 13-bit mantissa with the exponent ``sg``, so the
+subtraction keeps the full 16 bits of ``u'_i`` and the coefficient's
+relative precision of ``2^-12`` whatever its size. The norm
 pass measures in units of ``2^-27``, so ``2n`` has an even number of
 fractional bits, and the scale of a vector whose measured squared length is
 ``n 2^-27`` is ``y 2^(h-20)``. The scale pass keeps the full 16 bits of the

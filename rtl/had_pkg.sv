@@ -56,7 +56,7 @@ package had_pkg;
   localparam int WORK_BITS = 20;
 
   // swaps since the core reset before a line's reference may flag
-  localparam int ESTIMATES_BEFORE_FLAGS = 2;
+  localparam int ESTIMATES_BEFORE_FLAGS = 3;
 
   // broadcast timing in engine frame cycles
   localparam logic [7:0] BROADCAST_PASS_CYCLE = 8'd1;
