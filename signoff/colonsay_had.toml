@@ -4,10 +4,13 @@ include = "signoff/colonsay_had.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/final/colonsay_had"
+
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/final/colonsay_had.def"
-gds = "build/flow/final/colonsay_had.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -34,3 +37,46 @@ input_ns = [0.0, 2.143]
 output_ns = [0.0, 2.143]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_core to clk_cfg"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "s_pix_tdata[12]", "s_pix_tdata[13]", "s_pix_tdata[14]", "s_pix_tdata[15]", "s_pix_tdata[28]", "s_pix_tdata[29]", "s_pix_tdata[30]", "s_pix_tdata[31]"]
+reason = "bits above the widest register field and the pixel stream's padding bits above each 12-bit sample carry nothing"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
+modes = ["func"]
+reason = "core reset pin, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset_sync.first", "u_cfg_reset_sync.second"]
+modes = ["func"]
+reason = "register reset pin, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.send_req", "u_config.take_ack", "u_config.shadow_valid", "u_config.core_settle", "u_config.stretch_count"]
+reason = "four-phase request and acknowledge, shadow valid, the core-up flag and the stretched STATUS events, each a level into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.hold"]
+to = ["u_config.shadow_line_length", "u_config.shadow_rank", "u_config.shadow_threshold"]
+reason = "the holding register is stable while the request is up, and the shadow loads under the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+reason = "scan outputs carry no function in func mode; chain 7 ends in the clk_cfg domain after its lockup latch"
