@@ -10,6 +10,7 @@ package had_model_pkg;
   localparam int WORK_BITS = 20;
   localparam longint RESET_NORM_Y = 4194432;
   localparam int RESET_NORM_H = -2;
+  localparam int ESTIMATES_BEFORE_FLAGS = 3;
 
   typedef struct packed {
     bit [30:0] score;
@@ -582,9 +583,9 @@ package had_model_pkg;
         reference[r] = running_max[r];
         running_max[r] = 0;
       end
-      // Trust only a line scored with the second or a later estimate, since the first one is built from
-      // the reset basis and may leave bright background scoring near zero.
-      reference_valid = line_record.swaps >= 2;
+      // Trust only a line scored with the third or a later estimate, since the first two start from the
+      // reset basis and may leave bright background scoring near zero.
+      reference_valid = line_record.swaps >= ESTIMATES_BEFORE_FLAGS;
 
       // hand the samples to the next step
       previous_complete = 1;

@@ -31,6 +31,7 @@ module colonsay_had_tb;
     int line;
     int pixel;
     int stream_line;
+    bit anomaly;
     longint energy;
     longint scores[VECTORS];
   } pixel_info_t;
@@ -174,7 +175,9 @@ module colonsay_had_tb;
   int latency_max = 0;
   int flags_total = 0;
   int flags_by_line[int];
-  int flags_line_start = 3;
+  int anomaly_flags_by_line[int];
+  int anomaly_flags = 0;
+  int flags_line_start = 5;
   bit previous_ack = 0;
 
   // model candidates
@@ -210,7 +213,8 @@ module colonsay_had_tb;
       return;
     finished = 1;
     if (errors == 0) begin
-      $display("[%0d] %s: %0d scores compared, %0d flags", core_cycle, test_name, scores_taken, flags_total);
+      $display("[%0d] %s: %0d scores compared, %0d flags, %0d on anomalies", core_cycle, test_name, scores_taken,
+               flags_total, anomaly_flags);
       $display("BENCH PASS");
     end
     else begin
@@ -381,6 +385,7 @@ module colonsay_had_tb;
     info.line = info_line;
     info.pixel = info_pixel;
     info.stream_line = stream_line;
+    info.anomaly = offered.anomaly;
     info.energy = candidates[0].model.last_energy;
     for (int r = 0; r < VECTORS; r++)
       info.scores[r] = candidates[0].model.last_scores[r];
@@ -456,6 +461,7 @@ module colonsay_had_tb;
     logged.tuser = tuser;
     logged.tlast = tlast;
     logged.gap = 0;
+    logged.anomaly = 0;
     beat_log.push_back(logged);
     events_all = '1;
     events_any = '0;
@@ -692,15 +698,30 @@ module colonsay_had_tb;
         flags_by_line[info.stream_line]++;
       else
         flags_by_line[info.stream_line] = 1;
+      if (info.anomaly) begin
+        anomaly_flags++;
+        if (anomaly_flags_by_line.exists(info.stream_line))
+          anomaly_flags_by_line[info.stream_line]++;
+        else
+          anomaly_flags_by_line[info.stream_line] = 1;
+      end
       if (info.stream_line < ((inject == 16) ? 1000 : flags_line_start))
         error($sformatf("flag on line %0d after the core reset", info.stream_line));
     end
     if (tlast) begin
-      note($sformatf("line %0d (image %0d line %0d) scored, %0d flags", info.stream_line, info.image, info.line,
-                     flags_by_line.exists(info.stream_line) ? flags_by_line[info.stream_line] : 0));
+      note($sformatf("line %0d (image %0d line %0d) scored, %0d flags, %0d on anomalies", info.stream_line, info.image,
+                     info.line, flags_by_line.exists(info.stream_line) ? flags_by_line[info.stream_line] : 0,
+                     anomaly_flags_by_line.exists(info.stream_line) ? anomaly_flags_by_line[info.stream_line] : 0));
       report_lines();
       check_gram();
     end
+  endfunction
+
+  // Expect a flagged anomaly in every line from first to last since the core reset
+  function automatic void check_anomaly_flags(int first, int last);
+    for (int line = (inject == 22) ? first - 1 : first; line <= last; line++)
+      if (!anomaly_flags_by_line.exists(line))
+        error($sformatf("no anomaly flagged in line %0d after the core reset", line));
   endfunction
 
   function automatic void watch_scores();
@@ -1015,6 +1036,8 @@ module colonsay_had_tb;
     position = 0;
     discarded_beats = 0;
     stream_line = -1;
+    flags_by_line.delete();
+    anomaly_flags_by_line.delete();
     pixels_since_reset = 0;
     scores_since_reset = 0;
     have_last_pixel = 0;
@@ -1029,6 +1052,7 @@ module colonsay_had_tb;
     offered.tuser = 0;
     offered.tlast = 0;
     offered.gap = 0;
+    offered.anomaly = 0;
     offering = 1;
     s_pix_tvalid <= 1;
     s_pix_tdata <= offered.data;
@@ -1128,6 +1152,7 @@ module colonsay_had_tb;
       beat.tuser = 0;
       beat.tlast = 0;
       beat.gap = 0;
+      beat.anomaly = 0;
       beat_queue.push_back(beat);
     end
   endfunction
@@ -1190,18 +1215,18 @@ module colonsay_had_tb;
 
   task automatic test_workload();
     int anomalies[$];
-    watchdog_cycles = 6 * 256 * FRAME + 5000;
+    watchdog_cycles = 7 * 256 * FRAME + 5000;
     full_rate = 1;
     start_up();
     anomalies = '{40, 100, 170, 230};
-    for (int line = 0; line < 6; line++)
+    for (int line = 0; line < 7; line++)
       push_line(256, 256, SCENE_BACKGROUND, line == 0, (line >= 3) ? anomalies : none);
-    note("six lines of 256 pixels at full rate, anomalies from line 3");
+    note($sformatf("seven lines of 256 pixels at full rate, anomalies from line 3, flags from line %0d",
+                   flags_line_start));
     wait_sent();
     while (infos.size() > 0)
       @(posedge clk_core);
-    if (flags_total == 0)
-      error("no anomaly flagged");
+    check_anomaly_flags(flags_line_start, 6);
     if (scores_taken > 1)
       $display("FIGURE cycles_per_pixel %0d",
                (last_score_cycle - first_score_cycle + (scores_taken - 1) / 2) / (scores_taken - 1));
@@ -1215,37 +1240,41 @@ module colonsay_had_tb;
     int flags_before;
     int starts;
     longint base;
-    watchdog_cycles = 2400 * FRAME;
+    watchdog_cycles = 3400 * FRAME;
     start_up();
     anomalies = '{40, 100, 170, 230};
 
     // flags before the reset
-    note("three lines, then anomalies in line 3");
-    for (int line = 0; line < 3; line++)
-      push_line(256, 256, SCENE_BACKGROUND, line == 0, none);
+    note("five lines with anomalies in lines 3 and 4, then anomalies in line 5");
+    for (int line = 0; line < 5; line++)
+      push_line(256, 256, SCENE_BACKGROUND, line == 0, (line >= 3) ? anomalies : none);
     push_line(256, 60, SCENE_BACKGROUND, 0, '{20, 45});
-    wait_pixels(3 * 256 + 50);
+    wait_pixels(5 * 256 + 50);
     flags_before = flags_total;
     note($sformatf("%0d flags before the core reset", flags_before));
+    check_anomaly_flags(flags_line_start, 5);
 
-    // anomalies in lines 2 and 3 after a core reset
+    // anomalies in lines 2 to 5 after a core reset in line 5
     core_reset_pulse(20);
     base = pixels_done;
     push_discard(10);
-    for (int line = 0; line < 4; line++)
+    for (int line = 0; line < 6; line++)
       push_line(256, 256, SCENE_BACKGROUND, line == 0, (line >= 2) ? anomalies : none);
-    note("core reset, then four lines with anomalies in lines 2 and 3");
-    wait_pixels(base + 3 * 256 + 20);
+    note($sformatf("core reset, then six lines with anomalies in lines 2 to 5, flags from line %0d",
+                   flags_line_start));
+    wait_pixels(base + 5 * 256 + 20);
     cfg_write(2, 1);
-    wait_pixels(base + 4 * 256 - 2);
+    wait_pixels(base + 6 * 256 - 2);
+    check_anomaly_flags(flags_line_start, 5);
 
     // rank 8 to 1 and 1 to 8 at image starts
     note("image at rank 1, then an image at rank 8");
     push_line(256, 256, SCENE_BACKGROUND, 1, anomalies);
-    wait_pixels(base + 4 * 256 + 20);
+    wait_pixels(base + 6 * 256 + 20);
     cfg_write(2, 8);
     push_line(256, 100, SCENE_BACKGROUND, 1, '{40});
-    wait_pixels(base + 5 * 256 + 60);
+    wait_pixels(base + 7 * 256 + 60);
+    check_anomaly_flags(7, 7);
 
     // threshold 0 for a mid-line image
     cfg_write(2, 1);
@@ -1255,7 +1284,7 @@ module colonsay_had_tb;
     note("mid-line image at rank 1, threshold 0");
 
     // register reset held across the next image start
-    wait_pixels(base + 5 * 256 + 100 + 39);
+    wait_pixels(base + 7 * 256 + 100 + 39);
     starts = tuser_count;
     cfg_reset_assert();
     while (tuser_count == starts)
@@ -1263,10 +1292,8 @@ module colonsay_had_tb;
     note("image started while the register reset was held");
     wait_cfg_cycles(2);
     cfg_reset_release();
-    wait_pixels(base + 5 * 256 + 100 + 50);
+    wait_pixels(base + 7 * 256 + 100 + 50);
     read_status("after the image restarts");
-    if (flags_total == flags_before)
-      error("no anomaly flagged after the core reset");
     finish_run();
   endtask
 
@@ -1604,17 +1631,16 @@ module colonsay_had_tb;
   task automatic test_flat();
     int flat_flags;
     longint base;
-    watchdog_cycles = 1500 * FRAME;
+    watchdog_cycles = 2100 * FRAME;
     gram_strict = 1;
     residual_strict = 1;
     start_up();
     cfg_write(2, 1);
-    note("flat spectra at rank 1");
-    push_line(256, 256, SCENE_FLAT, 1, none);
-    push_line(256, 256, SCENE_FLAT, 0, none);
-    push_line(256, 256, SCENE_FLAT, 0, none);
+    note($sformatf("flat spectra at rank 1, flags possible from line %0d", flags_line_start));
+    for (int line = 0; line < 5; line++)
+      push_line(256, 256, SCENE_FLAT, line == 0, none);
     push_line(256, 64, SCENE_FLAT, 0, none);
-    wait_pixels(3 * 256 + 10);
+    wait_pixels(5 * 256 + 10);
     cfg_write(2, 8);
     note("flat spectra at rank 8");
     push_line(256, 64, SCENE_FLAT, 1, none);

@@ -15,6 +15,7 @@ package had_bench_pkg;
     logic tuser;
     logic tlast;
     int gap;
+    bit anomaly;
   } had_beat_t;
 
   typedef enum int {
@@ -117,6 +118,7 @@ package had_bench_pkg;
         beat[i].tuser = 0;
         beat[i].tlast = 0;
         beat[i].gap = 0;
+        beat[i].anomaly = (kind == SCENE_ANOMALY);
       end
     endfunction
   endclass

@@ -65,14 +65,16 @@ module stream_rules;
     drain(count, flags, tusers, tlasts);
     check(count == 0 && events == 0, $sformatf("%0d scores and events %b before the first tuser", count, events));
 
-    // first image, four lines
-    $display("stream_rules: four lines of 256 pixels");
-    for (int line = 0; line < 4; line++) begin
+    // first image, five lines
+    $display("stream_rules: five lines of 256 pixels");
+    for (int line = 0; line < 5; line++) begin
       events = send_background(256, line == 0, 255 - late_tlast, 256, 8);
       check(events == 0, $sformatf("line %0d: events %b", line, events));
+      if (line == 3)
+        check(!model.reference_valid, "the reference of line 3, scored with the second estimate, is valid");
     end
     drain(count, flags, tusers, tlasts);
-    check(count == 1024 && tusers == 1 && tlasts == 4, $sformatf("%0d scores, %0d tuser, %0d tlast", count, tusers, tlasts));
+    check(count == 1280 && tusers == 1 && tlasts == 5, $sformatf("%0d scores, %0d tuser, %0d tlast", count, tusers, tlasts));
     check(flags == 0, $sformatf("%0d background pixels flagged", flags));
     check(!model.lines[0].estimated && !model.lines[1].estimated && model.lines[2].estimated,
           "the first estimate is not active from line 2");
@@ -80,11 +82,12 @@ module stream_rules;
     check(!model.lines[0].step_ran && model.lines[1].step_ran, "the first step does not run in line 1");
     check(model.lines[1].step_needed == 235 && model.lines[1].update_passes == 232,
           $sformatf("step needs %0d frames and made %0d passes", model.lines[1].step_needed, model.lines[1].update_passes));
-    check(model.lines[2].swaps == 1 && model.lines[3].swaps == 2, "lines 2 and 3 are not scored with estimates 1 and 2");
-    check(model.reference_valid, "the reference of line 3 is not valid");
+    check(model.lines[2].swaps == 1 && model.lines[3].swaps == 2 && model.lines[4].swaps == 3,
+          "lines 2 to 4 are not scored with estimates 1 to 3");
+    check(model.reference_valid, "the reference of line 4 is not valid");
 
-    // an anomaly in line 4 is flagged
-    $display("stream_rules: anomaly in line 4");
+    // an anomaly in line 5 is flagged
+    $display("stream_rules: anomaly in line 5");
     for (int p = 0; p < 256; p++) begin
       background(x);
       if (p == 77)
@@ -92,7 +95,7 @@ module stream_rules;
           x[b] = x[b] + 1000;
       void'(send_pixel(model, x, 0, p == 255, 256, 8, 8'h18));
       void'(model.pop_result(result));
-      check(result.flag == (p == 77), $sformatf("line 4 pixel %0d: flag %0d, score %0d, reference %0d", p, result.flag,
+      check(result.flag == (p == 77), $sformatf("line 5 pixel %0d: flag %0d, score %0d, reference %0d", p, result.flag,
                                                 result.score, model.reference[7]));
     end
 
@@ -164,13 +167,13 @@ module stream_rules;
     end
     drain(count, flags, tusers, tlasts);
 
-    // reset: no flag before line 4, rank taken at the image start
-    $display("stream_rules: core reset inside a line, then an anomaly in lines 0 to 4");
+    // reset: no flag before line 5, rank taken at the image start
+    $display("stream_rules: core reset inside a line, then an anomaly in lines 0 to 5");
     void'(send_background(50, 0, -1, 256, 8));
     model.reset();
     check(model.results.size() == 0, "reset keeps scores");
     first = model.lines.size();
-    for (int line = 0; line < 5; line++)
+    for (int line = 0; line < 6; line++)
       for (int p = 0; p < 256; p++) begin
         background(x);
         if (p == 40)
@@ -178,14 +181,15 @@ module stream_rules;
             x[b] = (b < 64) ? 4095 : 0;
         void'(send_pixel(model, x, line == 0 && p == 0, p == 255, 256, 2, 8'h18));
         void'(model.pop_result(result));
-        if (line < 4)
+        if (line < 5)
           check(!result.flag, $sformatf("line %0d pixel %0d flagged after a reset", line, p));
         else
-          check(result.flag == (p == 40), $sformatf("line 4 pixel %0d: flag %0d, score %0d, reference %0d", p, result.flag,
+          check(result.flag == (p == 40), $sformatf("line 5 pixel %0d: flag %0d, score %0d, reference %0d", p, result.flag,
                                                     result.score, model.reference[1]));
       end
     check(model.rank == 2, "rank not taken from the tuser beat");
-    check(model.lines[first + 2].swaps == 1 && model.lines[first + 3].swaps == 2, "swaps not counted from the core reset");
+    check(model.lines[first + 2].swaps == 1 && model.lines[first + 3].swaps == 2 && model.lines[first + 4].swaps == 3,
+          "swaps not counted from the core reset");
 
     check(model.format_errors == 0, "a value left its format");
     finish_test("stream_rules");
