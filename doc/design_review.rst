@@ -162,15 +162,29 @@ tests (``make model-test``) and the layout runs recorded in ``runs/``.
      - model test ``flat_scene`` over seeds 1 to 64; bench ``anomaly`` and
        ``workload``
    * - D6
-     - The subtraction first used the stored vector rounded to 13 bits;
-       putting the coefficient on the 13-bit port as a mantissa with an
-       exponent instead was measured as no better (10 against 27 of 64
-       seeds within the old bounds). The remaining error comes from treating
-       the stored vectors as unit length, which they are to about
-       7 x 10^-4.
-     - degrades detection in the first lines
-     - None in this revision: with flags from the third estimate all 64
-       seeds pass. Dividing the coefficient by the measured squared length
-       would bring 59 of 64 within the old bounds and is listed as open.
-     - model test ``flat_scene`` (bounds per line stated in the model's
-       README)
+     - With a 13 x 16 lane multiplier the Gram-Schmidt dot and subtraction
+       round one operand to 13 bits, and the stored vectors of a background
+       with two or three strong directions end up to 6.6 x 10^-3 from
+       orthogonal. Bright background pixels (E about 2 x 10^7) then score up
+       to 2 x 10^-3 E above their exact residual against the stored basis.
+     - wrong results
+     - The lane multiplier is 16 x 16, so every product of the update is
+       exact, the coefficient is a 16-bit mantissa with an exponent, and
+       each vector from the second on gets a second dot and subtraction
+       against the first. Measured: Gram entries under 2.5 x 10^-4 from
+       the third estimate, scores within 3 x 10^-5 E on the two-direction
+       scene. The step takes 17m + 105 frames, 241 at 256 pixels.
+     - model tests ``seeded_basis``, ``flat_scene`` and ``stream_rules``
+   * - D7
+     - On backgrounds with two or three strong directions that change from
+       line to line, background pixels are still flagged from line 5 on (up
+       to 100 of 256 in a line). The exact residual against the stored
+       basis flags as many, and so does an ideal Gram-Schmidt: the estimated
+       subspace itself misses part of the background, since one power step a
+       line on 8 to 32 samples converges slowly for a weak direction, and the
+       threshold is 1.5 times the largest sample residual of one line.
+     - degrades detection on such scenes
+     - None in this revision. The shift of the power step, the number of
+       samples a line and the threshold rule are the candidates, and each
+       changes the algorithm of the requirements' reference.
+     - model test ``stream_rules`` (listed as a known miss)

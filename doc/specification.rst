@@ -36,7 +36,7 @@ beats ``8l`` to ``8l+7``. Every lane assembles its slice of the pixel, centres
 it by the active band means and runs the pixel's frame.
 
 A frame takes 160 ``clk_core`` cycles and has ten passes of 16 cycles. In
-every cycle each lane makes one signed 13 x 16 bit product, and the
+every cycle each lane makes one signed 16 x 16 bit product, and the
 reduction tree adds the eight lanes' products. The tree accumulates the 16
 cycles of a pass into one exact sum.
 
@@ -64,9 +64,9 @@ sample x                       12-bit unsigned
 band mean                      12-bit unsigned
 centred value c                13-bit signed, x minus the mean
 basis entry u                  16-bit signed, Q1.15 (one is 32768, saturated to 32767)
-lane product                   29-bit signed (13-bit signed times 16-bit signed)
-tree sum of one cycle          32-bit signed
-pass sum                       36-bit signed, exact
+lane product                   32-bit signed (16-bit signed times 16-bit signed)
+tree sum of one cycle          35-bit signed
+pass sum                       39-bit signed, exact (36 bits for the detection)
 power-step sum V               32-bit signed, exact
 Gram-Schmidt working entry     20-bit signed
 E                              31-bit unsigned
@@ -82,8 +82,7 @@ Every narrowing rounds half to even. ``rne(v, n)`` is the integer nearest to
 ``v / 2^n`` for a signed integer ``v`` and ``n >= 0``, with ties to the even
 integer. For ``n = 0`` it returns ``v``. ``shift(v, t)`` is ``v * 2^t`` for
 ``t >= 0`` and ``rne(v, -t)`` for ``t < 0``. ``sat(v, w)`` clamps ``v`` to the
-range of a ``w``-bit signed integer. ``n13(v) = sat(rne(v, 3), 13)`` narrows a
-Q1.15 value to the 13-bit port as Q1.12. ``bitlen(v)`` is the number of bits
+range of a ``w``-bit signed integer. ``bitlen(v)`` is the number of bits
 of the unsigned integer ``v`` (0 for 0).
 
 Detection
@@ -142,8 +141,8 @@ valid when the line it came from was scored entirely with the third or a
 later estimate since the core reset, that is, its first pixel was scored
 after at least three swaps. The first estimates start from the reset basis,
 whose vectors are far from the data, and their Gram-Schmidt leaves entries
-of the Gram matrix up to about ``6 * 10^-3`` from identity (the third and
-later ones stay under ``10^-3``). That is enough to drive the scores of
+of the Gram matrix up to about ``2 * 10^-3`` from identity (the third and
+later ones stay under about ``3 * 10^-4``). That is enough to drive the scores of
 bright background pixels to zero at rank 8, which would leave the next line
 a reference that is too small. After a core reset no pixel is flagged
 before line 5 of the stream (lines counted from 0 after the reset). Rank changes take effect at an
@@ -170,23 +169,26 @@ step index s                         pass
 2 + 17j (j < m)                      sample energy of sample j
 3 + 17j + 2k (k < 8)                 sample dot product, sample j with vector k
 4 + 17j + 2k                         sample accumulation, sample j into sum k
-G + k^2 + 4k, with G = 2 + 17m       narrowing of sum k into vector k of the new basis
+G + k^2 + 3k + 2 max(0, k - 1),      narrowing of sum k into vector k of the new basis
+with G = 2 + 17m
 then for i = 0 .. k-1                Gram-Schmidt dot of vector k with vector i,
                                      then subtraction of vector i from vector k
+then, for k >= 1                     a second dot and subtraction against vector 0
 then                                 norm of vector k, scale of vector k,
-                                     coarse and fine stored-vector norm of vector k
+                                     stored-vector norm of vector k
 ===================================  ====================================================
 
-Vector ``k`` takes ``2k + 5`` passes, so Gram-Schmidt with the norms takes
-96 passes at any rank, and the last pass falls on step index
-``G + 95 = 17m + 97``. The update engine has the last stored-vector norm's
-scale during the following frame (step index ``17m + 98``), and the step
+Vector 0 takes 4 passes and vector ``k >= 1`` takes ``2k + 6``, so
+Gram-Schmidt with the norms takes 102 passes at any rank, and the last pass
+falls on step index ``G + 101 = 17m + 103``. The update engine has the last
+stored-vector norm's scale during the following frame (step index
+``17m + 104``), and the step
 counts as complete once that frame has started, whatever the input timing,
 so that the result never depends on gaps in the pixel stream. A step is
 therefore complete at the end of line ``L+1`` exactly when
-``N(L+1) >= 17m + 99``, where ``N(L+1)`` is the length of line ``L+1``. For
+``N(L+1) >= 17m + 105``, where ``N(L+1)`` is the length of line ``L+1``. For
 lines of equal length this holds from 256 pixels up
-(``17 * 8 + 99 = 235``), so the update uses at most 92% of a line's
+(``17 * 8 + 105 = 241``), so the update uses at most 94% of a line's
 frames.
 
 At the first pixel of every line, including the first line of an image:
@@ -246,8 +248,8 @@ Sample dot product and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sample dot product of sample ``j`` with vector ``k`` gives the tree sum
-``d = sum over b of cs_j[b] u_k[b]`` (lane operands ``cs_j[b]`` on the 13-bit
-port and the active ``u_k[b]`` on the 16-bit port). The update engine narrows
+``d = sum over b of cs_j[b] u_k[b]`` (lane operands ``cs_j[b]``, sign-extended,
+and the active ``u_k[b]``). The update engine narrows
 it by a fixed shift so that 32 products fit 31 bits:
 
 ``w = rne(d, 17)``  (at most 11,583 in magnitude)
@@ -275,47 +277,47 @@ Gram-Schmidt
 ~~~~~~~~~~~~
 
 Vector ``k`` is then orthogonalised against the finished vectors
-``u'_0 .. u'_{k-1}`` of the new basis in modified Gram-Schmidt order, and
-normalised. Each lane holds its sixteen entries of ``v_k`` in a working
-register of 20-bit signed entries, so that a subtraction never saturates.
-The narrowing and every subtraction report the bit length of the largest new
-magnitude in each lane, and the update engine takes the largest over the
-lanes as ``Mg``. Before a Gram-Schmidt dot and before the norm, every lane
-renormalises the working vector in place to 16 bits:
+``u'_0 .. u'_{k-1}`` of the new basis in modified Gram-Schmidt order, once
+more against ``u'_0``, and normalised. Each lane holds its sixteen entries
+of ``v_k`` in a working register of 20-bit signed entries, so that a
+subtraction never saturates. The narrowing and every subtraction report the
+bit length of the largest new magnitude in each lane, and the update engine
+takes the largest over the lanes as ``Mg``. Before a Gram-Schmidt dot and
+before the norm, every lane renormalises the working vector in place to 16
+bits:
 
 ``v_k[b] = sat(shift(v_k[b], t), 16)`` with ``t = 15 - Mg``
 
 which is exact for ``t >= 0`` and rounds for ``t < 0``. The direction of
-``v_k`` is all that matters until the scale pass.
+``v_k`` is all that matters until the scale pass. Both multiplier ports are
+16 bits wide, so every product of the update is exact.
 
 =====================  ===================================================  =========================================
 pass                   lane operation                                       update engine
 =====================  ===================================================  =========================================
-Gram-Schmidt dot       product ``n13(v_k[b]) * u'_i[b]``                    ``sg = max(0, bitlen(abs(d)) - 12)``,
-                                                                            ``g = sat(rne(d, sg), 13)``
-subtraction            ``v_k[b] = sat(v_k[b] - rne(g * u'_i[b], 27 - sg),   takes ``Mg``
-                       20)``, with ``g`` on the 13-bit port
-norm                   product ``n13(v_k[b]) * v_k[b]``                     ``(y, h) = rsqrt(2n)``,
-                                                                            ``y12 = min(rne(y, 11), 4095)``
-scale                  ``v_k[b] = sat(shift(y12 * v_k[b], h - 9), 16)``,    none
-                       with ``y12`` on the 13-bit port; this is ``u'_k``
-coarse stored norm     product ``n13(u'_k[b]) * u'_k[b]``                   keeps ``n1``
-fine stored norm       product ``(u'_k[b] - 8 n13(u'_k[b])) * u'_k[b]``     ``n = 8 n1 + n2``, exactly the sum of
-                                                                            ``u'_k[b]^2``; ``(y, h) = rsqrt(n)``,
-                                                                            norm scale ``(y_k, h_k) = (y, h + 1)``
+Gram-Schmidt dot       product ``v_k[b] * u'_i[b]``                         ``sg = max(0, bitlen(abs(d)) - 15)``,
+                                                                            ``g = sat(rne(d, sg), 16)``
+subtraction            ``v_k[b] = sat(v_k[b] - rne(g * u'_i[b], 30 - sg),   takes ``Mg``
+                       20)``
+norm                   product ``v_k[b] * v_k[b]``                          ``(y, h) = rsqrt(n)``,
+                                                                            ``y16 = min(rne(y, 8), 32767)``
+scale                  ``v_k[b] = sat(shift(y16 * v_k[b], h - 11), 16)``,   none
+                       which is ``u'_k``
+stored-vector norm     product ``u'_k[b] * u'_k[b]``                        ``(y, h) = rsqrt(n)``, norm scale
+                                                                            ``(y_k, h_k) = (y, h + 1)``
 =====================  ===================================================  =========================================
 
-Here ``d``, ``n``, ``n1`` and ``n2`` are the tree sums of the pass. The
-coefficient ``g`` is a 13-bit mantissa with the exponent ``sg``, so the
-subtraction keeps the full 16 bits of ``u'_i`` and the coefficient's
-relative precision of ``2^-12`` whatever its size. The norm
-pass measures in units of ``2^-27``, so ``2n`` has an even number of
-fractional bits, and the scale of a vector whose measured squared length is
-``n 2^-27`` is ``y 2^(h-20)``. The scale pass keeps the full 16 bits of the
-direction and takes the 12-bit scale on the other port, so a vector's length
-is only known to about ``2^-12``, and the stored-vector norm measures it
-exactly (in units of ``2^-30``, hence ``h + 1``). The fine pass's operand
-``u' - 8 n13(u')`` lies between -4 and 7.
+Here ``d`` and ``n`` are the tree sums of the pass, in units of ``2^-30``.
+The coefficient ``g`` is a 16-bit mantissa with the exponent ``sg``, so
+``rne(g * u'_i[b], 30 - sg)`` is the projection ``(v . u'_i) u'_i`` in the
+working register's units. A vector whose squared length is ``n 2^-30`` has
+the scale ``y 2^(h-19)``, that is ``y16 2^(h-11)``. The norm is below
+``2^37``, so the pass sums of the update need 39 bits. The second sweep
+against ``u'_0`` removes what the first left along the strongest direction,
+where the coefficient is largest. It brings the stored vectors within about
+``10^-4`` of orthogonal from the third estimate on, and scores within about
+``3 * 10^-5 E`` of the exact residual against the stored basis, against
+``2 * 10^-3 E`` with a 13-bit port.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -360,8 +362,8 @@ After a core reset every lane's active basis holds, in vector ``k``, the
 value 32767 at the first band of lane ``k`` (global band ``16k``) and zero
 elsewhere, whatever the rank. The means are zero, the norm scales are those
 of this basis (``rsqrt(32767^2)`` with one added to its exponent, that is
-``y = 4194432`` and ``h = -2``, the value the stored-vector norm passes
-measure), the reference is invalid and no step runs. The lanes
+``y = 4194432`` and ``h = -2``, the value the stored-vector norm pass
+measures), the reference is invalid and no step runs. The lanes
 write this basis into the SRAM before the core accepts its first beat.
 
 Lane memory
@@ -416,7 +418,7 @@ Gram-Schmidt dot       u'_i (new buffer) at 142, 146, 150, 154        none
 subtraction            u'_i (new buffer) at 142, 146, 150, 154        none
 norm                   none                                           none
 scale                  none                                           u'_k words 0 to 3 at 164 to 167
-stored norms           none                                           none
+stored-vector norm     none                                           none
 sample write           none                                           3 words, any free cycle
 =====================  =============================================  ===============================
 
