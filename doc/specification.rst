@@ -142,7 +142,7 @@ later estimate since the core reset, that is, its first pixel was scored
 after at least three swaps. The first estimates start from the reset basis,
 whose vectors are far from the data, and their Gram-Schmidt leaves entries
 of the Gram matrix up to about ``2 * 10^-3`` from identity (the third and
-later ones stay under about ``3 * 10^-4``). That is enough to drive the scores of
+later ones stay under about ``10^-3``, with a median near ``10^-4``). That is enough to drive the scores of
 bright background pixels to zero at rank 8, which would leave the next line
 a reference that is too small. After a core reset no pixel is flagged
 before line 5 of the stream (lines counted from 0 after the reset). Rank changes take effect at an
@@ -315,9 +315,9 @@ the scale ``y 2^(h-19)``, that is ``y16 2^(h-11)``. The norm is below
 ``2^37``, so the pass sums of the update need 39 bits. The second sweep
 against ``u'_0`` removes what the first left along the strongest direction,
 where the coefficient is largest. It brings the stored vectors within about
-``10^-4`` of orthogonal from the third estimate on, and scores within about
-``3 * 10^-5 E`` of the exact residual against the stored basis, against
-``2 * 10^-3 E`` with a 13-bit port.
+``10^-3`` of orthogonal from the third estimate on (median about ``10^-4``),
+and scores within about ``3 * 10^-5 E`` of the exact residual against the
+stored basis, against ``2 * 10^-3 E`` with a 13-bit port.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -48,8 +48,7 @@ package had_model_pkg;
     PASS_SUBTRACT,
     PASS_NORM,
     PASS_SCALE,
-    PASS_STORED_NORM,
-    PASS_STORED_NORM_FINE
+    PASS_STORED_NORM
   } had_pass_e;
 
   // Faults a test can switch on to see its checks fail
@@ -93,10 +92,6 @@ package had_model_pkg;
     if (v < low)
       return low;
     return v;
-  endfunction
-
-  function automatic longint n13(longint v);
-    return sat(rne(v, 3), 13);
   endfunction
 
   function automatic int bitlen(longint v);
@@ -185,6 +180,11 @@ package had_model_pkg;
     end
   endfunction
 
+  // First Gram-Schmidt pass of vector k, counted from G = 2 + 17m
+  function automatic int gram_schmidt_start(int k);
+    return k * k + 3 * k + 2 * ((k > 1) ? k - 1 : 0);
+  endfunction
+
   // Update pass of step index s for a step on m samples
   function automatic had_pass_e step_pass(int s, int m, output int j, output int k, output int i);
     int offset;
@@ -206,31 +206,34 @@ package had_model_pkg;
       return ((offset - 1) % 2 == 0) ? PASS_SAMPLE_DOT : PASS_SAMPLE_ACCUMULATE;
     end
 
-    // Gram-Schmidt passes, vector k from k^2 + 4k on
+    // Gram-Schmidt passes, 102 in all
     offset = s - (2 + 17 * m);
-    if (offset >= VECTORS * VECTORS + 4 * VECTORS)
+    if (offset >= gram_schmidt_start(VECTORS))
       return PASS_IDLE;
-    while (offset >= (k + 1) * (k + 1) + 4 * (k + 1))
+    while (offset >= gram_schmidt_start(k + 1))
       k++;
-    offset = offset - (k * k + 4 * k);
+    offset = offset - gram_schmidt_start(k);
     if (offset == 0)
       return PASS_NARROW;
-    if (offset <= 2 * k) begin
+
+    // first sweep over u'_0 .. u'_{k-1}, then u'_0 once more
+    if (offset <= 2 * k + ((k > 0) ? 2 : 0)) begin
       i = (offset - 1) / 2;
+      if (i >= k)
+        i = 0;
       return ((offset - 1) % 2 == 0) ? PASS_GS_DOT : PASS_SUBTRACT;
     end
-    if (offset == 2 * k + 1)
+    offset = offset - 2 * k - ((k > 0) ? 2 : 0);
+    if (offset == 1)
       return PASS_NORM;
-    if (offset == 2 * k + 2)
+    if (offset == 2)
       return PASS_SCALE;
-    if (offset == 2 * k + 3)
-      return PASS_STORED_NORM;
-    return PASS_STORED_NORM_FINE;
+    return PASS_STORED_NORM;
   endfunction
 
-  // Frames of the step's line that must have started, the last at step index 17m + 98
+  // Frames of the step's line that must have started, the last at step index 17m + 104
   function automatic int step_frames_needed(int m);
-    return 17 * m + 99;
+    return 17 * m + 105;
   endfunction
 
   class had_model #(int LANES = 8);
@@ -299,9 +302,8 @@ package had_model_pkg;
     int new_basis[VECTORS][BANDS];
     int work[BANDS];
     int work_length;
-    longint scale_y12;
+    longint scale_y16;
     int scale_h;
-    longint coarse_norm;
     longint new_norm_y[VECTORS];
     int new_norm_h[VECTORS];
 
@@ -424,9 +426,8 @@ package had_model_pkg;
       step_exponent = 0;
       sample_energy = 0;
       step_energy = 0;
-      scale_y12 = 0;
+      scale_y16 = 0;
       scale_h = 0;
-      coarse_norm = 0;
       work_length = 0;
       frame_pass = PASS_IDLE;
       frame_sample = 0;
@@ -693,8 +694,7 @@ package had_model_pkg;
         PASS_SUBTRACT: subtract(i);
         PASS_NORM: norm();
         PASS_SCALE: scale(k);
-        PASS_STORED_NORM: stored_norm_coarse(k);
-        PASS_STORED_NORM_FINE: stored_norm_fine(k);
+        PASS_STORED_NORM: stored_norm(k);
         default: ;
       endcase
       if (pass != PASS_IDLE && pass != PASS_DIVIDE)
@@ -791,19 +791,21 @@ package had_model_pkg;
       renormalise();
       d = 0;
       for (int b = 0; b < BANDS; b++)
-        d += n13(longint'(work[b])) * new_basis[i][b];
+        d += longint'(work[b]) * new_basis[i][b];
+      if (!fits_signed(d, 39))
+        report_format("d", d);
 
-      // Keep 13 bits of d. A mantissa that rounds up to 4096 saturates to 4095, which is intended.
-      coefficient_exponent = bitlen(magnitude(d)) - 12;
+      // Keep 16 bits of d. A mantissa that rounds up to 32768 saturates to 32767, which is intended.
+      coefficient_exponent = bitlen(magnitude(d)) - 15;
       if (coefficient_exponent < 0)
         coefficient_exponent = 0;
-      coefficient = sat(rne(d, coefficient_exponent), 13);
+      coefficient = sat(rne(d, coefficient_exponent), 16);
     endfunction
 
     function void subtract(int i);
       longint v;
       for (int b = 0; b < BANDS; b++) begin
-        v = longint'(work[b]) - rne(coefficient * new_basis[i][b], 27 - coefficient_exponent);
+        v = longint'(work[b]) - rne(coefficient * new_basis[i][b], 30 - coefficient_exponent);
         if (!fits_signed(v, WORK_BITS))
           report_format("v", v);
         work[b] = int'(sat(v, (fault == FAULT_WORK_16) ? 16 : WORK_BITS));
@@ -818,37 +820,31 @@ package had_model_pkg;
       renormalise();
       n = 0;
       for (int b = 0; b < BANDS; b++)
-        n += n13(longint'(work[b])) * work[b];
-      rsqrt(2 * n, y, h);
-      scale_y12 = rne(y, 11);
-      if (scale_y12 > 4095)
-        scale_y12 = 4095;
+        n += longint'(work[b]) * work[b];
+      if (n >= (64'sd1 <<< 37))
+        report_format("n", n);
+      rsqrt(n, y, h);
+      scale_y16 = rne(y, 8);
+      if (scale_y16 > 32767)
+        scale_y16 = 32767;
       scale_h = h;
     endfunction
 
     function void scale(int k);
       for (int b = 0; b < BANDS; b++) begin
-        work[b] = int'(sat(shift(longint'(work[b]) * scale_y12, scale_h - 9), 16));
+        work[b] = int'(sat(shift(longint'(work[b]) * scale_y16, scale_h - 11), 16));
         new_basis[k][b] = work[b];
       end
     endfunction
 
-    function void stored_norm_coarse(int k);
-      coarse_norm = 0;
-      for (int b = 0; b < BANDS; b++)
-        coarse_norm += n13(longint'(new_basis[k][b])) * new_basis[k][b];
-    endfunction
-
-    // Add the remainder of each entry to the coarse norm, which gives the exact squared length
-    function void stored_norm_fine(int k);
-      longint fine;
+    // Take h + 1 since the score shifts by h_k - 27
+    function void stored_norm(int k);
       longint n;
       longint y;
       int h;
-      fine = 0;
+      n = 0;
       for (int b = 0; b < BANDS; b++)
-        fine += (longint'(new_basis[k][b]) - 8 * n13(longint'(new_basis[k][b]))) * new_basis[k][b];
-      n = 8 * coarse_norm + fine;
+        n += longint'(new_basis[k][b]) * new_basis[k][b];
       rsqrt(n, y, h);
       new_norm_y[k] = y;
       new_norm_h[k] = h + 1;

@@ -15,12 +15,12 @@ module flat_scene;
   int anomaly = 0;
 
   // Hold rank 1 to the rounding of q_k and twice the error of the reciprocal square root. Rank 8 adds the
-  // stored vectors' departure from orthogonality, which is largest in the first and second estimates.
+  // stored vectors' departure from orthogonality, which is largest in the first estimate.
   real score_bound = 256.0;
   real rank_1_bound = 6.0e-7;
-  real first_bound = 1.0e-3;
-  real second_bound = 1.0e-4;
-  real later_bound = 2.5e-6;
+  real first_bound = 6.0e-5;
+  real second_bound = 4.0e-7;
+  real later_bound = 2.5e-7;
 
   // Allowed error per unit of E
   function automatic real energy_bound(int rank, int line);

@@ -9,6 +9,8 @@ module power_step_sums;
   localparam int SAMPLES = LENGTH / 32;
 
   had_model model;
+  real gram_schmidt_bound = 3.5e-4;
+  real minor_ratio_bound = 0.02;
   real major[BANDS];
   real minor[BANDS];
 
@@ -203,6 +205,39 @@ module power_step_sums;
     check(largest < (64'sd1 <<< 31), $sformatf("%s: sum %0d does not fit 32 bits", name, largest));
   endfunction
 
+  // Entries of the new basis against a double-precision Gram-Schmidt of the sums V
+  function automatic void check_gram_schmidt(string name);
+    real e[VECTORS][BANDS];
+    real dot;
+    real length;
+    real error;
+    real worst;
+    worst = 0.0;
+    for (int k = 0; k < VECTORS; k++) begin
+      for (int b = 0; b < BANDS; b++)
+        e[k][b] = real'(model.sums[k][b]);
+      for (int i = 0; i < k; i++) begin
+        dot = 0.0;
+        for (int b = 0; b < BANDS; b++)
+          dot += e[k][b] * e[i][b];
+        for (int b = 0; b < BANDS; b++)
+          e[k][b] -= dot * e[i][b];
+      end
+      length = 0.0;
+      for (int b = 0; b < BANDS; b++)
+        length += e[k][b] * e[k][b];
+      for (int b = 0; b < BANDS; b++) begin
+        e[k][b] /= $sqrt(length);
+        error = absolute(real'(model.new_basis[k][b]) / 32768.0 - e[k][b]);
+        if (error > worst)
+          worst = error;
+      end
+    end
+    $display("power_step_sums: %s, largest entry of the new basis %e from a double-precision Gram-Schmidt, bound %e",
+             name, worst, gram_schmidt_bound);
+    check(worst <= gram_schmidt_bound, $sformatf("%s: new basis entry %e from a double-precision Gram-Schmidt", name, worst));
+  endfunction
+
   // Check one step: exact sums, and the minor direction carried into the new basis
   function automatic void check_step(string name, int basis[VECTORS][BANDS]);
     longint expected[VECTORS][BANDS];
@@ -213,6 +248,7 @@ module power_step_sums;
     real model_part;
     direct_sums(basis, expected, ideal);
     check_sums(name, expected);
+    check_gram_schmidt(name);
     minor_remainder(basis, remainder);
     for (int k = 0; k < VECTORS; k++)
       for (int b = 0; b < BANDS; b++)
@@ -221,7 +257,7 @@ module power_step_sums;
     model_part = captured(stored, remainder);
     $display("power_step_sums: %s, new minor direction in the new basis %e, in a double-precision step %e",
              name, model_part, ideal_part);
-    check(model_part > 0.5 * ideal_part && model_part < 2.0 * ideal_part,
+    check(absolute(model_part - ideal_part) <= minor_ratio_bound * ideal_part,
           $sformatf("%s: new basis holds %e of the minor direction, the double-precision step %e", name, model_part, ideal_part));
   endfunction
 

@@ -13,8 +13,9 @@ module seeded_basis;
   } line_kind_e;
 
   had_model model;
-  // Single-pass Gram-Schmidt on nearly dependent sums leaves up to about 1.5e-2 between stored vectors
-  real gram_bound = 1.7e-2;
+  // The first two estimates start from the reset basis and leave up to about 2e-3 between stored vectors
+  real gram_bound = 2.3e-3;
+  real later_gram_bound = 8.5e-4;
   real worst_gram = 0.0;
   real worst_length = 0.0;
   real worst_angle = 0.0;
@@ -68,6 +69,7 @@ module seeded_basis;
     real error;
     real length;
     real angle;
+    real bound;
     for (int k = 0; k < VECTORS; k++) begin
       zero = 1;
       for (int b = 0; b < BANDS; b++)
@@ -84,9 +86,10 @@ module seeded_basis;
       worst_length = length;
     if (angle > worst_angle)
       worst_angle = angle;
-    $display("seeded_basis: %s, estimate %0d, largest |G - I| %e (length %e, off the diagonal %e)", name,
-             model.swaps, error, length, angle);
-    check(error <= gram_bound, $sformatf("%s: Gram matrix %e from identity", name, error));
+    bound = (model.swaps >= 3) ? later_gram_bound : gram_bound;
+    $display("seeded_basis: %s, estimate %0d, largest |G - I| %e (length %e, off the diagonal %e), bound %e", name,
+             model.swaps, error, length, angle, bound);
+    check(error <= bound, $sformatf("%s: Gram matrix %e from identity", name, error));
   endfunction
 
   // Featureless line, then check two lines later
@@ -117,7 +120,8 @@ module seeded_basis;
       if (fault_name == "work_16")
         model.fault = FAULT_WORK_16;
     end
-    void'($value$plusargs("gram_bound=%f", gram_bound));
+    if ($value$plusargs("gram_bound=%f", gram_bound))
+      later_gram_bound = gram_bound;
 
     // Take other scenes with +seed=N
     seed_random(64'h0bad5eed12345678);
@@ -130,7 +134,8 @@ module seeded_basis;
       endmember[1][b] = 900.0 + 500.0 * $cos(6.283185307179586 * real'(b) / 64.0);
       endmember[2][b] = 1000.0 * real'(b) / 128.0;
     end
-    $display("seeded_basis: bound |G - I| <= %e", gram_bound);
+    $display("seeded_basis: bound |G - I| <= %e for the first two estimates, %e from the third", gram_bound,
+             later_gram_bound);
 
     // featureless lines
     run_featureless(LINE_ZERO, "all-0 line", 8);
@@ -169,8 +174,8 @@ module seeded_basis;
       send_line(LINE_SCENE, line == 0, 256, 8);
     check_basis("rank 8 after a reset at rank 1, line 2");
 
-    $display("seeded_basis: largest |G - I| %e (length %e, off the diagonal %e), bound %e", worst_gram, worst_length,
-             worst_angle, gram_bound);
+    $display("seeded_basis: largest |G - I| %e (length %e, off the diagonal %e)", worst_gram, worst_length,
+             worst_angle);
     check(model.format_errors == 0, "a value left its format");
     finish_test("seeded_basis");
     $finish;

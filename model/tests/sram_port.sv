@@ -243,6 +243,37 @@ module sram_port;
       end
   endfunction
 
+  // Gram-Schmidt order of vector k: narrowing, dot and subtraction against u'_0 .. u'_{k-1}, u'_0 again for
+  // k >= 1, norm, scale and stored-vector norm
+  function automatic void check_gram_schmidt(int line, int m);
+    int frame;
+    int p;
+    string order;
+    frame = 2 + 17 * m;
+    for (int k = 0; k < VECTORS; k++) begin
+      check(frame == 2 + 17 * m + k * k + 3 * k + 2 * ((k > 1) ? k - 1 : 0),
+            $sformatf("line %0d: vector %0d starts at frame %0d", line, k, frame));
+      order = "";
+      for (int n = 0; n < 2 * k + ((k > 0) ? 6 : 4); n++) begin
+        p = line * LENGTH + frame + n;
+        order = {order, $sformatf(" %s/%0d/%0d", pass_of[p].name(), vector_of[p], target_of[p])};
+        check(vector_of[p] == k, $sformatf("line %0d frame %0d: vector %0d, expected %0d", line, frame + n, vector_of[p], k));
+      end
+      for (int i = 0; i < k + ((k > 0) ? 1 : 0); i++) begin
+        p = line * LENGTH + frame + 1 + 2 * i;
+        check(pass_of[p] == PASS_GS_DOT && pass_of[p + 1] == PASS_SUBTRACT && target_of[p] == ((i < k) ? i : 0)
+              && target_of[p + 1] == target_of[p],
+              $sformatf("line %0d vector %0d: sweep %0d is%s", line, k, i, order));
+      end
+      p = line * LENGTH + frame + 2 * k + ((k > 0) ? 3 : 1);
+      check(pass_of[frame + line * LENGTH] == PASS_NARROW && pass_of[p] == PASS_NORM && pass_of[p + 1] == PASS_SCALE
+            && pass_of[p + 2] == PASS_STORED_NORM, $sformatf("line %0d vector %0d: passes%s", line, k, order));
+      frame = frame + 2 * k + ((k > 0) ? 6 : 4);
+    end
+    check(frame == 17 * m + 104 && pass_of[line * LENGTH + frame] == PASS_IDLE,
+          $sformatf("line %0d: Gram-Schmidt ends before frame %0d", line, frame));
+  endfunction
+
   initial begin
     int wait_cycles;
     int frames;
@@ -274,10 +305,11 @@ module sram_port;
         $display("sram_port: line %0d, step on %0d samples, %0d update passes in frames %0d to %0d, complete after %0d of %0d frames",
                  n, m, passes, first, last, model.lines[n].step_needed, frames);
         check(model.lines[n].step_complete, $sformatf("line %0d: step did not complete", n));
-        check(passes == 17 * m + 96 && first == 2 && last == 17 * m + 97,
+        check(passes == 17 * m + 102 && first == 2 && last == 17 * m + 103,
               $sformatf("line %0d: %0d update passes in frames %0d to %0d, expected %0d in 2 to %0d", n, passes, first, last,
-                        17 * m + 96, 17 * m + 97));
-        check(model.lines[n].step_needed == 17 * m + 99 && model.lines[n].step_needed <= LENGTH,
+                        17 * m + 102, 17 * m + 103));
+        check_gram_schmidt(n, m);
+        check(model.lines[n].step_needed == 17 * m + 105 && model.lines[n].step_needed <= LENGTH,
               $sformatf("line %0d: update needs %0d frames", n, model.lines[n].step_needed));
         if (model.lines[n].step_needed > most)
           most = model.lines[n].step_needed;

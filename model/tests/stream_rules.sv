@@ -80,7 +80,7 @@ module stream_rules;
           "the first estimate is not active from line 2");
     check(model.lines[2].swapped && !model.lines[1].swapped, "the swap is not at line 2");
     check(!model.lines[0].step_ran && model.lines[1].step_ran, "the first step does not run in line 1");
-    check(model.lines[1].step_needed == 235 && model.lines[1].update_passes == 232,
+    check(model.lines[1].step_needed == 241 && model.lines[1].update_passes == 238,
           $sformatf("step needs %0d frames and made %0d passes", model.lines[1].step_needed, model.lines[1].update_passes));
     check(model.lines[2].swaps == 1 && model.lines[3].swaps == 2 && model.lines[4].swaps == 3,
           "lines 2 to 4 are not scored with estimates 1 to 3");
@@ -147,21 +147,21 @@ module stream_rules;
     for (int line = 0; line < 3; line++)
       void'(send_background(256, line == 0, 255, 256, 8));
     check(model.lines[first - 1].step_complete, "step on a 1,024-pixel line did not complete in the next one");
-    check(model.lines[first].step_ran && model.lines[first].step_needed == 643 && !model.lines[first].step_complete,
+    check(model.lines[first].step_ran && model.lines[first].step_needed == 649 && !model.lines[first].step_complete,
           "step on the last long line was not abandoned in the short line");
     check(!model.lines[first + 1].swapped && model.lines[first + 2].swapped, "the short image swaps at the wrong line");
     drain(count, flags, tusers, tlasts);
 
-    // step completes exactly when the next line has 17m + 99 pixels
-    $display("stream_rules: 512-pixel lines, then lines of 370 and of 371 pixels");
-    for (int length = 370; length <= 371; length++) begin
+    // step completes exactly when the next line has 17m + 105 pixels
+    $display("stream_rules: 512-pixel lines, then lines of 376 and of 377 pixels");
+    for (int length = 376; length <= 377; length++) begin
       for (int line = 0; line < 2; line++)
         void'(send_background(512, line == 0, 511, 512, 8));
       first = model.lines.size();
       for (int line = 0; line < 2; line++)
         void'(send_background(length, line == 0, length - 1, length, 8));
-      check(model.lines[first].step_needed == 371 && model.lines[first].step_complete == (length == 371)
-            && model.lines[first + 1].swapped == (length == 371),
+      check(model.lines[first].step_needed == 377 && model.lines[first].step_complete == (length == 377)
+            && model.lines[first + 1].swapped == (length == 377),
             $sformatf("step on 16 samples during a %0d-pixel line: needs %0d frames, complete %0d, swap %0d", length,
                       model.lines[first].step_needed, model.lines[first].step_complete, model.lines[first + 1].swapped));
     end
