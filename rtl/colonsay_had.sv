@@ -346,7 +346,7 @@ module colonsay_had
     .frame_estimated(frame_estimated),
     .tree_valid(tree_valid),
     .tree_pass(tree_pass),
-    .tree_sum(tree_sum),
+    .tree_sum(tree_sum[DETECT_SUM_BITS-1:0]),
     .next_scale_y(next_scale_y),
     .next_scale_h(next_scale_h),
     .score_valid(score_valid),

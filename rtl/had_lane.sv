@@ -24,7 +24,7 @@ module had_lane
   input  logic [5:0]  broadcast_samples,
   input  logic [15:0] broadcast_scalar,
   input  logic [4:0]  broadcast_shift,
-  output logic [28:0] product,
+  output logic [31:0] product,
   output logic        report_valid,
   output logic [5:0]  report_length,
   output logic        init_done
@@ -46,26 +46,14 @@ module had_lane
   localparam logic [1:0] DIVIDE_ITERATE = 2'd1;
   localparam logic [1:0] DIVIDE_ROUND = 2'd2;
 
-  // The sign corrections of the eight partial product rows, without bits 14 to 16, which depend on the last digit
-  localparam logic [28:0] BOOTH_CONSTANT = 29'b01010101010100000000000000000;
+  // The sign corrections of the eight partial product rows. Bits 14 and 15 are clear, so the last digit's increment
+  // shares the row.
+  localparam logic [PRODUCT_BITS-1:0] BOOTH_CONSTANT = 32'hAAAB_0000;
 
   // Add three rows into a sum row and a carry row
-  function automatic logic [57:0] carry_save(input logic [28:0] x, input logic [28:0] y, input logic [28:0] z);
+  function automatic logic [2*PRODUCT_BITS-1:0] carry_save(input logic [PRODUCT_BITS-1:0] x, input logic [PRODUCT_BITS-1:0] y,
+                                                           input logic [PRODUCT_BITS-1:0] z);
     return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
-  endfunction
-
-  // Narrow Q1.15 to Q1.12, rounding half to even and saturating
-  function automatic logic signed [12:0] narrow13(input logic signed [15:0] value);
-    logic signed [12:0] floor_value;
-    logic               up;
-    logic signed [13:0] rounded;
-    floor_value = value[15:3];
-    up = value[2] & ((|value[1:0]) | value[3]);
-    rounded = 14'(floor_value) + 14'(up);
-    if (rounded > 14'sd4095) begin
-      return 13'sd4095;
-    end
-    return rounded[12:0];
   endfunction
 
   // Saturate to a signed 16-bit entry
@@ -143,8 +131,7 @@ module had_lane
   logic       pass_gs_sub;
   logic       pass_norm;
   logic       pass_scale;
-  logic       pass_coarse;
-  logic       pass_fine;
+  logic       pass_stored;
   logic       pass_renormalise;
 
   // Assembly register
@@ -262,37 +249,34 @@ module had_lane
   logic sum_window;
 
   // Operands
-  logic signed [15:0] prestage_value;
-  logic signed [12:0] prestage_narrow;
-  logic               fine_sign;
-  logic signed [12:0] fine_operand;
-  logic signed [12:0] operand_a;
-  logic signed [12:0] operand_a_next;
-  logic signed [15:0] operand_b;
-  logic               select_energy;
-  logic               select_read;
-  logic [1:0]         read_lane;
-  logic               energy_next;
-  logic               projection_next;
-  logic               update_next;
-  logic signed [15:0] read_entry;
-  logic signed [15:0] multiplier_b;
+  logic signed [15:0]             prestage_value;
+  logic signed [OPERAND_BITS-1:0] operand_a;
+  logic signed [OPERAND_BITS-1:0] operand_a_next;
+  logic signed [OPERAND_BITS-1:0] operand_b;
+  logic                           select_energy;
+  logic                           select_read;
+  logic [1:0]                     read_lane;
+  logic                           energy_next;
+  logic                           projection_next;
+  logic                           update_next;
+  logic signed [15:0]             read_entry;
+  logic signed [OPERAND_BITS-1:0] multiplier_b;
 
   // Multiplier
-  logic [2:0]         booth_triple [8];
-  logic               booth_one [8];
-  logic               booth_two [8];
-  logic               booth_negative [8];
-  logic [14:0]        booth_selected [8];
-  logic [14:0]        booth_partial [8];
-  logic [28:0]        booth_row [9];
-  logic [28:0]        level1 [6];
-  logic [28:0]        level2 [4];
-  logic [28:0]        level3 [3];
-  logic [28:0]        level4 [2];
-  logic [28:0]        product_sum_q;
-  logic [28:0]        product_carry_q;
-  logic signed [28:0] product_q;
+  logic [2:0]                     booth_triple [8];
+  logic                           booth_one [8];
+  logic                           booth_two [8];
+  logic                           booth_negative [8];
+  logic [OPERAND_BITS:0]          booth_selected [8];
+  logic [OPERAND_BITS:0]          booth_partial [8];
+  logic [PRODUCT_BITS-1:0]        booth_row [9];
+  logic [PRODUCT_BITS-1:0]        level1 [6];
+  logic [PRODUCT_BITS-1:0]        level2 [4];
+  logic [PRODUCT_BITS-1:0]        level3 [3];
+  logic [PRODUCT_BITS-1:0]        level4 [2];
+  logic [PRODUCT_BITS-1:0]        product_sum_q;
+  logic [PRODUCT_BITS-1:0]        product_carry_q;
+  logic signed [PRODUCT_BITS-1:0] product_q;
 
   // Accumulation of the power-step sums
   logic signed [27:0] unit_term_q;
@@ -425,8 +409,7 @@ module had_lane
   assign pass_gs_sub = update_pass == STEP_GS_SUB;
   assign pass_norm = update_pass == STEP_NORM;
   assign pass_scale = update_pass == STEP_SCALE;
-  assign pass_coarse = update_pass == STEP_STORED_COARSE;
-  assign pass_fine = update_pass == STEP_STORED_FINE;
+  assign pass_stored = update_pass == STEP_STORED_NORM;
   assign pass_renormalise = pass_gs_dot | pass_norm;
 
   // Write each beat into its own slot
@@ -759,7 +742,7 @@ module had_lane
   assign dot_window = pass_dot & (update_cycle >= 8'd144) & (update_cycle <= 8'd159);
   assign term_window = pass_accumulate & (update_cycle >= 8'd145) & (update_cycle <= 8'd160);
   assign prestage_window = (pass_renormalise & (update_cycle >= 8'd141) & (update_cycle <= 8'd157))
-                         | ((pass_coarse | pass_fine) & (update_cycle >= 8'd143) & (update_cycle <= 8'd158))
+                         | (pass_stored & (update_cycle >= 8'd143) & (update_cycle <= 8'd158))
                          | (pass_scale & (update_cycle >= 8'd143) & (update_cycle <= 8'd162));
   assign operand_window = (update_cycle >= 8'd143) & (update_cycle <= 8'd158);
   assign sum_window = pass_accumulate & (update_cycle >= 8'd146) & (update_cycle <= 8'd161);
@@ -797,29 +780,21 @@ module had_lane
 
   // Take the renormalised entry, or the stored entry straight from the head
   assign prestage_value = pass_renormalise ? renormalised_q : work_head[15:0];
-  assign prestage_narrow = narrow13(prestage_value);
-
-  // The fine operand u - 8 n13(u) lies between -4 and 7, so its low four bits carry it
-  assign fine_sign = prestage_value[3] ^ prestage_narrow[0];
-  assign fine_operand = {{9{fine_sign}}, fine_sign, prestage_value[2:0]};
 
   // Form the first operand, the centred band in the detection and the update operand after it
   always_comb begin
     operand_a_next = '0;
     if (detect_next) begin
-      operand_a_next = centred;
+      operand_a_next = OPERAND_BITS'(centred);
     end else if (operand_window) begin
       if (pass_energy || pass_dot || pass_accumulate) begin
-        operand_a_next = centred_sample;
+        operand_a_next = OPERAND_BITS'(centred_sample);
       end
-      if (pass_gs_dot || pass_norm || pass_coarse) begin
-        operand_a_next = prestage_narrow;
-      end
-      if (pass_fine) begin
-        operand_a_next = fine_operand;
+      if (pass_gs_dot || pass_norm || pass_stored) begin
+        operand_a_next = prestage_value;
       end
       if (pass_gs_sub || pass_scale) begin
-        operand_a_next = operand_scalar[12:0];
+        operand_a_next = operand_scalar;
       end
     end
   end
@@ -835,7 +810,7 @@ module had_lane
         if (pass_accumulate) begin
           operand_b <= operand_scalar;
         end
-        if (pass_norm || pass_scale || pass_coarse || pass_fine) begin
+        if (pass_norm || pass_scale || pass_stored) begin
           operand_b <= prestage_value;
         end
       end
@@ -870,7 +845,7 @@ module had_lane
   end
 
   // Take the B operand from the A register, the read entry or its own register
-  assign multiplier_b = select_energy ? 16'(operand_a) : (select_read ? read_entry : operand_b);
+  assign multiplier_b = select_energy ? operand_a : (select_read ? read_entry : operand_b);
 
   // Recode the B operand into eight radix-4 digits, each selecting 0, A or 2A and inverting it when negative. A row keeps its
   // sign as an inverted top bit, takes the previous digit's increment in a free low bit, and the last row holds the constants.
@@ -880,14 +855,14 @@ module had_lane
       booth_one[k] = booth_triple[k][0] ^ booth_triple[k][1];
       booth_two[k] = (booth_triple[k] == 3'b011) | (booth_triple[k] == 3'b100);
       booth_negative[k] = booth_triple[k][2];
-      booth_selected[k] = booth_one[k] ? 15'(operand_a) : (booth_two[k] ? 15'(operand_a) << 1 : 15'd0);
-      booth_partial[k] = booth_selected[k] ^ {15{booth_negative[k]}};
-      booth_row[k] = 29'({~booth_partial[k][14], booth_partial[k][13:0]}) << (2*k);
+      booth_selected[k] = booth_one[k] ? (OPERAND_BITS+1)'(operand_a) : (booth_two[k] ? (OPERAND_BITS+1)'(operand_a) << 1 : '0);
+      booth_partial[k] = booth_selected[k] ^ {(OPERAND_BITS+1){booth_negative[k]}};
+      booth_row[k] = PRODUCT_BITS'({~booth_partial[k][OPERAND_BITS], booth_partial[k][OPERAND_BITS-1:0]}) << (2*k);
       if (k > 0) begin
         booth_row[k][2*k-2] = booth_negative[k-1];
       end
     end
-    booth_row[8] = BOOTH_CONSTANT | (29'({booth_negative[7], ~booth_negative[7], ~booth_negative[7]}) << 14);
+    booth_row[8] = BOOTH_CONSTANT | (PRODUCT_BITS'(booth_negative[7]) << 14);
   end
 
   // Reduce the nine rows to a sum and a carry row
@@ -926,19 +901,15 @@ module had_lane
   assign sum_old = update_cycle[0] ? signed'(read_q[63:32]) : signed'(read_q[31:0]);
   assign sum_new = (update_first ? 32'sd0 : sum_old) + 32'(product_q) + 32'(unit_term_q);
 
-  // Round a sum, a subtraction term, a scaled entry or a working entry on its way down. The scale's product enters shifted up
-  // by two, since its exponent h - 9 reaches 2.
+  // Round a sum, a subtraction term, a scaled entry or a working entry on its way down
   assign round_valid = ((pass_narrow | pass_gs_sub | pass_scale) & (update_cycle >= 8'd146) & (update_cycle <= 8'd161))
                      | (pass_renormalise & (update_cycle >= 8'd141) & (update_cycle <= 8'd156));
 
   always_comb begin
-    round_input = 32'(product_q);
+    round_input = product_q;
     round_amount = operand_shift;
     if (pass_narrow) begin
       round_input = sum_old;
-    end
-    if (pass_scale) begin
-      round_input = 32'(product_q) <<< 2;
     end
     if (pass_renormalise) begin
       round_input = 32'(work_shifted);

@@ -8,8 +8,11 @@ package had_pkg;
   localparam int SAMPLE_BITS = 12;
   localparam int CENTRED_BITS = 13;
   localparam int BASIS_BITS = 16;
-  localparam int PRODUCT_BITS = 29;
-  localparam int PASS_SUM_BITS = 36;
+  localparam int OPERAND_BITS = 16;
+  localparam int PRODUCT_BITS = 32;
+  localparam int CYCLE_SUM_BITS = 35;
+  localparam int PASS_SUM_BITS = 39;
+  localparam int DETECT_SUM_BITS = 36;
 
   // frame schedule
   localparam int FRAME_CYCLES = 160;
@@ -48,9 +51,8 @@ package had_pkg;
   localparam logic [3:0] STEP_GS_SUB = 4'd8;
   localparam logic [3:0] STEP_NORM = 4'd9;
   localparam logic [3:0] STEP_SCALE = 4'd10;
-  localparam logic [3:0] STEP_STORED_COARSE = 4'd11;
-  localparam logic [3:0] STEP_STORED_FINE = 4'd12;
-  localparam logic [3:0] STEP_DONE = 4'd13;
+  localparam logic [3:0] STEP_STORED_NORM = 4'd11;
+  localparam logic [3:0] STEP_DONE = 4'd12;
 
   // Gram-Schmidt working entry
   localparam int WORK_BITS = 20;

@@ -12,7 +12,7 @@ module had_reduction_tree
   output logic signed [PASS_SUM_BITS-1:0] tree_sum
 );
 
-  localparam int SUM_BITS = 32;
+  localparam int SUM_BITS = CYCLE_SUM_BITS;
   localparam logic [7:0] LAST_POSITION = 8'(FRAME_CYCLES - 1);
   localparam logic [3:0] LAST_BAND = 4'(PASS_CYCLES - 1);
 
@@ -95,7 +95,7 @@ module had_reduction_tree
   // Accumulate the sixteen cycles of a pass
   always_ff @(posedge clk) begin
     if (running) begin
-      tree_sum <= ((band == 4'd0) ? 36'sd0 : tree_sum) + PASS_SUM_BITS'(cycle_sum);
+      tree_sum <= ((band == 4'd0) ? '0 : tree_sum) + PASS_SUM_BITS'(cycle_sum);
     end
   end
 

@@ -60,12 +60,14 @@ module had_update_engine
   logic [4:0] sample_index;
   logic [2:0] vector_index;
   logic [2:0] other_index;
+  logic       second_sweep;
   logic [5:0] samples;
   logic       sample_last;
   logic [3:0] phase_next;
   logic [4:0] sample_next;
   logic [2:0] vector_next;
   logic [2:0] other_next;
+  logic       second_next;
   logic       step_running;
 
   // Pass whose tree sum and reports come back
@@ -88,26 +90,23 @@ module had_update_engine
 
   // Gram-Schmidt coefficient, normalised one bit a cycle
   logic        coefficient_negative;
-  logic [35:0] coefficient_magnitude;
+  logic [37:0] coefficient_magnitude;
   logic [4:0]  coefficient_exponent;
   logic        coefficient_guard;
   logic        coefficient_sticky;
   logic        coefficient_wide;
   logic        coefficient_up;
-  logic [12:0] coefficient_rounded;
-  logic [11:0] coefficient_clamped;
-  logic [12:0] g_value;
+  logic [15:0] coefficient_rounded;
+  logic [14:0] coefficient_clamped;
+  logic [15:0] g_value;
   logic [4:0]  subtract_shift;
 
   // Norm scale of the working vector
-  logic [12:0] y_floor;
+  logic [15:0] y_floor;
   logic        y_up;
-  logic [13:0] y_rounded;
-  logic [11:0] y12_value;
+  logic [16:0] y_rounded;
+  logic [14:0] y16_value;
   logic [4:0]  scale_shift;
-
-  // Coarse stored norm
-  logic signed [PASS_SUM_BITS-1:0] coarse_norm;
 
   // Reciprocal square root in use
   logic       rsqrt_current;
@@ -163,6 +162,7 @@ module had_update_engine
     sample_next = sample_index;
     vector_next = vector_index;
     other_next = other_index;
+    second_next = second_sweep;
     case (phase)
       STEP_DIVIDE: begin
         phase_next = STEP_DIVIDE_WAIT;
@@ -192,6 +192,7 @@ module had_update_engine
       end
       STEP_NARROW: begin
         other_next = '0;
+        second_next = 1'b0;
         phase_next = (vector_index == 3'd0) ? STEP_NORM : STEP_GS_DOT;
       end
       STEP_GS_DOT: begin
@@ -199,18 +200,23 @@ module had_update_engine
       end
       STEP_GS_SUB: begin
         other_next = other_index + 3'd1;
-        phase_next = (other_index == vector_index - 3'd1) ? STEP_NORM : STEP_GS_DOT;
+        phase_next = STEP_GS_DOT;
+
+        // End the first sweep with one more dot and subtraction against vector 0
+        if (second_sweep) begin
+          phase_next = STEP_NORM;
+        end else if (other_index == vector_index - 3'd1) begin
+          other_next = '0;
+          second_next = 1'b1;
+        end
       end
       STEP_NORM: begin
         phase_next = STEP_SCALE;
       end
       STEP_SCALE: begin
-        phase_next = STEP_STORED_COARSE;
+        phase_next = STEP_STORED_NORM;
       end
-      STEP_STORED_COARSE: begin
-        phase_next = STEP_STORED_FINE;
-      end
-      STEP_STORED_FINE: begin
+      STEP_STORED_NORM: begin
         vector_next = vector_index + 3'd1;
         phase_next = (vector_index == 3'd7) ? STEP_DONE : STEP_NARROW;
       end
@@ -226,6 +232,7 @@ module had_update_engine
       sample_index <= '0;
       vector_index <= '0;
       other_index <= '0;
+      second_sweep <= 1'b0;
       samples <= '0;
     end else if (frame_start) begin
       if (frame_step_start) begin
@@ -233,6 +240,7 @@ module had_update_engine
         sample_index <= '0;
         vector_index <= '0;
         other_index <= '0;
+        second_sweep <= 1'b0;
         samples <= frame_step_samples;
       end else if (frame_line_start) begin
         phase <= STEP_IDLE;
@@ -241,6 +249,7 @@ module had_update_engine
         sample_index <= sample_next;
         vector_index <= vector_next;
         other_index <= other_next;
+        second_sweep <= second_next;
       end
     end
   end
@@ -299,9 +308,9 @@ module had_update_engine
     end
   end
 
-  // Narrow the Gram-Schmidt dot to a 13-bit coefficient, shifting its magnitude down until it fits 12 bits. Rounding
+  // Narrow the Gram-Schmidt dot to a 16-bit coefficient, shifting its magnitude down until it fits 15 bits. Rounding
   // half to even is symmetric, so the sign is put back afterwards.
-  assign coefficient_wide = |coefficient_magnitude[35:12];
+  assign coefficient_wide = |coefficient_magnitude[37:15];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -312,7 +321,7 @@ module had_update_engine
       coefficient_sticky <= 1'b0;
     end else if (update_result && result_phase == STEP_GS_DOT) begin
       coefficient_negative <= tree_sum[PASS_SUM_BITS-1];
-      coefficient_magnitude <= tree_sum[PASS_SUM_BITS-1] ? 36'(-tree_sum) : 36'(tree_sum);
+      coefficient_magnitude <= tree_sum[PASS_SUM_BITS-1] ? 38'(-tree_sum) : 38'(tree_sum);
       coefficient_exponent <= '0;
       coefficient_guard <= 1'b0;
       coefficient_sticky <= 1'b0;
@@ -324,20 +333,14 @@ module had_update_engine
     end
   end
 
-  // A mantissa that rounds up to 4096 saturates to 4095 when positive and stays -4096 when negative
+  // A mantissa that rounds up to 32768 saturates to 32767 when positive and stays -32768 when negative
   assign coefficient_up = coefficient_guard & (coefficient_sticky | coefficient_magnitude[0]);
-  assign coefficient_rounded = 13'(coefficient_magnitude[11:0]) + 13'(coefficient_up);
-  assign coefficient_clamped = coefficient_rounded[12] ? 12'd4095 : coefficient_rounded[11:0];
-  assign g_value = coefficient_negative ? 13'(-coefficient_rounded) : {1'b0, coefficient_clamped};
-  assign subtract_shift = 5'd27 - coefficient_exponent;
+  assign coefficient_rounded = 16'(coefficient_magnitude[14:0]) + 16'(coefficient_up);
+  assign coefficient_clamped = coefficient_rounded[15] ? 15'd32767 : coefficient_rounded[14:0];
+  assign g_value = coefficient_negative ? 16'(-coefficient_rounded) : {1'b0, coefficient_clamped};
+  assign subtract_shift = 5'd30 - coefficient_exponent;
 
-  // Send norms to the reciprocal square root, 2n for the working vector and 8 n1 + n2 for a stored one
-  always_ff @(posedge clk) begin
-    if (update_result && result_phase == STEP_STORED_COARSE) begin
-      coarse_norm <= tree_sum;
-    end
-  end
-
+  // Send the norms of the working vector and of the stored vector to the reciprocal square root
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsqrt_start <= 1'b0;
@@ -347,15 +350,11 @@ module had_update_engine
       rsqrt_vector <= '0;
     end else begin
       rsqrt_start <= 1'b0;
-      if (update_result && (result_phase == STEP_NORM || result_phase == STEP_STORED_FINE)) begin
+      if (update_result && (result_phase == STEP_NORM || result_phase == STEP_STORED_NORM)) begin
         rsqrt_start <= 1'b1;
-        if (result_phase == STEP_NORM) begin
-          rsqrt_x <= {1'b0, tree_sum, 1'b0};
-        end else begin
-          rsqrt_x <= 38'({coarse_norm, 3'b000}) + 38'(tree_sum);
-        end
+        rsqrt_x <= tree_sum[37:0];
         rsqrt_current <= 1'b1;
-        rsqrt_stored <= result_phase == STEP_STORED_FINE;
+        rsqrt_stored <= result_phase == STEP_STORED_NORM;
         rsqrt_vector <= result_vector;
       end else if (frame_start && frame_line_start) begin
         rsqrt_current <= 1'b0;
@@ -365,27 +364,30 @@ module had_update_engine
     end
   end
 
-  // Take the 12-bit scale of the working vector, or the norm scale of a stored vector. The scale pass rounds its product
-  // shifted up by two, so its shift is 11 - h for the exponent h - 9.
-  assign y_floor = rsqrt_y[23:11];
-  assign y_up = rsqrt_y[10] & ((|rsqrt_y[9:0]) | y_floor[0]);
-  assign y_rounded = 14'(y_floor) + 14'(y_up);
+  // Take the 16-bit scale of the working vector and the shift 11 - h, or the norm scale of a stored vector
+  assign y_floor = rsqrt_y[23:8];
+  assign y_up = rsqrt_y[7] & ((|rsqrt_y[6:0]) | y_floor[0]);
+  assign y_rounded = 17'(y_floor) + 17'(y_up);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      y12_value <= '0;
+      y16_value <= '0;
       scale_shift <= '0;
       scales_done <= 1'b0;
       next_scale_y <= {VECTORS{RESET_SCALE_Y}};
       next_scale_h <= {VECTORS{RESET_SCALE_H}};
     end else begin
       if (rsqrt_done && rsqrt_current && !rsqrt_stored) begin
-        y12_value <= (y_rounded > 14'd4095) ? 12'd4095 : y_rounded[11:0];
+        y16_value <= (y_rounded > 17'd32767) ? 15'd32767 : y_rounded[14:0];
         scale_shift <= 5'(5'sd11 - rsqrt_h);
       end
-      if (rsqrt_done && rsqrt_current && rsqrt_stored) begin
-        next_scale_y[SCALE_BITS*rsqrt_vector +: SCALE_BITS] <= rsqrt_y;
-        next_scale_h[SCALE_EXP_BITS*rsqrt_vector +: SCALE_EXP_BITS] <= rsqrt_h + 5'sd1;
+      // Write the norm scale by decoded vector. Read by one synthesis front end, a write to a
+      // part-select at a variable offset lost every vector but 0.
+      for (int vector = 0; vector < VECTORS; vector++) begin
+        if (rsqrt_done && rsqrt_current && rsqrt_stored && rsqrt_vector == 3'(vector)) begin
+          next_scale_y[SCALE_BITS*vector +: SCALE_BITS] <= rsqrt_y;
+          next_scale_h[SCALE_EXP_BITS*vector +: SCALE_EXP_BITS] <= rsqrt_h + 5'sd1;
+        end
       end
       if (frame_start && frame_line_start) begin
         scales_done <= 1'b0;
@@ -453,11 +455,11 @@ module had_update_engine
         shift_value = renorm_shift;
       end
       STEP_GS_SUB: begin
-        scalar_value = 16'(signed'(g_value));
+        scalar_value = g_value;
         shift_value = subtract_shift;
       end
       STEP_SCALE: begin
-        scalar_value = {4'd0, y12_value};
+        scalar_value = {1'b0, y16_value};
         shift_value = scale_shift;
       end
       default: begin
