@@ -378,10 +378,10 @@ module had_score (
   end
 
   // Check the pass spacing, the sharing of the multiplier and the scale load
-  pass_overlap: assert property (@(posedge clk) tree_valid |-> step == 4'd0 && setup == 4'd0);
-  multiplier_overlap: assert property (@(posedge clk) !(limit_cycle && step != 4'd0));
-  maxima_overlap: assert property (@(posedge clk) !(maxima_pending && (ring_cycle || step == STEP_SCORE)));
-  scale_ready: assert property (@(posedge clk) step == STEP_PRODUCT |-> !scale_wanted);
-  scale_still: assert property (@(posedge clk) ring_cycle && swap |-> $stable(next_scale_y) && $stable(next_scale_h));
+  pass_overlap: assert property (@(posedge clk) disable iff (!rst_n) tree_valid |-> step == 4'd0 && setup == 4'd0);
+  multiplier_overlap: assert property (@(posedge clk) disable iff (!rst_n) !(limit_cycle && step != 4'd0));
+  maxima_overlap: assert property (@(posedge clk) disable iff (!rst_n) !(maxima_pending && (ring_cycle || step == STEP_SCORE)));
+  scale_ready: assert property (@(posedge clk) disable iff (!rst_n) step == STEP_PRODUCT |-> !scale_wanted);
+  scale_still: assert property (@(posedge clk) disable iff (!rst_n) ring_cycle && swap |-> $stable(next_scale_y) && $stable(next_scale_h));
 
 endmodule

@@ -14,6 +14,9 @@ module colonsay_had_tb;
   localparam int MAX_CANDIDATES = 16;
   localparam int MAX_ERRORS = 10;
 
+  // A core reset releases on the second edge, and the 32 words of the reset basis are written before the first beat
+  localparam int RELEASE_TO_ACCEPT = 2 + 32 + 1;
+
   // Core events reach STATUS in about four clk_cfg cycles, and the bench allows twelve
   localparam real STATUS_DELAY = 12 * CFG_PERIOD;
 
@@ -32,6 +35,8 @@ module colonsay_had_tb;
     int pixel;
     int stream_line;
     bit anomaly;
+    bit moderate;
+    longint limit;
     longint energy;
     longint scores[VECTORS];
   } pixel_info_t;
@@ -178,6 +183,10 @@ module colonsay_had_tb;
   int anomaly_flags_by_line[int];
   int anomaly_flags = 0;
   int flags_line_start = 5;
+  int moderate_flagged = 0;
+  int moderate_quiet = 0;
+  real moderate_nearest_above = 1.0e9;
+  real moderate_nearest_below = 0.0;
   bit previous_ack = 0;
 
   // model candidates
@@ -386,6 +395,10 @@ module colonsay_had_tb;
     info.pixel = info_pixel;
     info.stream_line = stream_line;
     info.anomaly = offered.anomaly;
+    info.moderate = offered.moderate;
+    info.limit = -1;
+    if (candidates[0].model.reference_valid)
+      info.limit = candidates[0].model.threshold * candidates[0].model.reference[candidates[0].model.rank - 1];
     info.energy = candidates[0].model.last_energy;
     for (int r = 0; r < VECTORS; r++)
       info.scores[r] = candidates[0].model.last_scores[r];
@@ -432,7 +445,7 @@ module colonsay_had_tb;
     had_beat_t logged;
     if (!first_accept_seen) begin
       first_accept_seen = 1;
-      if (core_cycle <= core_release_cycle + ((inject == 21) ? 200 : 2))
+      if (core_cycle < core_release_cycle + ((inject == 21) ? 200 : RELEASE_TO_ACCEPT))
         error($sformatf("beat accepted %0d cycles after the core reset ended", core_cycle - core_release_cycle));
       else
         note($sformatf("first beat accepted %0d cycles after the core reset ended", core_cycle - core_release_cycle));
@@ -462,6 +475,7 @@ module colonsay_had_tb;
     logged.tlast = tlast;
     logged.gap = 0;
     logged.anomaly = 0;
+    logged.moderate = 0;
     beat_log.push_back(logged);
     events_all = '1;
     events_any = '0;
@@ -690,6 +704,8 @@ module colonsay_had_tb;
 
     compare_score(data, tuser, tlast, info);
     scores_taken++;
+    if (info.moderate && info.limit > 0)
+      count_moderate(data, info);
 
     // count the flags
     if (data[31]) begin
@@ -715,6 +731,30 @@ module colonsay_had_tb;
       report_lines();
       check_gram();
     end
+  endfunction
+
+  // Note how close each moderate anomaly came to its limit, 16 * score against M * reference
+  function automatic void count_moderate(logic [31:0] data, pixel_info_t info);
+    real ratio;
+    ratio = 16.0 * real'(data[30:0]) / real'(info.limit);
+    if (data[31]) begin
+      moderate_flagged++;
+      if (ratio < moderate_nearest_above)
+        moderate_nearest_above = ratio;
+    end
+    else begin
+      moderate_quiet++;
+      if (ratio > moderate_nearest_below)
+        moderate_nearest_below = ratio;
+    end
+  endfunction
+
+  // Expect moderate anomalies on both sides of the limit, so that their flags depend on the reference
+  function automatic void check_moderate_flags();
+    note($sformatf("moderate anomalies: %0d flagged, nearest at %0.3f of the limit; %0d not flagged, nearest at %0.3f",
+                   moderate_flagged, moderate_nearest_above, moderate_quiet, moderate_nearest_below));
+    if (moderate_flagged == 0 || moderate_quiet == ((inject == 23) ? moderate_quiet : 0))
+      error("moderate anomalies do not straddle the limit");
   endfunction
 
   // Expect a flagged anomaly in every line from first to last since the core reset
@@ -1053,6 +1093,7 @@ module colonsay_had_tb;
     offered.tlast = 0;
     offered.gap = 0;
     offered.anomaly = 0;
+    offered.moderate = 0;
     offering = 1;
     s_pix_tvalid <= 1;
     s_pix_tdata <= offered.data;
@@ -1129,20 +1170,31 @@ module colonsay_had_tb;
       beat_queue.push_back(beat[i]);
   endfunction
 
-  // Pixels 0 to count-1 of a line, tlast on its last beat
-  function automatic void push_line(int length, int count, had_scene_e kind, bit image_start, int anomalies[$]);
+  // Pixels 0 to count-1 of a line, tlast on its last beat, with anomalies of three sizes at the listed pixels
+  function automatic void push_mixed_line(int length, int count, had_scene_e kind, bit image_start, int anomalies[$],
+                                          int moderates[$], int references[$]);
     had_beat_t beat[BEATS];
-    bit anomaly;
+    had_scene_e pixel_kind;
     for (int p = 0; p < count; p++) begin
-      anomaly = 0;
+      pixel_kind = kind;
       foreach (anomalies[i])
         if (anomalies[i] == p)
-          anomaly = 1;
-      make_pixel(anomaly ? SCENE_ANOMALY : kind, beat);
+          pixel_kind = SCENE_ANOMALY;
+      foreach (moderates[i])
+        if (moderates[i] == p)
+          pixel_kind = SCENE_MODERATE;
+      foreach (references[i])
+        if (references[i] == p)
+          pixel_kind = SCENE_REFERENCE;
+      make_pixel(pixel_kind, beat);
       beat[0].tuser = image_start && p == 0;
       beat[BEATS - 1].tlast = (p == length - 1);
       push_beats(beat, 0, BEATS - 1);
     end
+  endfunction
+
+  function automatic void push_line(int length, int count, had_scene_e kind, bit image_start, int anomalies[$]);
+    push_mixed_line(length, count, kind, image_start, anomalies, none, none);
   endfunction
 
   function automatic void push_discard(int count);
@@ -1153,6 +1205,7 @@ module colonsay_had_tb;
       beat.tlast = 0;
       beat.gap = 0;
       beat.anomaly = 0;
+      beat.moderate = 0;
       beat_queue.push_back(beat);
     end
   endfunction
@@ -1215,18 +1268,29 @@ module colonsay_had_tb;
 
   task automatic test_workload();
     int anomalies[$];
+    int moderates[$];
+    int references[$];
     watchdog_cycles = 7 * 256 * FRAME + 5000;
     full_rate = 1;
     start_up();
+
+    // Sample pixel 127 carries a smaller bump than the moderate anomalies, so it sets the next line's reference
     anomalies = '{40, 100, 170, 230};
+    moderates = '{20, 60, 85, 140, 190, 210};
+    references = '{127};
     for (int line = 0; line < 7; line++)
-      push_line(256, 256, SCENE_BACKGROUND, line == 0, (line >= 3) ? anomalies : none);
+      if (line >= 3)
+        push_mixed_line(256, 256, SCENE_BACKGROUND, 0, anomalies, moderates, references);
+      else
+        push_line(256, 256, SCENE_BACKGROUND, line == 0, none);
     note($sformatf("seven lines of 256 pixels at full rate, anomalies from line 3, flags from line %0d",
                    flags_line_start));
+    note("moderate anomalies from line 3, near the limit that sample pixel 127 sets");
     wait_sent();
     while (infos.size() > 0)
       @(posedge clk_core);
     check_anomaly_flags(flags_line_start, 6);
+    check_moderate_flags();
     if (scores_taken > 1)
       $display("FIGURE cycles_per_pixel %0d",
                (last_score_cycle - first_score_cycle + (scores_taken - 1) / 2) / (scores_taken - 1));

@@ -16,6 +16,7 @@ package had_bench_pkg;
     logic tlast;
     int gap;
     bit anomaly;
+    bit moderate;
   } had_beat_t;
 
   typedef enum int {
@@ -25,7 +26,9 @@ package had_bench_pkg;
     SCENE_ZERO,
     SCENE_FULL,
     SCENE_SEED_BANDS,
-    SCENE_FLAT
+    SCENE_FLAT,
+    SCENE_MODERATE,
+    SCENE_REFERENCE
   } had_scene_e;
 
   function automatic int magnitude_of(int v);
@@ -70,6 +73,14 @@ package had_bench_pkg;
              + noise(4);
     endfunction
 
+    // Narrow bump of the given height at a random place, away from the bands of the bright anomaly
+    function void bump(ref int x[BANDS], input int height);
+      int centre;
+      centre = 70 + int'($urandom_range(45, 0));
+      for (int b = centre - 5; b <= centre + 5; b++)
+        x[b] = x[b] + height * (6 - magnitude_of(b - centre)) / 6;
+    endfunction
+
     function void pixel(had_scene_e kind, ref int x[BANDS]);
       int level;
       int height;
@@ -99,6 +110,16 @@ package had_bench_pkg;
           for (int b = 41; b < 60; b++)
             x[b] = x[b] + height * (10 - magnitude_of(b - 50)) / 10;
         end
+
+        // Moderate anomalies score near the limit that a sample with a smaller bump sets for the next line
+        SCENE_MODERATE: begin
+          background(x);
+          bump(x, 260 + int'($urandom_range(280, 0)));
+        end
+        SCENE_REFERENCE: begin
+          background(x);
+          bump(x, 300 + int'($urandom_range(120, 0)));
+        end
         default:
           background(x);
       endcase
@@ -119,6 +140,7 @@ package had_bench_pkg;
         beat[i].tlast = 0;
         beat[i].gap = 0;
         beat[i].anomaly = (kind == SCENE_ANOMALY);
+        beat[i].moderate = (kind == SCENE_MODERATE);
       end
     endfunction
   endclass
