@@ -6,7 +6,7 @@ set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 set_thread_count $::env(THREADS)
 
 # Read the slow corner, cells before the SRAM
-read_liberty -dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*} \
+read_liberty -dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*} \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
 read_lef $platform/lef/sg13g2_tech.lef
@@ -25,11 +25,18 @@ link_design
 # Keep the instantiated clock gates, some of which are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
-# Constrain the functional mode
+# Gate the clocks of register groups that share an enable
+# The gate cell is free for this alone, since the mapper takes no logic from a clock gate. The layout ties each inferred gate's SCE to test_mode.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -max_bits 16
+
+# Constrain the functional mode, without the reset's max-delay exception, behind
+# which gatesyn infers no clock gate (SEQ-011); the layout and sign-off keep it
+set ::reset_bound 0
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build
 synthesize -stages $out/stages
+write_hints $out/hints
 report_results
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt

@@ -52,7 +52,7 @@ equivalence: $(FLOW_DIR)/6_placed.odb
 	@echo "eqcheck: placed netlist without scan outputs"
 	@EQ_NETLIST=$(EQ_DIR)/in/net.v $(PNR) tools/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
-	@cp -r $(FLOW_DIR)/synth/stages $(EQ_DIR)/in/stages
+	@cp -r $(FLOW_DIR)/synth/hints $(EQ_DIR)/in/hints
 	@printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -67,8 +67,9 @@ equivalence: $(FLOW_DIR)/6_placed.odb
 	    "reset: {rst_core_n: 0, rst_cfg_n: 0}" \
 	    "reset_cycles: 3" \
 	    "control_rule: off" \
-	    "constants: {scan_en: 0}" \
-	    "hints: ['in/stages']" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "clock_gates: as_enables" \
+	    "hints: ['in/hints']" \
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: 900" \
 	    "report_json: report.json" \
