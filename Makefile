@@ -9,7 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: help ci lock-check bench-signoff mutants
+.PHONY: help ci bench-signoff mutants coverage
 
 help:
 	@echo "make ci          checks run on every landing (bench, model, flow to global placement, equivalence, early sign-off)"
@@ -23,5 +23,8 @@ bench-signoff:
 mutants:
 	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
+coverage:
+	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff-coverage
+
 # Everything CI runs, in order
-ci: tools-present bench-signoff model-test flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault
+ci: tools-present bench-signoff mutants coverage model-test flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault

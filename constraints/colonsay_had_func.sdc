@@ -71,10 +71,13 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 # Resets
 set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
 set_input_delay {*}$cfg_edge 0.0 [get_ports rst_cfg_n]
-# Bound the asynchronous reset inputs to one clk_core period. Each is released through a synchronizer in its own domain, so no hold check applies.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
-# Skip hold on the asynchronous reset inputs, whose release is synchronized.
-set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+# Synthesis sets reset_bound to 0: behind this exception it takes no register enable into a clock gate.
+if {![info exists ::reset_bound] || $::reset_bound} {
+    # Bound the asynchronous reset inputs to one clk_core period. Each is released through a synchronizer in its own domain, so no hold check applies.
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+    # Skip hold on the asynchronous reset inputs, whose release is synchronized.
+    set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+}
 
 # Crossings between clk_core and clk_cfg
 # Bound every crossing to one clk_core period. Each one ends in a synchronizer or in a register loaded under a synchronized handshake.
