@@ -64,7 +64,8 @@ foreach inst $macros {
     set row [expr {$lane % 4}]
     set flush [expr {$lane < 4 ? abs($llx - $core_llx) < 0.01 : abs($urx - $core_urx) < 0.01}]
     set want_orient [lindex {R0 MX R0 MX} $row]
-    set want_y [lindex [list [expr {$core_ury - ($ury - $lly)}] $middle [expr {$middle - ($ury - $lly)}] $core_lly] $row]
+    set want_y [lindex [list [expr {$core_ury - ($ury - $lly)}] [expr {$middle + $sram_gap / 2}] \
+        [expr {$middle - $sram_gap / 2 - ($ury - $lly)}] $core_lly] $row]
     set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
     judge [expr {$flush && [$inst getOrient] eq $want_orient && abs($lly - $want_y) < 0.01 && $fixed}] \
         [format "lane %d SRAM %s at %.2f %.2f, flush with the %s edge, pins toward its channel" \
@@ -219,6 +220,18 @@ foreach net [$block getNets] {
     }
 }
 judge [expr {$enable_loads == [dict size $scan_flops] && $worst_fanout <= 8}] "scan_en reaches $enable_loads scan enables through a buffer tree of fanout $worst_fanout at most"
+
+# Clock gate test enables
+set gates 0
+set elsewhere {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    incr gates
+    set net [[$inst findITerm SCE] getNet]
+    set source [expr {$net eq "NULL" ? {const "" 0} : [net_source $net]}]
+    if {$source ne {port test_mode 0}} { lappend elsewhere [$inst getName] }
+}
+judge [expr {$gates > 0 && ![llength $elsewhere]}] "SCE of each of $gates clock gates on test_mode ([llength $elsewhere] elsewhere [lrange $elsewhere 0 3])"
 
 if {$faults} {
     puts "check floorplan: FAIL, $faults findings"

@@ -59,7 +59,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set sram_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu)}]
 set middle [expr {$core_lly + round($core_height / 2 / 0.005) * 0.005}]
-set column_y [list [expr {$core_ury - $sram_height}] $middle [expr {$middle - $sram_height}] $core_lly]
+set upper [expr {$middle + $sram_gap / 2}]
+set lower [expr {$middle - $sram_gap / 2 - $sram_height}]
+set column_y [list [expr {$core_ury - $sram_height}] $upper $lower $core_lly]
 set column_orient {R0 MX R0 MX}
 foreach inst $macros {
     if {![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
@@ -82,7 +84,7 @@ set spine_west [expr {$core_llx + $sram_width + $halo_x}]
 set spine_east [expr {$core_urx - $sram_width - $halo_x}]
 set die_ury [expr {$core_ury + $margin_y}]
 set closed {}
-foreach {low high} [list $middle [expr {$middle + $sram_height}] [expr {$middle - $sram_height}] $middle \
+foreach {low high} [list $upper [expr {$upper + $sram_height}] $lower [expr {$lower + $sram_height}] \
                         [expr {$core_ury - $sram_height}] $die_ury 0 [expr {$core_lly + $sram_height}]] {
     foreach edge {left right} {
         lappend closed -exclude [format "%s:%.2f-%.2f" $edge [expr {max(0, $low - $halo_y)}] [expr {min($die_ury, $high + $halo_y)}]]

@@ -1,4 +1,4 @@
-# Physical flow through detailed placement
+# Physical flow from floorplan to GDS and hand-off views
 
 FLOW_DIR ?= build/flow
 FLOW_LOGS := $(FLOW_DIR)/logs
@@ -6,7 +6,8 @@ FLOW_SETUP := flow/settings.tcl flow/load.tcl constraints/colonsay_had_func.sdc 
 SIGNOFF_CONFIG := signoff/colonsay_had.toml
 PLACED := $(FLOW_DIR)/6_placed.odb
 
-.PHONY: floorplan scan-swap grid global-place scan-stitch placed flow-check flow-timing flow-picture \
+.PHONY: floorplan scan-swap grid global-place scan-stitch placed cts global-route route eco final gds views \
+        clock-report signoff signoff-timing flow-check flow-timing flow-picture flow-picture-routed \
         flow-congestion flow-ci flow-check-fault check-floorplan check-floorplan-fault early flow-clean
 
 # Run one stage script from the previous checkpoint and keep its log
@@ -40,12 +41,82 @@ $(PLACED): $(FLOW_DIR)/5_stitch.odb flow/detail_place.tcl
 	$(call run_stage,detail_place)
 	@grep -E "^Design area|^worst slack|^tns" $(FLOW_LOGS)/detail_place.log
 
+$(FLOW_DIR)/7_cts.odb: $(PLACED) flow/cts.tcl flow/clock_trace.tcl
+	$(call run_stage,cts)
+	@grep -E "^cts: .*lead|^clk_cfg|^Design area|^worst slack|^tns" $(FLOW_LOGS)/cts.log
+
+$(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl flow/clock_trace.tcl
+	$(call run_stage,global_route)
+	@grep -E "^global route|^clk_cfg|GRT-9010|^Design area|^worst slack|^tns" $(FLOW_LOGS)/global_route.log
+
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl
+	$(call run_stage,detail_route)
+	@grep -E "^detail route|violations|^Design area" $(FLOW_LOGS)/detail_route.log | tail -5
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_route.odb flow/eco.tcl flow/clock_trace.tcl
+	$(call run_stage,eco)
+	@grep -E "^eco|^clk_cfg|^worst slack|^tns|violations|^Design area" $(FLOW_LOGS)/eco.log
+
+# Final database, DEF and netlist, then the GDS merged from the kit's cell layouts
+FINAL := $(FLOW_DIR)/final/colonsay_had
+VIEWS := $(FLOW_DIR)/views
+
+$(FINAL).def: $(FLOW_DIR)/10_eco.odb flow/final.tcl
+	$(call run_stage,final)
+	@grep "^final" $(FLOW_LOGS)/final.log
+
+$(FINAL).gds: $(FINAL).def flow/gds.py
+	@echo "flow: gds"
+	@GDS_DEF=$(FINAL).def GDS_OUT=$@ $(PIN) klayout -b -r flow/gds.py > $(FLOW_LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@grep "^gds" $(FLOW_LOGS)/gds.log
+
+# Hand-off views, one corner a session, timed from an SDC without the driving cells
+$(VIEWS)/colonsay_had_func_model.sdc: $(FUNC_SDC) $(FLOW_DIR)/final/colonsay_had.def
+	@mkdir -p $(VIEWS)
+	@grep -v "set_driving_cell" $(FUNC_SDC) > $@
+	@cp constraints/colonsay_had_func.sdc constraints/colonsay_had_shift.sdc $(VIEWS)/
+	@cp $(FINAL).v $(VIEWS)/colonsay_had.v
+
+$(VIEWS)/colonsay_had_%.lib: $(VIEWS)/colonsay_had_func_model.sdc flow/views.tcl
+	@echo "flow: views at the $* corner"
+	@VIEW_CORNER=$* $(PNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	@grep "^views" $(FLOW_LOGS)/views_$*.log
+
+# Clock tree figures at both corners, on estimated wires after the tree and on extracted ones at the end
+clock-report: $(FLOW_DIR)/7_cts.odb $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib flow/clock_report.tcl
+	@for corner in slow fast; do \
+	    REPORT_STAGE=7_cts REPORT_CORNER=$$corner $(PNR) flow/clock_report.tcl > $(FLOW_LOGS)/clocks_cts_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_LOGS)/clocks_cts_$$corner.log; exit 1; }; \
+	    grep "^clocks" $(FLOW_LOGS)/clocks_cts_$$corner.log; \
+	    REPORT_STAGE=final/colonsay_had REPORT_CORNER=$$corner REPORT_SPEF=$(VIEWS)/colonsay_had_$$corner.spef \
+	        $(PNR) flow/clock_report.tcl > $(FLOW_LOGS)/clocks_final_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_LOGS)/clocks_final_$$corner.log; exit 1; }; \
+	    grep "^clocks" $(FLOW_LOGS)/clocks_final_$$corner.log; \
+	done
+
+eco: $(FLOW_DIR)/10_eco.odb
+final: $(FINAL).def
+gds: $(FINAL).gds
+views: $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib
+
+# Sign-off on the layout, from synthesis to GDS
+signoff: $(FINAL).gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# Sign-off's timing checks alone, between layouts
+signoff-timing: $(FINAL).def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff-timing
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan-swap: $(FLOW_DIR)/2_scan.odb
 grid: $(FLOW_DIR)/3_grid.odb
 global-place: $(FLOW_DIR)/4_global.odb
 scan-stitch: $(FLOW_DIR)/5_stitch.odb
 placed: $(PLACED)
+cts: $(FLOW_DIR)/7_cts.odb
+global-route: $(FLOW_DIR)/8_global_route.odb
+route: $(FLOW_DIR)/9_route.odb
 
 # Hold the placed design to its constraints, macros and supplies; a constraint that matches nothing fails too
 flow-check: $(PLACED)
@@ -87,6 +158,15 @@ runs/layout_placed.png: $(PLACED) flow/picture.tcl
 	    || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 	@ls -l $@
 
+# Draw the routed layout, each lane's registers in a colour of their own
+flow-picture-routed: runs/layout_routed.png
+
+runs/layout_routed.png: $(FINAL).def flow/picture_routed.py
+	@echo "flow: routed picture"
+	@PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ $(PIN) klayout -b -r flow/picture_routed.py > $(FLOW_LOGS)/picture_routed.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/picture_routed.log; exit 1; }
+	@ls -l $@
+
 # Synthesis through detailed placement with its checks, as run on every landing
 flow-ci: $(PLACED) flow-check flow-timing
 
@@ -107,4 +187,5 @@ early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_placed.def
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/[1-6]_* $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/scan_chains.txt
+	rm -rf $(FLOW_DIR)/[1-9]_* $(FLOW_DIR)/10_* $(FLOW_DIR)/final $(FLOW_DIR)/views $(FLOW_DIR)/logs $(FLOW_DIR)/reports \
+	    $(FLOW_DIR)/scan_chains.txt

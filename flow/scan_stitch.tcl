@@ -174,6 +174,7 @@ dict for {chain segments} $chains {
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $port_net
     place_beside $buffer $last
+    $buffer setDoNotTouch 1
     remove_dead $old
     puts "scan stitch: chain $chain, [llength $names] cells, clocks [join $clocks { then }]"
     puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [join $names { }]"

@@ -30,4 +30,24 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $plain plain flops left"
 
+# Tie the test enable of every clock gate to test_mode, so that scan shift reaches the gated registers
+# Synthesis ties the inferred gates' SCE low. Their tie cells go with the last load.
+set test_mode [[$block findBTerm test_mode] getNet]
+set tied 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set enable [$inst findITerm SCE]
+    set old [$enable getNet]
+    if {$old ne "NULL" && [$old getName] eq [$test_mode getName]} continue
+    $enable disconnect
+    $enable connect $test_mode
+    incr tied
+    if {$old eq "NULL" || [llength [$old getBTerms]]} continue
+    set loads [lmap iterm [$old getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads]} continue
+    foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    odb::dbNet_destroy $old
+}
+puts "scan swap: $tied clock gates tied to test_mode"
+
 save_stage 2_scan

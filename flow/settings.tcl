@@ -6,7 +6,9 @@ set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram_master.lef]
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script $platform/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 set site CoreSite
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_antennanp}
 
@@ -22,6 +24,8 @@ set aspect 1.6
 set tree_and_repair 0.18
 set die_margin {10.08 11.34}
 set macro_halo {6.0 12.0}
+# The middle SRAMs stand back to back 2 um apart. Their n-wells reach their edges and need 1.8 um of p-well between them, and abutted, their Metal2 breaks the spacing rule.
+set sram_gap 2.0
 set signal_layers Metal2-Metal5
 set pin_layers {Metal3 Metal4}
 
@@ -41,3 +45,19 @@ set place_density 0.62
 # Scan
 set scan_chains 8
 set lockup_master sg13g2_dllrq_1
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock nets too, so every level of the tree keeps to it.
+set clock_fanout 8
+set clock_skew 0.2
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_match 0.1
+set clock_match_buffer sg13g2_buf_4
+set hold_margin 0.05
+# The SRAM's input hold reaches 1 ns at the slow corner, so its inputs keep a wider margin than the registers'.
+set sram_hold_margin 0.1
+
+# Routing
+set global_adjustment {Metal2 0.55 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
