@@ -84,3 +84,82 @@ tools-present:
 	    command -v $$tool >/dev/null || { echo "tools: $$tool is not installed on this machine"; exit 1; }; \
 	done
 	@echo "tools: all present"
+
+# Own checks on the routed netlist, in build/own-checks
+OWN_DIR := $(BUILD)/own-checks
+OWN_NETLIST := $(FLOW_DIR)/final/colonsay_had.v
+SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SCAN_BENCH := $(OWN_DIR)/scan/Vscan_shift_tb
+SCAN_RUN = $(PIN) timeout 300 $(SCAN_BENCH) $$(cat $(OWN_DIR)/scan_delays.txt) +verilator+rand+reset+2 +verilator+seed+1
+FOUR_STATE_RUN = $(PIN) timeout 600 poppy sim --top reset_x_tb -nospecify -DFUNCTIONAL --threads $(THREADS) \
+    $(CELL_MODELS) $(SRAM_MODELS) $(OWN_NETLIST) tests/four_state/reset_x_tb.sv
+
+.PHONY: own-checks scan-shift scan-shift-fault four-state four-state-fault
+
+own-checks: scan-shift four-state
+
+# Write two-state cell models from the kit's Liberty, all but the clock gate
+$(OWN_DIR)/cells.v: tests/scan/liberty_cells.py $(CELL_LIBERTY)
+	@mkdir -p $(@D)
+	@python3 tests/scan/liberty_cells.py $(CELL_LIBERTY) sg13g2_slgcp_1 > $@.part && mv $@.part $@
+
+# Count each chain's shift cycles from the stitching report
+$(OWN_DIR)/scan_delays.txt: tests/scan/chain_delays.py tests/scan/liberty_cells.py $(SCAN_CHAINS) $(OWN_NETLIST)
+	@mkdir -p $(@D)
+	@cd tests/scan && python3 chain_delays.py $(abspath $(SCAN_CHAINS)) $(abspath $(OWN_NETLIST)) \
+	    $(CELL_LIBERTY) $(abspath $@)
+
+# Build the scan shift bench in Verilator, with the SRAM's functional model
+# The C++ is compiled at -O0, which saves over a minute of build for half a second more run time.
+$(SCAN_BENCH): tests/scan/scan_shift_tb.sv tests/scan/sg13g2_slgcp_1.v $(OWN_DIR)/cells.v $(OWN_NETLIST)
+	@mkdir -p $(@D)
+	@echo "scan shift: building $(OWN_NETLIST) in Verilator"
+	@$(PIN) verilator --binary --timing -j $(THREADS) --top-module scan_shift_tb --timescale 1ns/1ps \
+	    -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -DFUNCTIONAL --Mdir $(@D) \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    $(OWN_DIR)/cells.v tests/scan/sg13g2_slgcp_1.v $(SRAM_MODELS) $(OWN_NETLIST) tests/scan/scan_shift_tb.sv \
+	    > $(OWN_DIR)/scan_build.log 2>&1 || { tail -20 $(OWN_DIR)/scan_build.log; exit 1; }
+	@grep "Walltime" $(OWN_DIR)/scan_build.log
+
+# Shift 0011 through all eight chains and check every scan_out bit
+scan-shift: $(SCAN_BENCH) $(OWN_DIR)/scan_delays.txt
+	@set -o pipefail; $(SCAN_RUN) 2>&1 | tee $(OWN_DIR)/scan_shift.log | grep "scan shift"; status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q "^scan shift: PASS" $(OWN_DIR)/scan_shift.log; then \
+	        echo "scan shift: FAIL (exit $$status)"; exit 1; fi
+
+# Show that the bench fails on a flipped scan_in bit and on a chain one cycle longer than the netlist's
+scan-shift-fault: $(SCAN_BENCH) $(OWN_DIR)/scan_delays.txt
+	@for fault in flip_chain=0 length_error_chain=7; do \
+	    log=$(OWN_DIR)/scan_shift_fault_$${fault%%=*}.log; \
+	    $(SCAN_RUN) +$$fault > $$log 2>&1; status=$$?; \
+	    grep -E "fault|FAIL" $$log | head -3; \
+	    if [ $$status -ne 0 ] && grep -q "scan shift: FAIL, [0-9]* mismatches" $$log \
+	        && grep -q "^scan shift: chain $${fault##*=} cycle" $$log; then \
+	        echo "scan shift fault: $$fault seen to fail"; \
+	    else echo "scan shift fault: $$fault NOT caught (exit $$status)"; exit 1; fi; \
+	done
+
+# Hold both resets from time 0 and look for X or Z on the control outputs
+four-state: $(OWN_NETLIST) tests/four_state/reset_x_tb.sv
+	@mkdir -p $(OWN_DIR)
+	@echo "four state: $(OWN_NETLIST) with the kit's cell models, no specify blocks"
+	@set -o pipefail; $(FOUR_STATE_RUN) 2>&1 | tee $(OWN_DIR)/four_state.log; status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q "^four state: PASS" $(OWN_DIR)/four_state.log; then \
+	        echo "four state: FAIL (exit $$status)"; exit 1; fi
+
+# Show that the check fails with rst_core_n left at X and with it never asserted
+four-state-fault: $(OWN_NETLIST) tests/four_state/reset_x_tb.sv
+	@mkdir -p $(OWN_DIR)
+	@for fault in x never; do \
+	    log=$(OWN_DIR)/four_state_fault_$$fault.log; \
+	    $(FOUR_STATE_RUN) +reset_fault=$$fault > $$log 2>&1; status=$$?; \
+	    grep -E "fault|FAIL" $$log | head -3; \
+	    if [ $$status -ne 0 ] && grep -q "four state: FAIL, [0-9]* of [0-9]* samples" $$log; then \
+	        echo "four state fault: rst_core_n $$fault seen to fail"; \
+	    else echo "four state fault: rst_core_n $$fault NOT caught (exit $$status)"; exit 1; fi; \
+	done
