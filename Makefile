@@ -12,9 +12,12 @@ include model/model.mk
 .PHONY: help ci bench-signoff mutants coverage
 
 help:
-	@echo "make ci          checks run on every landing (bench, model, flow to global placement, equivalence, early sign-off)"
+	@echo "make ci          checks run on every landing (bench, mutants, coverage, model, flow to placement, equivalence, early sign-off)"
 	@echo "make bench-signoff  sign-off's design and bench checks on the RTL"
 	@echo "make model-test  the reference model's own tests"
+	@echo "make gds views   the layout from synthesis to GDS, and the hand-off views"
+	@echo "make signoff     the whole sign-off on the layout, then make own-checks"
+	@echo "make own-checks  scan shift and four-state simulations of the routed netlist"
 
 # Sign-off's function checks on the RTL
 bench-signoff:

@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/colonsay_had.toml
 PLACED := $(FLOW_DIR)/6_placed.odb
 
 .PHONY: floorplan scan-swap grid global-place scan-stitch placed cts global-route route eco final gds views \
-        clock-report signoff signoff-timing flow-check flow-timing flow-picture flow-picture-routed \
+        clock-report signoff signoff-timing power-sources flow-check flow-timing flow-picture flow-picture-routed \
         flow-congestion flow-ci flow-check-fault check-floorplan check-floorplan-fault early flow-clean
 
 # Run one stage script from the previous checkpoint and keep its log
@@ -100,9 +100,13 @@ final: $(FINAL).def
 gds: $(FINAL).gds
 views: $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib
 
-# Sign-off on the layout, from synthesis to GDS
+# Sign-off on the layout, from synthesis to GDS, then the project's own scan and four-state checks
 signoff: $(FINAL).gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; $(MAKE) --no-print-directory own-checks && exit $$status
+
+# Write the supply feed points where the chip's assumed TopMetal2 straps cross the TopMetal1 straps
+power-sources: $(FINAL).def signoff/power_sources.py
+	python3 signoff/power_sources.py $(FINAL).def signoff/colonsay_had.power.toml
 
 # Sign-off's timing checks alone, between layouts
 signoff-timing: $(FINAL).def
