@@ -7,6 +7,7 @@ transferred in a cycle in which both ``tvalid`` and ``tready`` are high at the
 rising edge of ``clk_core``. The register port is a request/acknowledge port
 on ``clk_cfg``. This document gives what you see at the ports, and the outcome
 wherever two requests can meet.
+The integration notes give the pins' places, the port budgets and the hand-off views.
 
 Ports
 -----

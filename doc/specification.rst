@@ -540,3 +540,36 @@ the block's supply pins. The Metal5 straps cross the SRAMs' Metal4 supply
 stripes. TopMetal2 belongs to the chip. Static IR drop is judged with feed
 points where the chip's TopMetal2 straps, assumed horizontal at a 100 um
 pitch, cross the TopMetal1 straps.
+
+Derived sizes and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is sized from the synthesized cell area after the scan swap, with
+18% added for the clock tree and timing repair, which took 15 to 20% on this
+kit, plus the eight SRAMs, at 46% utilization and an aspect ratio of 1.6.
+The table gives the figures of the current layout.
+
+==========================================  ==========================================
+size                                        value
+==========================================  ==========================================
+cell area after the scan swap               1,802,971 um2
+with 18% for tree and repair                2,127,506 um2
+SRAMs (8 x 784.48 x 118.78 um)              745,444 um2
+core                                        3,159.36 x 1,976.94 um (6.25 mm2)
+die margin around the core (x, y)           10.08 um, 11.34 um
+lane channel between two SRAMs              784.48 x 749.9 um
+spine between the SRAM columns              1,590.4 um wide
+gap between the middle SRAMs                2.0 um
+SRAM halo for placement (x, y)              6 um, 12 um
+Metal1 rails                                0.44 um, every row (3.78 um)
+Metal5 straps                               2.0 um wide, 30.24 um pitch
+TopMetal1 straps (supply pins)              5.0 um wide, 80 um pitch
+==========================================  ==========================================
+
+The middle SRAMs stand 2 um apart because their n-wells reach their facing
+edges and the kit asks for 1.8 um of p-well between two n-wells. The Metal5
+pitch of eight rows is shorter than the 38.8 um over which each SRAM's
+Metal4 supply stripes run, so every SRAM meets a strap of each supply. The
+SRAM clock lead of about 1 ns at the slow corner matches the SRAM's input
+hold, and the hold repair asks 0.1 ns more hold at the SRAM clock pins
+than the 0.05 ns elsewhere.
