@@ -73,7 +73,9 @@ tests (``make model-test``) and the layout runs recorded in ``runs/``.
      - blocks scan sign-off
      - In test mode each reset synchronizer passes its pin through, and the
        reset pins are held inactive in shift.
-     - scan shift simulation of a 0011 pattern through every chain
+     - scan shift simulation of a 0011 pattern through every chain of
+       the routed netlist with the reset pins inactive (``make scan-shift``,
+       passed); sign-off's crossings check in shift mode
    * - R8
      - One threshold reference for all ranks flags every pixel after a rank
        change from 8 to 1 and hides anomalies from 1 to 8.
@@ -110,7 +112,9 @@ tests (``make model-test``) and the layout runs recorded in ``runs/``.
        with the SRAM clock level with the lane's registers.
      - degrades margin and area
      - The SRAM clock is taken from an early point of the lane's tree.
-     - post-clock-tree hold report on the SRAM pins (not run yet)
+     - ``make clock-report`` on the routed layout: SRAM clocks 0.97 to
+       1.18 ns ahead of their lane's registers at the slow corner;
+       sign-off's hold at both corners, passed
    * - D1
      - A new image that starts after 20 pixels of a line leaves it open
        whether the threshold reference, the running step and the partial

@@ -1,6 +1,6 @@
 # Colonsay-HAD sign-off configuration
 
-include = "signoff/colonsay_had.limits.toml"
+include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -85,3 +85,16 @@ reason = "scan outputs carry no function in func mode; chain 7 ends in the clk_c
 [[retimed]]
 registers = ["g_lane*.u_lane.frame_first", "g_lane*.u_lane.frame_last"]
 reason = "synthesis joins each lane's first-sample and last-sample flags with equal registers from reset on; the equivalence proof of the placed netlist against the RTL covers them"
+
+# Run the kit's main rules, as a release does for a block of over 10,000 cells
+[decks]
+extra_rules = false
+
+# Outline of the frozen RTL's layout
+[[goal]]
+figure = "die_width_um"
+max = 3179.52
+
+[[goal]]
+figure = "die_height_um"
+max = 1999.62
