@@ -36,9 +36,10 @@ tree is built. The lane's tree then starts at the SRAM, and its long wire
 into the lane logic lies behind the gate, where it delays the registers and
 not the SRAM. The SRAM clock pin is joined to the gate's own output net.
 
-After routing, on extracted wires (``make clock-report``), the leads are
-0.93 to 1.18 ns at the slow corner and 0.40 to 0.51 ns at the fast one. The
-hold repair asks 0.1 ns more hold at the SRAM clock pins than elsewhere.
+After routing, on extracted wires (``make clock-report`` on the layout of
+commit 02e6bbb), the leads are 0.97 to 1.18 ns at the slow corner and 0.42
+to 0.51 ns at the fast one. The hold repair asks 0.1 ns more hold at the
+SRAM clock pins than elsewhere.
 
 clk_cfg
 -------
@@ -52,5 +53,30 @@ ns. A chain of ``sg13g2_buf_4`` behind the clk_cfg port now brings its mean
 latency to clk_core's. Placement estimates put the clock wires 0.5 ns too
 slow at the slow corner, so the chain is set after the tree, again on the
 global routes, and last on the extracted routed wires in the routed repair.
-The final means are 2.74 ns for clk_cfg and 2.69 ns for clk_core at the slow
-corner, 1.15 and 1.16 ns at the fast one, and shift-mode hold then passed.
+On the layout of commit 02e6bbb the means are 2.59 ns for clk_cfg and 2.58
+ns for clk_core at the slow corner, 1.09 and 1.13 ns at the fast one, and
+shift-mode hold passed with 0.037 ns to spare at the fast corner.
+
+Final figures
+-------------
+
+``make clock-report`` on the routed layout of commit 02e6bbb, with the SPEF
+of ``make views``, gave the figures below. Skew is the spread of the
+registers' late arrivals, SRAM clock pins left out.
+
+==========================================  ===================  ===================
+figure                                      slow corner          fast corner
+==========================================  ===================  ===================
+clk_core insertion delay, 20,188 registers  2.58 ns (2.27-2.70)  1.13 ns (1.00-1.20)
+clk_core skew                               0.426 ns             0.199 ns
+clk_cfg insertion delay, 112 registers      2.59 ns              1.09 ns
+clk_cfg skew                                0.010 ns             0.003 ns
+SRAM clock lead over the lane's registers   0.97-1.18 ns         0.42-0.51 ns
+clk_core port registers from their mean     0.138 ns at most     0.071 ns at most
+clk_cfg port registers from their mean      0.006 ns at most     0.002 ns at most
+largest clock net fanout                    8                    8
+==========================================  ===================  ===================
+
+Sign-off's own figures on the same layout were 0.455 ns of clk_core skew
+and 0.143 ns of port register spread at the slow corner, the spread against
+a limit of 0.5 ns.
