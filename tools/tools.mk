@@ -163,3 +163,20 @@ four-state-fault: $(OWN_NETLIST) tests/four_state/reset_x_tb.sv
 	        echo "four state fault: rst_core_n $$fault seen to fail"; \
 	    else echo "four state fault: rst_core_n $$fault NOT caught (exit $$status)"; exit 1; fi; \
 	done
+
+# The testbench's runs in the four-state simulator, as sign-off runs them in Verilator
+BENCH_POPPY_DIR := build/bench-poppy
+BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: bench-poppy
+
+bench-poppy:
+	@mkdir -p $(BENCH_POPPY_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_POPPY_DIR)/$$run.log; \
+	    $(PIN) timeout 900 poppy sim --top colonsay_had_tb --seed 1 -nospecify -DFUNCTIONAL \
+	        $(CELL_MODELS) $(BENCH_SOURCES) $(SRAM_MODELS) +test=$$run > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then echo "bench in four states: $$run passed"; \
+	    else echo "bench in four states: $$run FAILED (exit $$status, $$log)"; failed=1; fi; \
+	done; exit $$failed
