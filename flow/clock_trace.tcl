@@ -86,7 +86,7 @@ proc match_clock_latency {{parasitics placement}} {
     set port [$block findBTerm clk_cfg]
     set box [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getBox]
     set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / $dbu - 20.0}]]
-    set ::clock_match_count [clock seconds]
+    set ::clock_match_count [llength [lmap inst [$block getInsts] { if {![string match clk_cfg_match_* [$inst getName]]} continue; set inst }]]
     for {set step 0} {$step < 64} {incr step} {
         set gap [expr {[mean_latency clk_core] - [mean_latency clk_cfg]}]
         set chain [lsort -dictionary [lmap inst [$block getInsts] {
@@ -96,9 +96,13 @@ proc match_clock_latency {{parasitics placement}} {
         if {abs($gap) <= $clock_match / 2} break
         if {$gap > 0} {
             insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_match_buffer -location $place \
-                -buffer_name clk_cfg_match_[incr ::clock_match_count] -net_name clk_cfg_match_net
+                -buffer_name clk_cfg_match_${parasitics}_[incr ::clock_match_count] -net_name clk_cfg_match_${parasitics}_net
         } elseif {[llength $chain]} {
             set first [$block findInst [lindex $chain end]]
+            foreach name $chain {
+                set inst [$block findInst $name]
+                if {[[$inst findITerm A] getNet] eq [$port getNet]} { set first $inst }
+            }
             foreach iterm [$first getITerms] {
                 if {[$iterm isInputSignal]} { set in [$iterm getNet] }
                 if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
