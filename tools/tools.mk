@@ -165,16 +165,16 @@ four-state-fault: $(OWN_NETLIST) tests/four_state/reset_x_tb.sv
 	done
 
 # The testbench's runs in the four-state simulator, as sign-off runs them in Verilator
-BENCH_POPPY_DIR := build/bench-poppy
+BENCH_FOUR_STATE_DIR := build/bench-four-state
 BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: bench-poppy
+.PHONY: bench-four-state
 
-bench-poppy:
-	@mkdir -p $(BENCH_POPPY_DIR)
+bench-four-state:
+	@mkdir -p $(BENCH_FOUR_STATE_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
-	    log=$(BENCH_POPPY_DIR)/$$run.log; \
+	    log=$(BENCH_FOUR_STATE_DIR)/$$run.log; \
 	    $(PIN) timeout 900 poppy sim --top colonsay_had_tb --seed 1 -nospecify -DFUNCTIONAL \
 	        $(CELL_MODELS) $(BENCH_SOURCES) $(SRAM_MODELS) +test=$$run > $$log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then echo "bench in four states: $$run passed"; \
