@@ -30,4 +30,4 @@ coverage:
 	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff-coverage
 
 # Everything CI runs, in order
-ci: tools-present bench-signoff bench-poppy mutants coverage model-test flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault
+ci: tools-present bench-signoff bench-four-state mutants coverage model-test flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault
