@@ -481,6 +481,18 @@ through a two-stage synchronizer in their own domain. While ``test_mode`` is
 1 each synchronizer passes its pin straight through, so that shifting a 0
 through its flops cannot reset the design.
 
+The functional constraints bound each reset pin to one ``clk_core`` period
+and skip the removal (hold) check on it. This is safe because, with
+``test_mode`` at 0, each pin reaches only the asynchronous reset inputs of
+its synchronizer's two flops, whose first stage takes a constant 1. A
+release that misses the removal window can only leave the first stage
+metastable or late by one cycle, which the second stage absorbs, so the
+design leaves reset one cycle later at most. Sign-off's crossings check
+holds the netlist to this structure (scheme ``reset``, ``rst_core_n`` and
+``rst_cfg_n`` to the ``first`` and ``second`` flops of their synchronizers),
+and the testbench's ``resets`` run checks the first access after each
+release against a bound, not an exact cycle.
+
 A reset of ``clk_core`` alone returns the detector to its reset state and
 loses the image in flight, the scores in the FIFO and the running step.
 While it lasts, ``s_pix_tready`` and ``m_score_tvalid`` are low. After it
