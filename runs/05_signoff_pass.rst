@@ -100,3 +100,54 @@ rtl checks compare the design with ``scan_en`` and ``test_mode`` at 0, so
 the scan paths are left to the scan shift simulation (``make scan-shift``,
 passed on the same netlist), and the reset-from-X run (``make
 four-state``) passed too.
+
+Clean checkout
+--------------
+
+``make signoff`` then ran on a clean checkout of commit b940b84, with an
+empty build folder, on eight cores in 67 minutes. That commit names the
+clk_cfg matching buffers by stage rather than by the time of day, and the
+layout it built has the same components, places and routes as the one
+above, 17 buffer names aside. The IR check read the feed points at the
+TopMetal2 crossings, the record check compared the figures with
+``runs/signoff.csv``, and the outline goals were in. All figures came out
+equal to the table above, and the own checks passed::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  placement    3 of 3 items passed, 206 s
+    PASS  bench        14 of 14 items passed, 222 s
+    PASS  antenna      1 of 1 items passed, 286 s
+    PASS  coverage     3 of 3 items passed, 344 s
+    PASS  crossings    7 of 7 items passed, 354 s
+    PASS  grid         7 of 7 items passed, 399 s
+    PASS  equiv        6 of 6 items passed, 422 s
+    PASS  macros       7 of 7 items passed, 693 s
+    PASS  parasitics   3 of 3 items passed, 708 s
+    PASS  electrical   19 of 19 items passed, 708 s
+    PASS  corners      12 of 12 items passed, 724 s
+    PASS  slack        36 of 36 items passed, 724 s
+    PASS  exceptions   3 of 3 items passed, 1767 s
+    PASS  constrained  19 of 19 items passed, 1767 s
+    PASS  clocks       16 of 16 items passed, 1768 s
+    PASS  sdc          23 of 23 items passed, 1768 s
+    PASS  lvs          10 of 10 items passed, 2002 s
+    PASS  routing      6 of 6 items passed, 2576 s
+    PASS  power        4 of 4 items passed, 2677 s
+    PASS  gatesim      20 of 20 items passed, 2793 s
+    PASS  drc          3 of 3 items passed, 3092 s
+    PASS  mutants      2 of 2 items passed, 3258 s
+    PASS  ir           2 of 2 items passed, 3387 s
+    PASS  rtl          7 of 7 items passed, 3642 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS colonsay_had: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    scan shift: PASS, 8 chains, 40812 bits checked over 7638 cycles
+    four state: PASS, 296 samples of five control outputs, none X or Z

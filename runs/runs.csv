@@ -5,3 +5,4 @@ C clk_cfg chain on routes and extraction,signoff timing,0.778,0.000,0.087,0,0,28
 D one RTL without clock gates,signoff,0.426,0.000,0.083,0,520,2904944,04_signoff.rst
 E clock gates and 2 um SRAM gap,signoff layout checks,0.874,0.000,0.037,0,0,2724644,04_signoff.rst
 F whole sign-off on the gated layout,signoff,0.874,0.000,0.037,0,0,2724690,05_signoff_pass.rst
+G clean checkout make signoff,signoff,0.874,0.000,0.037,0,0,2724690,05_signoff_pass.rst
