@@ -81,3 +81,9 @@ max = 176
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline at 46% utilization: cell and SRAM area of the frozen RTL's routed
+# layout, 2,724,690 um2, over a 1.6:1 core of 5.92 mm2, plus the die margin
+[[goal]]
+figure = "die_area_um2"
+max = 6060000
