@@ -557,20 +557,24 @@ Derived sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core is sized from the synthesized cell area after the scan swap, with
-18% added for the clock tree and timing repair, which took 15 to 20% on this
-kit, plus the eight SRAMs, at 46% utilization and an aspect ratio of 1.6.
-The table gives the figures of the current layout.
+10% added for the clock tree, timing repair and antenna diodes, plus the
+eight SRAMs, at 46% utilization and an aspect ratio of 1.6. The 10% is the
+growth measured from that area to the routed cell area on the first outline,
+which had allowed 18% (1,802,971 to 1,979,250 um2, 9.8%); with 18% that
+layout ended at 43.6% after routing. The outline limit is a die of at most
+6,060,000 um2. The table gives the figures of the current layout.
 
 ==========================================  ==========================================
 size                                        value
 ==========================================  ==========================================
 cell area after the scan swap               1,802,971 um2
-with 18% for tree and repair                2,127,506 um2
+with 10% for tree and repair                1,983,268 um2
 SRAMs (8 x 784.48 x 118.78 um)              745,444 um2
-core                                        3,159.36 x 1,976.94 um (6.25 mm2)
+core                                        3,083.52 x 1,924.02 um (5.93 mm2)
+die                                         3,103.68 x 1,946.70 um (6,041,933 um2)
 die margin around the core (x, y)           10.08 um, 11.34 um
-lane channel between two SRAMs              784.48 x 749.9 um
-spine between the SRAM columns              1,590.4 um wide
+lane channel between two SRAMs              784.48 x 723.45 um
+spine between the SRAM columns              1,514.56 um wide
 gap between the middle SRAMs                2.0 um
 SRAM halo for placement (x, y)              6 um, 12 um
 Metal1 rails                                0.44 um, every row (3.78 um)

@@ -32,6 +32,11 @@ set core_width [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
 judge [expr {$utilization == 0.46 && $aspect == 1.6}] "settings aim at 46% and 1.6:1 (have [expr {100 * $utilization}]% and $aspect)"
 judge [expr {abs($core_width / $core_height - 1.6) < 0.02}] [format "core %.1f x %.1f um, long side east to west, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
+set die [$block getDieArea]
+set die_area [expr {[$die dx] * [$die dy] / ($dbu * $dbu)}]
+judge [expr {$die_area <= 6060000}] [format "die %.2f x %.2f um = %.0f um2, within the outline limit of 6,060,000 um2" \
+    [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $die_area]
+judge [expr {$tree_and_repair == 0.10}] "allowance for tree and repair of 10%, the growth measured to routing (have [expr {100 * $tree_and_repair}]%)"
 set cell_area 0.0
 set macro_area 0.0
 set macros {}

@@ -20,8 +20,8 @@ set shift_sdc constraints/colonsay_had_shift.sdc
 # Floorplan
 set utilization 0.46
 set aspect 1.6
-# Allow 18% of the cell area for the clock tree and repair, which took 15 to 20% on this kit
-set tree_and_repair 0.18
+# Allow 10% of the cell area for the clock tree, repair and antenna diodes: routing at the first outline grew the cells from 1,802,971 to 1,979,250 um2 (9.8%)
+set tree_and_repair 0.10
 set die_margin {10.08 11.34}
 set macro_halo {6.0 12.0}
 # The middle SRAMs stand back to back 2 um apart. Their n-wells reach their edges and need 1.8 um of p-well between them, and abutted, their Metal2 breaks the spacing rule.
