@@ -21,7 +21,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Hold scan and test mode off, since the functional mode never shifts or bypasses. The flow leaves both free so that it repairs the shift paths too.
+# Hold scan enable and test mode off, since the functional mode never shifts or bypasses. Test mode is static, set before a test and held through it, so its paths are timed in no mode; scan enable is timed in the capture mode. The flow leaves both free so that it repairs the shift paths and scan enable's tree too.
 if {![info exists ::test_controls_free] || !$::test_controls_free} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }

@@ -1,4 +1,4 @@
-# Colonsay-HAD scan shift mode
+# Colonsay-HAD scan shift mode, and with scan_capture set the capture mode
 
 set shift_period 40.0
 
@@ -19,8 +19,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Hold scan enable and test mode on for the whole shift, which opens the clock gates and passes the reset pins through their synchronizers.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Hold test mode on: it is static for a whole test, set before the first shift and held to the last capture, so its paths into the clock gates' test enables and the reset synchronizers' bypass are timed in no mode.
+set_case_analysis 1 [get_ports test_mode]
+# The capture mode sets scan_capture and times scan enable as an input; shift holds it on.
+set scan_capture [expr {[info exists ::scan_capture] && $::scan_capture}]
+if {!$scan_capture} {
+    # Hold scan enable on for the whole shift, so that every scan flop takes its scan input.
+    set_case_analysis 1 [get_ports scan_en]
+}
 # Hold both resets inactive, since a reset during shift would clear the chains.
 set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n}]
 
@@ -41,6 +47,11 @@ set_input_delay {*}$core_edge -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+if {$scan_capture} {
+    # Scan enable switches between shift and capture once a tester cycle, so it reaches every scan multiplexer within the period.
+    set_input_delay {*}$core_edge -max $scan_budget [get_ports scan_en]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
+}
 
 # Functional ports, which toggle but carry nothing during shift
 set core_inputs [get_ports {s_pix_tdata[*] s_pix_tvalid s_pix_tlast s_pix_tuser m_score_tready}]

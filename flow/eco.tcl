@@ -3,9 +3,17 @@
 set stage_corners {slow fast}
 source flow/load.tcl
 source flow/clock_trace.tcl
-open_stage 9_route
+read_db $build/9_route.odb
+# Name the flow's mode, so that the capture mode can stand beside it
+set_mode flow
 set ::clock_tree_built 1
 read_constraints
+# The capture mode's constraints, timed at the fast corner once the wires are extracted. The tester drives both
+# clocks in phase at 25 MHz there, so paths between clk_cfg and clk_core registers are timed as synchronous ones,
+# which the functional mode bounds as crossings and leaves without a hold check.
+set ::scan_capture 1
+read_sdc -mode capture constraints/colonsay_had_capture.sdc
+set fast_lib_names [lmap lib [get_libs *] { set name [get_name $lib]; if {![string match *_fast_* $name]} continue; set name }]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 file mkdir $build/reports
 
@@ -15,9 +23,15 @@ proc report_routed {when} {
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $build/reports/eco.spef
     read_spef $build/reports/eco.spef
+    read_spef -name routed $build/reports/eco.spef
+    if {"capture_fast" ni [lmap scene [sta::scenes] { $scene name }]} {
+        define_scene capture_fast -mode capture -liberty $::fast_lib_names -spef routed
+    }
     puts "eco: $when"
     report_worst_slack -max
     report_worst_slack -min
+    puts "capture mode, fast corner:"
+    report_checks -path_delay min -scenes capture_fast -format end -group_path_count 1
     report_tns
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     check_antennas

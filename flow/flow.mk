@@ -2,12 +2,13 @@
 
 FLOW_DIR ?= build/flow
 FLOW_LOGS := $(FLOW_DIR)/logs
-FLOW_SETUP := flow/settings.tcl flow/load.tcl constraints/colonsay_had_func.sdc constraints/colonsay_had_shift.sdc
+FLOW_SETUP := flow/settings.tcl flow/load.tcl constraints/colonsay_had_func.sdc constraints/colonsay_had_shift.sdc \
+    constraints/colonsay_had_capture.sdc
 SIGNOFF_CONFIG := signoff/colonsay_had.toml
 PLACED := $(FLOW_DIR)/6_placed.odb
 
 .PHONY: floorplan scan-swap grid global-place scan-stitch placed cts global-route route eco final gds views \
-        clock-report signoff signoff-timing power-sources flow-check flow-timing flow-picture flow-picture-routed \
+        clock-report scan-enable-report signoff signoff-timing power-sources flow-check flow-timing flow-picture flow-picture-routed \
         flow-congestion flow-ci flow-check-fault check-floorplan check-floorplan-fault early flow-clean
 
 # Run one stage script from the previous checkpoint and keep its log
@@ -75,7 +76,7 @@ $(FINAL).gds: $(FINAL).def flow/gds.py
 $(VIEWS)/colonsay_had_func_model.sdc: $(FUNC_SDC) $(FLOW_DIR)/final/colonsay_had.def
 	@mkdir -p $(VIEWS)
 	@grep -v "set_driving_cell" $(FUNC_SDC) > $@
-	@cp constraints/colonsay_had_func.sdc constraints/colonsay_had_shift.sdc $(VIEWS)/
+	@cp constraints/colonsay_had_func.sdc constraints/colonsay_had_shift.sdc constraints/colonsay_had_capture.sdc $(VIEWS)/
 	@cp $(FINAL).v $(VIEWS)/colonsay_had.v
 
 $(VIEWS)/colonsay_had_%.lib: $(VIEWS)/colonsay_had_func_model.sdc flow/views.tcl
@@ -93,6 +94,14 @@ clock-report: $(FLOW_DIR)/7_cts.odb $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colo
 	        $(PNR) flow/clock_report.tcl > $(FLOW_LOGS)/clocks_final_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_LOGS)/clocks_final_$$corner.log; exit 1; }; \
 	    grep "^clocks" $(FLOW_LOGS)/clocks_final_$$corner.log; \
+	done
+
+# Scan enable tree in the capture mode at both corners: depth, latest and earliest arrival, slacks
+scan-enable-report: $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib flow/scan_enable_report.tcl
+	@for corner in slow fast; do \
+	    REPORT_CORNER=$$corner $(PNR) flow/scan_enable_report.tcl > $(FLOW_LOGS)/scan_enable_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_LOGS)/scan_enable_$$corner.log; exit 1; }; \
+	    grep "^scan enable" $(FLOW_LOGS)/scan_enable_$$corner.log; \
 	done
 
 eco: $(FLOW_DIR)/10_eco.odb

@@ -1,11 +1,13 @@
 # Colonsay-HAD sign-off configuration
 
-include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.power.toml"]
+include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.power.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
 layout = "build/flow/final/colonsay_had"
+# The kit's rule decks: main (every run) or extra (-D decks=extra, the main and the extra rules)
+decks = "main"
 
 [files]
 synth = "build/flow/synth/synth.v"
@@ -20,6 +22,18 @@ sdc = ["constraints/colonsay_had_func.sdc"]
 name = "shift"
 sdc = ["constraints/colonsay_had_shift.sdc"]
 
+# Shift's clocks and budgets with scan enable free, to time its tree
+[[mode]]
+name = "capture"
+sdc = ["constraints/colonsay_had_capture.sdc"]
+
+# The tester's clocks in capture, as in shift
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -29,12 +43,60 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout, after synthesis"
 
-# Scan, clock and reset ports, and every port in shift mode, which the
-# specification gives no budget: 30% of the clk_core period
+# Port budgets of the test modes, as the SDCs give them: 30% of the period
+# for the scan ports, the functional ones as at 140 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "s_pix_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "m_score_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Test ports in the functional mode: 30% of the clk_core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.142]
+output_ns = [0.0, 2.142]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 2.142]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clocks and resets, which carry no data budget, and anything left
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 2.143]
-output_ns = [0.0, 2.143]
+input_ns = [0.0, 2.142]
+output_ns = [0.0, 2.142]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
@@ -86,15 +148,12 @@ reason = "scan outputs carry no function in func mode; chain 7 ends in the clk_c
 registers = ["g_lane*.u_lane.frame_first", "g_lane*.u_lane.frame_last"]
 reason = "synthesis joins each lane's first-sample and last-sample flags with equal registers from reset on; the equivalence proof of the placed netlist against the RTL covers them"
 
-# Run the kit's main rules, as a release does for a block of over 10,000 cells
-[decks]
-extra_rules = false
 
-# Outline of the frozen RTL's layout
+# Outline of the frozen RTL's layout at 46% utilization, within the locked die area
 [[goal]]
 figure = "die_width_um"
-max = 3179.52
+max = 3103.68
 
 [[goal]]
 figure = "die_height_um"
-max = 1999.62
+max = 1946.70
