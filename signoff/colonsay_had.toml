@@ -100,6 +100,19 @@ output_ns = [0.0, 2.142]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Hand-off views of the release, committed under release/, equal to the ones that make views builds
+[[rebuilt]]
+committed = "release/colonsay_had.lef"
+built = "build/flow/views/colonsay_had.lef"
+
+[[rebuilt]]
+committed = "release/colonsay_had_slow.lib"
+built = "build/flow/views/colonsay_had_slow.lib"
+
+[[rebuilt]]
+committed = "release/colonsay_had_fast.lib"
+built = "build/flow/views/colonsay_had_fast.lib"
+
 # Netlist structure
 [[allow]]
 what = "latch"
