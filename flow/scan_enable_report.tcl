@@ -47,7 +47,8 @@ if {![llength $late] || ![llength $early]} { error "scan enable report: no timed
 set late [lindex $late 0]
 set early [lindex $early 0]
 set budget [get_property [get_ports scan_en] arrival_max]
-puts [format "scan enable: %s corner, port budget %.3f ns after the mean register clock, latest arrival %.3f ns at %s, setup slack %.3f ns" \
-    $stage_corners $budget [get_property $late arrival] [get_full_name [get_property $late endpoint]] [get_property $late slack]]
+puts [format "scan enable: %s corner, input at the port at %.3f ns (its budget after the registers' mean clock), latest arrival %.3f ns at %s, %.3f ns after the port, setup slack %.3f ns" \
+    $stage_corners $budget [get_property $late arrival] [get_full_name [get_property $late endpoint]] \
+    [expr {[get_property $late arrival] - $budget}] [get_property $late slack]]
 puts [format "scan enable: %s corner, earliest arrival %.3f ns at %s, hold slack %.3f ns" \
     $stage_corners [get_property $early arrival] [get_full_name [get_property $early endpoint]] [get_property $early slack]]
