@@ -17,42 +17,64 @@ the macro in the chip.
 Hand-off views
 --------------
 
-``make gds views`` builds every view from the checkout, running synthesis
-and the layout flow first where they are out of date. The GDS and the final
-database go to ``build/flow/final`` and the views to ``build/flow/views``.
-Setting ``FLOW_DIR`` moves both.
+Release 1.0 hands over the files below. The LEF and both Liberty models are
+committed under ``release/``, each opening with a line that names the
+commit of the sources they were built from; sign-off's ``rebuilt`` check
+holds them equal to a rebuild. The rest is rebuilt from the checkout by
+``make gds views``, which runs synthesis and the layout flow first where
+they are out of date. The GDS and the final database go to
+``build/flow/final`` and the views to ``build/flow/views``. Setting
+``FLOW_DIR`` moves both.
 
 =====================================  ======================================================
 file                                   contents
 =====================================  ======================================================
+``release/colonsay_had.lef``           abstract with outline, pins, obstructions and pin
+                                       antenna data (committed)
+``release/colonsay_had_slow.lib``      timing model at 1.08 V, 125 C (committed)
+``release/colonsay_had_fast.lib``      timing model at 1.32 V, -40 C (committed)
 ``final/colonsay_had.gds``             layout, top cell ``colonsay_had``, merged with the
                                        kit's standard cell and SRAM layouts
-``final/colonsay_had.def``             routed design with fill, from which the GDS is written
-``views/colonsay_had.lef``             abstract with outline, pins, obstructions and pin
-                                       antenna data
-``views/colonsay_had_slow.lib``        timing model at 1.08 V, 125 C
-``views/colonsay_had_fast.lib``        timing model at 1.32 V, -40 C
+``final/colonsay_had.def``             routed design with fill cells, from which the GDS is
+                                       written
+``views/colonsay_had.lef``,            the same LEF and models as built, equal to the
+``views/colonsay_had_*.lib``           committed ones
 ``views/colonsay_had_slow.spef``       extracted parasitics of the routed wires
 ``views/colonsay_had_fast.spef``       the same extraction, written in the fast corner's run
 ``views/colonsay_had.v``               routed gate-level netlist, without supply ports or
                                        fill
 ``views/colonsay_had_func.sdc``        functional mode constraints
 ``views/colonsay_had_shift.sdc``       scan shift constraints
+``views/colonsay_had_capture.sdc``     scan capture constraints: the shift SDC, which it
+                                       sources, with ``scan_en`` free
 ``views/colonsay_had_func_model.sdc``  the functional SDC without its ``set_driving_cell``
                                        lines, from which the models are written
 =====================================  ======================================================
 
 Each corner is written in a separate run of the place and route tool from
-the final database. The run extracts the wires, writes the SPEF, reads it
-back and writes the Liberty model, and the slow corner's run also writes
-the LEF. The models are timed without driving cells, so every input arc is
-characterized over its input transition and your own driver sets the slew.
+the final database, so that neither model takes the other corner's delays.
+The run extracts the wires, writes the SPEF, reads it back and writes the
+Liberty model, and the slow corner's run also writes the LEF. The models
+are timed without driving cells, so every input arc is characterized over
+its input transition and your own driver sets the slew.
 
-Both SDCs source the SDC procedures of the sign-off installation
+``make model-check`` holds each model to the routed block's own timing. It
+reads the LEF and the model into a wrapper of one instance, applies the
+functional SDC with the block's external arrival and required times at
+every data port, and compares each port's setup and hold slack with the
+block's (``tests/README.rst``). On the release layout the largest
+difference was 0.039 ns at the slow corner and 0.025 ns at the fast one,
+within the allowed 0.05 ns, both at ``s_pix_tuser``, whose hold the model
+reads 0.035 ns (slow) and 0.022 ns (fast) better than the block. The
+outputs agree within 5 ps. Keep at least that much hold margin at the
+pixel inputs.
+
+All SDCs source the SDC procedures of the sign-off installation
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which places each port
 budget at the mean clock arrival of the block's registers. Read them where
 that file is installed, and set ``clock_tree_built`` to 1 first when you
-time the routed netlist, so that the clocks are propagated.
+time the routed netlist, so that the clocks are propagated. The capture
+SDC sources the shift SDC from its own folder.
 
 Take all views from one build. They describe one routed layout, and a new
 run of the flow changes them.
@@ -60,33 +82,34 @@ run of the flow changes them.
 Outline and pins
 ----------------
 
-The macro is 3,179.52 x 1,999.62 um (6.36 mm2), class ``BLOCK``, with its
+The macro is 3,103.68 x 1,946.70 um (6.04 mm2), class ``BLOCK``, with its
 origin at the lower left corner. The core sits 10.08 um inside the west and
 east edges and 11.34 um inside the north and south edges. Signal pins are
 0.20 x 0.72 um rectangles on the boundary, on Metal3 on the west and east
 edges and on Metal4 on the north and south edges. The positions below are
-the pins' lower left corners.
+the pins' lower left corners, read from the release LEF.
 
 =====  ======  =========================================================  ========================
 side   layer   pins                                                       position (um)
 =====  ======  =========================================================  ========================
-north  Metal4  ``clk_core``                                               x 1,589.66
-north  Metal4  ``clk_cfg``                                                x 1,596.86
-north  Metal4  ``rst_core_n``, ``rst_cfg_n``                              x 1,565.18, 1,574.78
-north  Metal4  ``cfg_req``, ``cfg_we``, ``cfg_addr[3:0]``,                x 1,567.10 to 1,645.82
+north  Metal4  ``clk_core``                                               x 1,551.74
+north  Metal4  ``clk_cfg``                                                x 1,542.14
+north  Metal4  ``rst_core_n``, ``rst_cfg_n``                              x 1,508.54, 1,512.38
+north  Metal4  ``cfg_req``, ``cfg_we``, ``cfg_addr[3:0]``,                x 1,513.34 to 1,592.06
                ``cfg_wdata[10:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
-north  Metal4  ``cfg_wdata[31:19]``, not read                             x 801.02 to 812.54
-north  Metal4  ``cfg_wdata[18:11]``, not read                             x 2,371.58 to 2,378.30
-west   Metal3  ``s_pix_tdata[27:16]``, ``s_pix_tdata[11:0]``,             y 477.44 to 1,624.04
+north  Metal4  ``cfg_wdata[31:28]``, not read                             x 801.02 to 803.90
+north  Metal4  ``cfg_wdata[27:11]``, not read                             x 2,280.38 to 2,302.46
+west   Metal3  ``s_pix_tdata[27:16]``, ``s_pix_tdata[11:0]``,             y 469.88 to 1,566.92
                ``s_pix_tvalid``, ``s_pix_tlast``, ``s_pix_tuser``,
                ``s_pix_tready``
-west   Metal3  ``s_pix_tdata[31:28]``, ``s_pix_tdata[15:12]``, not read   y 142.28 to 148.16
-east   Metal3  ``m_score_tdata[31:0]``, ``m_score_tvalid``,               y 1,368.68 to 1,459.40
+west   Metal3  ``s_pix_tdata[31:28]``, ``s_pix_tdata[15:14]``, not read   y 142.28 to 146.48
+west   Metal3  ``s_pix_tdata[13:12]``, not read                           y 1,802.96, 1,803.80
+east   Metal3  ``m_score_tdata[31:0]``, ``m_score_tvalid``,               y 1,328.36 to 1,419.08
                ``m_score_tlast``, ``m_score_tuser``, ``m_score_tready``
-south  Metal4  ``test_mode``                                              x 1,575.74
-south  Metal4  ``scan_out[7:0]``                                          x 1,583.42 to 1,593.98
-south  Metal4  ``scan_en``, ``scan_in[2:0]``                              x 801.02 to 803.90
-south  Metal4  ``scan_in[7:3]``                                           x 2,371.58 to 2,375.42
+south  Metal4  ``test_mode``                                              x 1,529.66
+south  Metal4  ``scan_out[7:0]``                                          x 1,545.98 to 1,556.54
+south  Metal4  ``scan_en``, ``scan_in[1:0]``                              x 801.02 to 802.94
+south  Metal4  ``scan_in[7:2]``                                           x 2,293.82 to 2,302.46
 =====  ======  =========================================================  ========================
 
 The 29 inputs marked as not read are the bits that the interface document
@@ -112,30 +135,64 @@ block's grid, and every strap is part of the pin.
 =====  =======  =====  ==============  =================  ==================
 net    straps   width  pitch per net   centre x (um)      y (um)
 =====  =======  =====  ==============  =================  ==================
-VSS    40       5 um   80 um           30.08 + 80k        11.12 to 1,988.50
-VDD    39       5 um   80 um           70.08 + 80k        11.12 to 1,988.50
+VSS    39       5 um   80 um           30.08 + 80k        10.71 to 1,935.58
+VDD    38       5 um   80 um           70.08 + 80k        11.12 to 1,935.99
 =====  =======  =====  ==============  =================  ==================
 
 Below the straps, horizontal Metal5 straps (2.0 um wide, 30.24 um pitch)
 run over the cells and the SRAMs and join every SRAM's Metal4 supply
 stripes, and Metal1 rails run along every row.
 
+On the sustained workload of the testbench (run ``workload``, a pixel every
+160 ``clk_core`` cycles), sign-off's power check reads 114.9 mW at the
+typical corner (1.20 V, 25 C), of which 36.0 mW in the clock network.
+Size your supply for the slow and fast corners on your own: no power was
+computed there.
+
 Connect the straps from your TopMetal2 grid. The block's static IR drop is
 judged against a limit of 3% with the block fed where horizontal TopMetal2
-straps at a 100 um pitch cross every TopMetal1 strap, at y = 50, 150 and so on to
-1,950 um. That result holds only if your grid feeds the block at least this
-densely. With sparser or differently placed straps, the IR drop must be
-judged again with your own feed points.
+straps at a 100 um pitch cross every TopMetal1 strap, at y = 50, 150 and so
+on to 1,850 um (722 feed points on ``VDD`` and 741 on ``VSS``, written by
+``make power-sources`` into ``signoff/colonsay_had.power.toml``). With
+these feed points sign-off read at most 0.082% (0.99 mV on ``VDD``), on the
+sustained workload at the typical corner. That result holds only if your grid feeds
+the block at least this densely. With sparser or differently placed
+straps, the IR drop must be judged again with your own feed points.
+
+Fill and density
+----------------
+
+The block carries filler cells in every free site of its rows but no metal
+or active fill, and no density rule was run on it: the kit's density rules
+are judged on a chip after its fill. The chip's fill must therefore bring
+every layer inside the block's outline to the kit's density windows:
+Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2. Run it on the
+merged GDS with the block in place, so that it keeps the kit's spacing to
+every shape of the block, and keep it clear of:
+
+* the eight SRAMs and their halos (6 um east and west, 12 um north and
+  south of each), whose layouts are the kit's and whose timing does not
+  count on fill above or beside their arrays;
+* the signal pins and the first 2 um inside the block's edge, so that your
+  routes reach every pin;
+* the supply straps on TopMetal1 and the area where your TopMetal2 straps
+  cross them.
+
+The block's SPEF and sign-off timing count no fill. Metal fill adds
+capacitance to the block's wires; the routed layout keeps 0.89 ns of setup
+slack and 0.079 ns of hold slack, but the effect of your fill on them was
+not computed. Time the block again with fill if your fill is dense on
+Metal2 to Metal5.
 
 Clocks
 ------
 
 =============  ===========  ============  ============  ===================  =====================
-clock          frequency    functional    shift         uncertainty, setup   model minimum period,
-                            period (ns)   period (ns)   and hold (ns)        slow and fast (ns)
+clock          frequency    functional    shift and     uncertainty, setup   model minimum period,
+                            period (ns)   capture (ns)  and hold (ns)        slow and fast (ns)
 =============  ===========  ============  ============  ===================  =====================
-``clk_core``   140 MHz      7.142         40.0          0.2, 0.05            6.199, 2.690
-``clk_cfg``    50 MHz       20.0          40.0          0.6, 0.05            3.540, 1.813
+``clk_core``   140 MHz      7.142         40.0          0.2, 0.05            6.262, 2.738
+``clk_cfg``    50 MHz       20.0          40.0          0.6, 0.05            3.331, 1.734
 =============  ===========  ============  ============  ===================  =====================
 
 In the functional mode the two clocks are asynchronous. Every path between
@@ -143,31 +200,32 @@ them ends in a synchronizer or in a register loaded under a synchronized
 handshake, and the block's SDC bounds these paths to one ``clk_core``
 period without a hold check. The models have no arc from one clock to the
 other, so declare the clocks asynchronous in your functional SDC. In the
-shift mode they must be in phase, as described under test mode and scan. In
-shift, the block uses a setup uncertainty of 0.2 ns on both clocks.
+shift and capture modes they must be in phase, as described under test mode
+and scan, and their paths are timed as synchronous ones, hold included. In
+these modes the block uses a setup uncertainty of 0.2 ns on both clocks.
 
 ``clk_core`` enters at the north centre, runs down the spine and branches
 into the four lane channels. Each SRAM's clock pin hangs on an early point
-of its lane's tree, about 1 ns ahead of the lane's registers, because the
-SRAM's input hold time reaches 1 ns at the slow corner. The insertion
-delays below were measured by ``make clock-report`` on the routed layout of
-``make gds``, with the SPEF of ``make views``.
+of its lane's tree, about 1 ns ahead of the lane's registers at the slow
+corner, because the SRAM's input hold time reaches 1 ns there. The
+insertion delays below were measured by ``make clock-report`` on the
+routed layout of the release, with the SPEF of ``make views``.
 
 =============  ======  =========  ==================================  ========
 clock          corner  registers  insertion delay, mean (range) (ns)  skew (ns)
 =============  ======  =========  ==================================  ========
-``clk_core``   slow    20,188     2.579 (2.270 to 2.696)              0.426
-``clk_core``   fast    20,188     1.129 (0.998 to 1.197)              0.199
-``clk_cfg``    slow    112        2.590 (2.586 to 2.596)              0.010
-``clk_cfg``    fast    112        1.093 (1.091 to 1.094)              0.003
+``clk_core``   slow    20,188     2.298 (2.061 to 2.546)              0.485
+``clk_core``   fast    20,188     1.005 (0.903 to 1.099)              0.196
+``clk_cfg``    slow    112        2.290 (2.278 to 2.302)              0.024
+``clk_cfg``    fast    112        0.974 (0.970 to 0.978)              0.009
 =============  ======  =========  ==================================  ========
 
-The SRAM clock pins see the clock at 1.413 to 1.582 ns at the slow corner,
-0.970 to 1.178 ns ahead of their lanes' registers, and at 0.632 to 0.695 ns
-at the fast corner, 0.418 to 0.506 ns ahead. The 156 ``clk_core`` registers
-at the ports lie within 0.138 ns of the mean arrival at the slow corner
-(0.071 ns at the fast one), and the 63 ``clk_cfg`` port registers within
-0.006 ns. The models carry the insertion delay on both clock pins
+The SRAM clock pins see the clock at 1.149 to 1.230 ns at the slow corner,
+1.011 to 1.184 ns ahead of their lanes' registers, and at 0.509 to 0.551 ns
+at the fast corner, 0.433 to 0.505 ns ahead. The 156 ``clk_core`` registers
+at the ports lie within 0.229 ns of the mean arrival at the slow corner
+(0.088 ns at the fast one), and the 63 ``clk_cfg`` port registers within
+0.012 ns. The models carry the insertion delay on both clock pins
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that your clock
 tree can balance the macro against its neighbours.
 
@@ -193,6 +251,13 @@ reset           domain        while asserted                           after rel
                               ``cfg_ack`` is low                       image start
 ==============  ============  =======================================  ===========================================
 
+The order of release is free. At power-up, assert both resets, start both
+clocks and release the two in either order. The core accepts its first beat
+only once it has written the reset basis and the register values have
+crossed from ``clk_cfg``, and the register side starts that transfer only
+after ``rst_cfg_n`` is released (its request flop is held in reset until
+then), so with ``rst_cfg_n`` released last the stream waits for it.
+
 The chip must provide the following:
 
 * ``clk_core`` at 140 MHz and ``clk_cfg`` at 50 MHz, from sources that need
@@ -212,37 +277,46 @@ Timing budgets at the ports
 ---------------------------
 
 The budgets are the delays that the chip side of each interface may take,
-as input and output delays of the block's SDC. Each is counted from the
+as input and output delays of the block's SDCs. Each is counted from the
 clock at the block's registers (the mean arrival of the block's tree), so
 they assume that your tree balances the block's insertion delay against the
-registers on the other side. The minimum is 0.0 ns on every port.
+registers on the other side. The minimum is 0.0 ns on every port, and the
+sign-off configuration states the same budgets for each mode
+(``signoff/colonsay_had.toml``).
 
-=========================================  ===  ============  ========  ====================
-ports                                      dir  clock         max (ns)  SDC driver or load
-=========================================  ===  ============  ========  ====================
-``s_pix_tdata``, ``s_pix_tvalid``,         in   ``clk_core``  2.9       ``sg13g2_buf_4``
+=========================================  ===  ============  ===========  ===========  ====================
+ports                                      dir  clock         func (ns)    shift and    SDC driver or load
+                                                                           capture (ns)
+=========================================  ===  ============  ===========  ===========  ====================
+``s_pix_tdata``, ``s_pix_tvalid``,         in   ``clk_core``  2.9          3.2          ``sg13g2_buf_4``
 ``s_pix_tlast``, ``s_pix_tuser``
-``s_pix_tready``                           out  ``clk_core``  2.9       10 fF
-``m_score_tdata``, ``m_score_tvalid``,     out  ``clk_core``  3.2       30 fF
+``s_pix_tready``                           out  ``clk_core``  2.9          3.2          10 fF
+``m_score_tdata``, ``m_score_tvalid``,     out  ``clk_core``  3.2          3.2          30 fF
 ``m_score_tlast``, ``m_score_tuser``
-``m_score_tready``                         in   ``clk_core``  3.2       ``sg13g2_buf_4``
-``cfg_req``, ``cfg_we``, ``cfg_addr``,     in   ``clk_cfg``   10.0      ``sg13g2_buf_4``
+``m_score_tready``                         in   ``clk_core``  3.2          3.2          ``sg13g2_buf_4``
+``cfg_req``, ``cfg_we``, ``cfg_addr``,     in   ``clk_cfg``   10.0         10.0         ``sg13g2_buf_4``
 ``cfg_wdata``
-``cfg_ack``, ``cfg_rdata``                 out  ``clk_cfg``   10.0      10 fF
-``scan_en``, ``test_mode``, ``scan_in``    in   ``clk_core``  2.143     ``sg13g2_buf_4``
-``scan_out``                               out  ``clk_core``  2.143     10 fF
-``rst_core_n``                             in   ``clk_core``  0.0       ``sg13g2_buf_4``
-``rst_cfg_n``                              in   ``clk_cfg``   0.0       ``sg13g2_buf_4``
-=========================================  ===  ============  ========  ====================
+``cfg_ack``, ``cfg_rdata``                 out  ``clk_cfg``   10.0         10.0         10 fF
+``scan_in``                                in   ``clk_core``  2.143        12.0         ``sg13g2_buf_4``
+``scan_out``                               out  ``clk_core``  2.143        12.0         10 fF
+``scan_en``                                in   ``clk_core``  held at 0    held at 1    ``sg13g2_buf_4``
+                                                                           (shift),
+                                                                           12.0
+                                                                           (capture)
+``test_mode``                              in   ``clk_core``  held at 0    held at 1    ``sg13g2_buf_4``
+``rst_core_n``                             in   ``clk_core``  0.0, bound   held at 1    ``sg13g2_buf_4``
+``rst_cfg_n``                              in   ``clk_cfg``   0.0, bound   held at 1    ``sg13g2_buf_4``
+=========================================  ===  ============  ===========  ===========  ====================
 
 The pixel stream's budget assumes that the imager interface abuts the
 block, and the score stream's that the packetizer sits across a channel.
 The scan ports have no budget from the tester side, so each gets 30% of the
-period (2.143 ns in the functional mode, where ``scan_en`` and ``test_mode``
-are held at 0). In the shift mode ``scan_in`` and ``scan_out`` get 12.0 ns
-of the 40 ns period, and the functional ports keep 3.2 ns (10.0 ns on the
-register port). The models allow at most 0.30 pF on every output and
-0.60 pF on ``scan_out``.
+period: 2.143 ns in the functional mode, where ``scan_en`` and ``test_mode``
+are held at 0, and 12.0 ns of the 40 ns tester period in shift and capture.
+In those modes the functional ports keep 3.2 ns (10.0 ns on the register
+port). The resets carry no budget: each is bounded to one ``clk_core``
+period from its pin, as described under resets. The models allow at most
+0.30 pF on every output and 0.60 pF on ``scan_out``.
 
 Test mode and scan
 ------------------
@@ -253,7 +327,7 @@ toggles in functional use and carries no meaning.
 
 Every flip-flop is a scan flip-flop in one of eight chains, from
 ``scan_in[i]`` to ``scan_out[i]``. The lengths below are those stitched in
-the routed layout of ``make gds``.
+the routed layout of the release.
 
 =============  =========  ====================================================
 chain          registers  clocks
@@ -266,25 +340,38 @@ chain          registers  clocks
 
 Chain 7 ends in the ``clk_cfg`` domain, where its last 112 registers are the
 register file, its side of the crossing and its reset synchronizer. To
-shift the chains:
+test:
 
 #. Hold ``rst_core_n`` and ``rst_cfg_n`` at 1, since a reset during the
-   shift would clear the chains.
-#. Set ``test_mode`` and ``scan_en`` to 1 and keep them there through the
-   shift. ``test_mode`` holds every clock gate open and passes the reset pins
-   straight through their synchronizers, so a 0 shifting through a
-   synchronizer cannot reset the design.
+   test would clear the chains.
+#. Set ``test_mode`` to 1 before the first shift and keep it there to the
+   end of the test. It holds every clock gate open through the gates' test
+   enables and passes the reset pins straight through their synchronizers,
+   so a 0 shifting through a synchronizer cannot reset the design. It is
+   static, so no mode times its paths; change it only while both clocks
+   are stopped.
 #. Drive ``clk_core`` and ``clk_cfg`` from the tester at 25 MHz, in phase.
-   The shift SDC times the lockup latch of chain 7 as an ordinary path
-   between the two clocks, which holds only while they are in phase.
-#. Shift 2,538 cycles to load or unload every chain.
+   The SDCs time the lockup latch of chain 7 and every path between the two
+   domains as ordinary paths, which holds only while the clocks are in
+   phase.
+#. Set ``scan_en`` to 1 and shift 2,538 cycles to load or unload every
+   chain. For a capture, set it to 0 after the last shift edge, give one
+   clock edge, and set it to 1 again after that edge.
 
-``make scan-shift`` checks this on the routed netlist in Verilator, with
-both clocks in phase at 25 MHz, by shifting 0011 through all eight chains
-and comparing every ``scan_out`` bit after the chain's length.
+``scan_en`` reaches the 20,300 scan multiplexers through a buffer tree of
+3,695 cells, at most 19 levels deep and of fanout 7 at most, built by the
+flow's repair. The capture mode times it at 25 MHz with a 12 ns budget at
+the port (``make scan-enable-report``): the tree takes 0.995 ns (slow) and
+0.445 ns (fast) from the port to its farthest scan enable, with 26.21 ns of
+setup slack at the slow corner, and the hold slack is 0.655 ns (slow) and
+0.279 ns (fast). The capture mode also times every
+functional path and every crossing between the two clocks at 25 MHz, both
+corners.
 
-Only the shift is constrained. Neither SDC covers a capture cycle
-(``test_mode`` at 1 and ``scan_en`` at 0), and the SRAMs are in no chain.
+``make scan-shift`` checks the shift on the routed netlist in Verilator,
+with both clocks in phase at 25 MHz, by shifting 0011 through all eight
+chains and comparing every ``scan_out`` bit after the chain's length. The
+SRAMs are in no chain, and no test patterns are handed over.
 
 SRAMs
 -----
@@ -314,8 +401,11 @@ What the views do not carry
   boundary arcs only. Nothing inside the block can be timed again from them.
 * They model the functional mode alone. They are written from the
   functional SDC, which holds ``scan_en`` and ``test_mode`` at 0, so those
-  two pins have no arcs. To time the shift mode in the chip, use the netlist
-  and SPEF with ``colonsay_had_shift.sdc``.
+  two pins have no arcs. To time the shift or capture mode in the chip, use
+  the netlist and SPEF with ``colonsay_had_shift.sdc`` or
+  ``colonsay_had_capture.sdc``.
+* The models read some pixel inputs' hold up to 0.035 ns better than the
+  block does (``make model-check``), as noted under hand-off views.
 * The model writer leaves out path exceptions given with ``-through`` or
   ``-to`` and warns at both corners that the models may be too tight where
   such an exception applies.
@@ -324,7 +414,8 @@ What the views do not carry
   so both describe the same nominal extraction and no RC corner is handed
   over. Sign-off, by contrast, scales the nominal capacitance by 1.12 and
   0.88 for its maximum and minimum RC.
-* The netlist has no supply ports and no fill cells. Fill is in the DEF and
-  the GDS only.
+* The netlist has no supply ports and no fill cells. Filler cells are in
+  the DEF and the GDS only, and no view carries metal fill, which is the
+  chip's (fill and density).
 * The abstract's obstructions below TopMetal2 are no full cover, as noted
   under outline and pins.
