@@ -171,8 +171,9 @@ merged GDS with the block in place, so that it keeps the kit's spacing to
 every shape of the block, and keep it clear of:
 
 * the eight SRAMs and their halos (6 um east and west, 12 um north and
-  south of each), whose layouts are the kit's and whose timing does not
-  count on fill above or beside their arrays;
+  south of each): their layouts are the kit's, and nothing here checked
+  fill against them or against their timing, so keep fill out of them
+  unless the kit's SRAM documentation allows it;
 * the signal pins and the first 2 um inside the block's edge, so that your
   routes reach every pin;
 * the supply straps on TopMetal1 and the area where your TopMetal2 straps
@@ -284,29 +285,28 @@ registers on the other side. The minimum is 0.0 ns on every port, and the
 sign-off configuration states the same budgets for each mode
 (``signoff/colonsay_had.toml``).
 
-=========================================  ===  ============  ===========  ===========  ====================
-ports                                      dir  clock         func (ns)    shift and    SDC driver or load
+=========================================  ===  ============  ===========  =============  ====================
+ports                                      dir  clock         func (ns)    shift and      SDC driver or load
                                                                            capture (ns)
-=========================================  ===  ============  ===========  ===========  ====================
-``s_pix_tdata``, ``s_pix_tvalid``,         in   ``clk_core``  2.9          3.2          ``sg13g2_buf_4``
+=========================================  ===  ============  ===========  =============  ====================
+``s_pix_tdata``, ``s_pix_tvalid``,         in   ``clk_core``  2.9          3.2            ``sg13g2_buf_4``
 ``s_pix_tlast``, ``s_pix_tuser``
-``s_pix_tready``                           out  ``clk_core``  2.9          3.2          10 fF
-``m_score_tdata``, ``m_score_tvalid``,     out  ``clk_core``  3.2          3.2          30 fF
+``s_pix_tready``                           out  ``clk_core``  2.9          3.2            10 fF
+``m_score_tdata``, ``m_score_tvalid``,     out  ``clk_core``  3.2          3.2            30 fF
 ``m_score_tlast``, ``m_score_tuser``
-``m_score_tready``                         in   ``clk_core``  3.2          3.2          ``sg13g2_buf_4``
-``cfg_req``, ``cfg_we``, ``cfg_addr``,     in   ``clk_cfg``   10.0         10.0         ``sg13g2_buf_4``
+``m_score_tready``                         in   ``clk_core``  3.2          3.2            ``sg13g2_buf_4``
+``cfg_req``, ``cfg_we``, ``cfg_addr``,     in   ``clk_cfg``   10.0         10.0           ``sg13g2_buf_4``
 ``cfg_wdata``
-``cfg_ack``, ``cfg_rdata``                 out  ``clk_cfg``   10.0         10.0         10 fF
-``scan_in``                                in   ``clk_core``  2.143        12.0         ``sg13g2_buf_4``
-``scan_out``                               out  ``clk_core``  2.143        12.0         10 fF
-``scan_en``                                in   ``clk_core``  held at 0    held at 1    ``sg13g2_buf_4``
-                                                                           (shift),
-                                                                           12.0
+``cfg_ack``, ``cfg_rdata``                 out  ``clk_cfg``   10.0         10.0           10 fF
+``scan_in``                                in   ``clk_core``  2.143        12.0           ``sg13g2_buf_4``
+``scan_out``                               out  ``clk_core``  2.143        12.0           10 fF
+``scan_en``                                in   ``clk_core``  held at 0    held at 1      ``sg13g2_buf_4``
+                                                                           (shift), 12.0
                                                                            (capture)
-``test_mode``                              in   ``clk_core``  held at 0    held at 1    ``sg13g2_buf_4``
-``rst_core_n``                             in   ``clk_core``  0.0, bound   held at 1    ``sg13g2_buf_4``
-``rst_cfg_n``                              in   ``clk_cfg``   0.0, bound   held at 1    ``sg13g2_buf_4``
-=========================================  ===  ============  ===========  ===========  ====================
+``test_mode``                              in   ``clk_core``  held at 0    held at 1      ``sg13g2_buf_4``
+``rst_core_n``                             in   ``clk_core``  0.0, bound   held at 1      ``sg13g2_buf_4``
+``rst_cfg_n``                              in   ``clk_cfg``   0.0, bound   held at 1      ``sg13g2_buf_4``
+=========================================  ===  ============  ===========  =============  ====================
 
 The pixel stream's budget assumes that the imager interface abuts the
 block, and the score stream's that the packetizer sits across a channel.
@@ -393,6 +393,14 @@ reset basis itself before it accepts a beat, and the rest of their contents
 come from the pixel stream. The models use the kit's SRAM timing at 1.08 V,
 125 C and at 1.32 V, -55 C, while the standard cells' fast corner is at
 -40 C.
+
+The kit's DRC deck reports 1,032 markers of rule ``NW.b1`` (PWell under
+1.8 um between NWells of different nets) inside the four middle SRAMs,
+those of lanes 1, 2, 5 and 6, in strips 1.66 um wide and 73 um tall at
+each SRAM's edge towards its back-to-back neighbour. The top and bottom
+SRAMs show none. Sign-off reads no marker inside the kit's SRAM layout and
+passed; the cause was not found (``signoff/pending``,
+``runs/06_outline_46.rst``). Your chip's DRC will report them too.
 
 What the views do not carry
 ---------------------------

@@ -6,3 +6,5 @@ D one RTL without clock gates,signoff,0.426,0.000,0.083,0,520,2904944,04_signoff
 E clock gates and 2 um SRAM gap,signoff layout checks,0.874,0.000,0.037,0,0,2724644,04_signoff.rst
 F whole sign-off on the gated layout,signoff,0.874,0.000,0.037,0,0,2724690,05_signoff_pass.rst
 G clean checkout make signoff,signoff,0.874,0.000,0.037,0,0,2724690,05_signoff_pass.rst
+H outline at 46% and the capture mode,signoff --release,0.890,0.000,0.079,0,0,2735137,06_outline_46.rst
+I release 1.0 from a clean checkout,make signoff (release bars),0.890,0.000,0.079,0,0,2735137,07_release.rst
