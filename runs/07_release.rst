@@ -103,3 +103,33 @@ Their result lines, after the sign-off command::
     model check: PASS at the slow corner
     model check: fast corner, 143 ports, 228 slacks compared, largest difference 0.025 ns against 0.05 ns; table in build/flow/model_check/model_fast.rpt
     model check: PASS at the fast corner
+
+The model check compared 228 slacks of the 114 data ports that have a path
+at each corner (the 29 unread inputs have none on either side). The ports
+with the largest differences, from its tables
+(``build/flow/model_check/model_CORNER.rpt``), model minus block::
+
+    slow corner
+    port                 dir     setup blk  setup mdl     diff   hold blk   hold mdl     diff
+    s_pix_tuser          in          2.024      1.985   -0.039      0.480      0.515   +0.035
+    s_pix_tlast          in          2.810      2.788   -0.023      0.527      0.548   +0.021
+    m_score_tready       in          1.586      1.573   -0.012      0.459      0.470   +0.011
+    cfg_addr[3]          in          5.726      5.718   -0.008      0.496      0.497   +0.001
+
+    fast corner
+    port                 dir     setup blk  setup mdl     diff   hold blk   hold mdl     diff
+    s_pix_tuser          in          3.189      3.164   -0.025      0.190      0.213   +0.022
+    s_pix_tlast          in          3.522      3.503   -0.019      0.193      0.209   +0.016
+    m_score_tready       in          2.844      2.832   -0.011      0.169      0.179   +0.010
+    cfg_addr[3]          in          7.881      7.875   -0.006      0.167      0.168   +0.001
+
+Every output agrees within 5 ps at both corners. The inputs that differ
+most are those with the widest fan-out inside the block (``s_pix_tuser``,
+``s_pix_tlast``, ``m_score_tready``), where the model lumps the input net
+into one pin capacitance. Its setup is then pessimistic and its hold
+optimistic by up to 0.035 ns, within the allowed 0.05 ns; the integration
+notes ask the chip to keep that much hold margin at those inputs. On a
+copy of the slow model with ``m_score_tvalid`` 0.1 ns late, the check failed
+on that port alone (``make model-check-fault``, in the developers' tree on
+the same layout).
+
