@@ -163,8 +163,9 @@ Fill and density
 ----------------
 
 The block carries filler cells in every free site of its rows but no metal
-or active fill, and no density rule was run on it: the kit's density rules
-are judged on a chip after its fill. The chip's fill must therefore bring
+or active fill. It passed the kit's main and extra rules, with no marker
+outside the SRAMs (``runs/06_outline_46.rst``), but no density rule was run
+on it: the kit's density rules are judged on a chip after its fill. The chip's fill must therefore bring
 every layer inside the block's outline to the kit's density windows:
 Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2. Run it on the
 merged GDS with the block in place, so that it keeps the kit's spacing to

@@ -187,18 +187,20 @@ extra4      latch-up ``LU.c``, ``LU.c1``               0               7,912
 extra5      90 rules: metal and via widths and         0               1,851
             spaces, fill shapes (``M1Fil`` to
             ``TM2Fil``), slots (``Slt``)
-extra0      181 rules: seal ring, pSD, contact         not ended       over 10,400
+extra0      181 rules: seal ring, pSD, contact         0               11,128
             bars, wells, devices, pads, resistors,
             MIM, gate poly, fillers and others
 ==========  =========================================  ==============  ============
 
-Group extra0 had not ended when this record was written, at 17:31, after
-about 10,400 s on its one thread; the run of the extra rules had then taken
-three hours. Eight of the nine groups had ended: every rule of the extra
-groups extra1 to extra5 read no marker, and the main groups read none but
-the wells markers below. The extra rules' result is therefore open until
-extra0 ends.
+The run ended at 17:44 after 3 hours 19 minutes (11,936 s), with::
 
+    PASS  drc          3 of 3 items passed, 11936 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran 862 of the kit's rules, against 590 with the main rules alone, and
+found no marker outside the SRAMs: the extra rules leave nothing to fix.
+The density rules were not run, since the layout has no fill.
 
 The 1,032 markers of the wells group are all of rule ``NW.b1`` (at least
 1.8 um of PWell between NWells of different nets), and all lie inside the

@@ -8,3 +8,4 @@ F whole sign-off on the gated layout,signoff,0.874,0.000,0.037,0,0,2724690,05_si
 G clean checkout make signoff,signoff,0.874,0.000,0.037,0,0,2724690,05_signoff_pass.rst
 H outline at 46% and the capture mode,signoff --release,0.890,0.000,0.079,0,0,2735137,06_outline_46.rst
 I release 1.0 from a clean checkout,make signoff (release bars),0.890,0.000,0.079,0,0,2735137,07_release.rst
+J extra-rule DRC on the release layout,signoff drc with the extra rules,,,,,0,2735137,06_outline_46.rst
