@@ -573,17 +573,20 @@ SRAMs (8 x 784.48 x 118.78 um)              745,444 um2
 core                                        3,083.52 x 1,924.02 um (5.93 mm2)
 die                                         3,103.68 x 1,946.70 um (6,041,933 um2)
 die margin around the core (x, y)           10.08 um, 11.34 um
-lane channel between two SRAMs              784.48 x 723.45 um
+lane channel between two SRAMs              784.48 x 721.45 um
 spine between the SRAM columns              1,514.56 um wide
-gap between the middle SRAMs                2.0 um
+gap between the middle SRAMs                6.0 um
 SRAM halo for placement (x, y)              6 um, 12 um
 Metal1 rails                                0.44 um, every row (3.78 um)
 Metal5 straps                               2.0 um wide, 30.24 um pitch
 TopMetal1 straps (supply pins)              5.0 um wide, 80 um pitch
 ==========================================  ==========================================
 
-The middle SRAMs stand 2 um apart because their n-wells reach their facing
-edges and the kit asks for 1.8 um of p-well between two n-wells. The Metal5
+The middle SRAMs stand 6 um apart, as far as every SRAM stands from the
+cells beside it. Their array n-wells reach their facing edges. At 2 um,
+sign-off's DRC kept those wells of each SRAM's black box without their taps,
+so that every column was a net of its own and the wells rule ``NW.b1``
+marked the p-well between them. At 4 and 6 um it kept none. The Metal5
 pitch of eight rows is shorter than the 38.8 um over which each SRAM's
 Metal4 supply stripes run, so every SRAM meets a strap of each supply. The
 SRAM clock lead of about 1 ns at the slow corner matches the SRAM's input

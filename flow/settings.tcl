@@ -24,8 +24,9 @@ set aspect 1.6
 set tree_and_repair 0.10
 set die_margin {10.08 11.34}
 set macro_halo {6.0 12.0}
-# The middle SRAMs stand back to back 2 um apart. Their n-wells reach their edges and need 1.8 um of p-well between them, and abutted, their Metal2 breaks the spacing rule.
-set sram_gap 2.0
+# The middle SRAMs stand back to back 6 um apart, as far as the SRAMs stand from the cells beside them.
+# At 2 um, sign-off's black box of each SRAM kept the array n-wells that face the other without their taps, and NW.b1 then marked every column.
+set sram_gap 6.0
 set signal_layers Metal2-Metal5
 set pin_layers {Metal3 Metal4}
 
