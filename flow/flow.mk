@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/colonsay_had.toml
 PLACED := $(FLOW_DIR)/6_placed.odb
 
 .PHONY: floorplan scan-swap grid global-place scan-stitch placed cts global-route route eco final gds views \
-        clock-report scan-enable-report release-views signoff signoff-timing model-check model-check-fault power-sources flow-check flow-timing flow-picture flow-picture-routed \
+        clock-report scan-enable-report release-views signoff signoff-timing wells wells-fault model-check model-check-fault power-sources flow-check flow-timing flow-picture flow-picture-routed \
         flow-congestion flow-ci flow-check-fault check-floorplan check-floorplan-fault early flow-clean
 
 # Run one stage script from the previous checkpoint and keep its log
@@ -150,14 +150,32 @@ gds: $(FINAL).gds
 views: $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib
 
 # Sign-off on the layout, from synthesis to GDS, with the release bars (SIGNOFF_BARS= for a plain run),
-# then the project's own scan and four-state checks and the model check
+# then the project's own scan and four-state checks, the model check and the wells rules on the whole GDS
 SIGNOFF_BARS ?= --release
 
 signoff: $(FINAL).gds views
 	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS); status=$$?; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
 	    $(MAKE) --no-print-directory model-check || status=1; \
+	    $(MAKE) --no-print-directory wells || status=1; \
 	    exit $$status
+
+# The kit's wells rules on the whole GDS, the SRAMs' own layout included, which sign-off keeps as black boxes
+KLAYOUT_PYTHON := $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+WELLS_DIR := $(FLOW_DIR)/wells
+
+wells: $(FINAL).gds flow/wells.py
+	@mkdir -p $(WELLS_DIR)
+	@$(PIN) $(KLAYOUT_PYTHON) flow/wells.py $(FINAL).gds colonsay_had $(WELLS_DIR)/wells.lyrdb
+
+# Show that the wells check fails on two untapped n-wells 1.0 um apart
+wells-fault: flow/wells.py tests/cases/wells_fault.py
+	@mkdir -p $(WELLS_DIR)
+	@$(KLAYOUT_PYTHON) tests/cases/wells_fault.py $(WELLS_DIR)/fault.gds
+	@$(PIN) $(KLAYOUT_PYTHON) flow/wells.py $(WELLS_DIR)/fault.gds wells_fault $(WELLS_DIR)/fault.lyrdb \
+	    > $(WELLS_DIR)/fault.log 2>&1; status=$$?; grep -E "NW.b1|^wells" $(WELLS_DIR)/fault.log; \
+	    if [ $$status -ne 0 ] && grep -Eq "^  NW.b1 +[1-9][0-9]* markers" $(WELLS_DIR)/fault.log; then \
+	        echo "wells fault: caught"; else echo "wells fault: NOT caught"; exit 1; fi
 
 # Write the supply feed points where the chip's assumed TopMetal2 straps cross the TopMetal1 straps
 power-sources: $(FINAL).def signoff/power_sources.py
