@@ -1064,6 +1064,37 @@ module colonsay_had_tb;
     cfg_write(4, 32'h1f);
   endtask
 
+  // Delays
+
+  // Wait in steps of constant length. Verilator schedules every process for a #0 as soon as one delay is not a
+  // constant, and that makes each core cycle about 40% slower.
+  task automatic wait_ps(int ps);
+    repeat (ps / 1024) #1.024;
+    if (ps[9]) #0.512;
+    if (ps[8]) #0.256;
+    if (ps[7]) #0.128;
+    if (ps[6]) #0.064;
+    if (ps[5]) #0.032;
+    if (ps[4]) #0.016;
+    if (ps[3]) #0.008;
+    if (ps[2]) #0.004;
+    if (ps[1]) #0.002;
+    if (ps[0]) #0.001;
+  endtask
+
+  // Toggle clk_core, in a single step at the default period
+  task automatic run_core_clock();
+    int half_ps;
+    half_ps = int'(period_ns * 500.0);
+    forever begin
+      if (half_ps == 3571)
+        #3.571;
+      else
+        wait_ps(half_ps);
+      clk_core = !clk_core;
+    end
+  endtask
+
   // Resets
 
   function automatic void on_core_reset();
@@ -1103,14 +1134,14 @@ module colonsay_had_tb;
 
   task automatic core_reset_pulse(int cycles);
     @(negedge clk_core);
-    #(period_ns * 0.2);
+    wait_ps(int'(period_ns * 200.0));
     rst_core_n = 0;
     core_reset_cycle = core_cycle;
     core_reset_time = $realtime;
     on_core_reset();
     note($sformatf("core reset asserted for %0d cycles", cycles));
     repeat (cycles) @(posedge clk_core);
-    #(period_ns * 0.3);
+    wait_ps(int'(period_ns * 300.0));
     rst_core_n = 1;
     core_release_cycle = core_cycle;
   endtask
@@ -1153,7 +1184,7 @@ module colonsay_had_tb;
     rst_cfg_n = 1;
     cfg_release_time = $realtime;
     @(negedge clk_core);
-    #(period_ns * 0.3);
+    wait_ps(int'(period_ns * 300.0));
     rst_core_n = 1;
     core_release_cycle = core_cycle;
     note("resets released");
@@ -1771,7 +1802,7 @@ module colonsay_had_tb;
     reset_candidates();
     note($sformatf("seed %0d, clk_core period %0.3f ns, inject %0d", seed, period_ns, inject));
     fork
-      forever #(period_ns / 2.0) clk_core = !clk_core;
+      run_core_clock();
       begin
         #7.3;
         forever begin
