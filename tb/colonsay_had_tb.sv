@@ -193,6 +193,12 @@ module colonsay_had_tb;
   int none[$];
   had_candidate candidates[$];
   had_beat_t beat_log[$];
+
+  // The candidate functions keep their queues here, since an inlined function's local queue would be built at
+  // every core clock edge
+  had_settings_t image_options[$];
+  had_candidate next_candidates[$];
+  had_candidate kept_candidates[$];
   int tuser_count = 0;
   bit gram_strict = 0;
   longint gram_worst = 0;
@@ -339,37 +345,37 @@ module colonsay_had_tb;
 
   // Fork the candidates over every shadow value the image can start with
   function automatic void start_image_settings();
-    had_settings_t options[$];
-    had_candidate next[$];
     had_candidate child;
     bit seen;
+    image_options.delete();
+    next_candidates.delete();
     foreach (shadow_options[i]) begin
       seen = 0;
-      foreach (options[j])
-        if (same_settings(options[j], shadow_options[i]))
+      foreach (image_options[j])
+        if (same_settings(image_options[j], shadow_options[i]))
           seen = 1;
       if (!seen)
-        options.push_back(shadow_options[i]);
+        image_options.push_back(shadow_options[i]);
     end
-    if (options.size() > 1) begin
-      note($sformatf("image starts while a register transfer is open, %0d settings possible", options.size()));
-      foreach (options[j])
-        note($sformatf("  possible: %s", settings_text(options[j])));
+    if (image_options.size() > 1) begin
+      note($sformatf("image starts while a register transfer is open, %0d settings possible", image_options.size()));
+      foreach (image_options[j])
+        note($sformatf("  possible: %s", settings_text(image_options[j])));
     end
     foreach (candidates[i]) begin
-      for (int j = 1; j < options.size(); j++) begin
+      for (int j = 1; j < image_options.size(); j++) begin
         child = replay(candidates[i]);
-        child.settings = options[j];
-        child.choices.push_back(options[j]);
-        next.push_back(child);
+        child.settings = image_options[j];
+        child.choices.push_back(image_options[j]);
+        next_candidates.push_back(child);
       end
-      candidates[i].settings = options[0];
-      candidates[i].choices.push_back(options[0]);
-      next.push_front(candidates[i]);
+      candidates[i].settings = image_options[0];
+      candidates[i].choices.push_back(image_options[0]);
+      next_candidates.push_front(candidates[i]);
     end
-    if (next.size() > MAX_CANDIDATES)
+    if (next_candidates.size() > MAX_CANDIDATES)
       fatal("too many register histories to follow");
-    candidates = next;
+    candidates = next_candidates;
     tuser_count++;
   endfunction
 
@@ -442,6 +448,7 @@ module colonsay_had_tb;
     bit [3:0] events;
     int produced;
     had_model #(8) primary;
+    had_candidate candidate;
     had_beat_t logged;
     if (!first_accept_seen) begin
       first_accept_seen = 1;
@@ -480,12 +487,13 @@ module colonsay_had_tb;
     events_all = '1;
     events_any = '0;
     foreach (candidates[i]) begin
-      produced = candidates[i].model.results.size();
-      events = candidates[i].model.beat(data, tuser, tlast, candidates[i].settings.line_length,
-                                        candidates[i].settings.rank, candidates[i].settings.threshold);
+      candidate = candidates[i];
+      produced = candidate.model.results.size();
+      events = candidate.model.beat(data, tuser, tlast, candidate.settings.line_length, candidate.settings.rank,
+                                    candidate.settings.threshold);
       events_all &= events;
       events_any |= events;
-      if (candidates[i].model.results.size() != produced + ((!tuser && position == BEATS - 1) ? 1 : 0))
+      if (candidate.model.results.size() != produced + ((!tuser && position == BEATS - 1) ? 1 : 0))
         error("model and bench disagree on the pixel framing");
     end
     if (residual_strict && !tuser && position == BEATS - 1)
@@ -612,8 +620,8 @@ module colonsay_had_tb;
   function automatic void compare_score(logic [31:0] data, logic tuser, logic tlast, pixel_info_t info);
     had_result_t got;
     had_result_t expected;
-    had_candidate kept[$];
     string failure;
+    kept_candidates.delete();
     got.score = data[30:0];
     got.flag = data[31];
     got.tuser = tuser;
@@ -643,13 +651,13 @@ module colonsay_had_tb;
       end
 
       if (expected == got)
-        kept.push_back(candidates[i]);
+        kept_candidates.push_back(candidates[i]);
       else if (failure == "")
         failure = $sformatf("mismatch at image %0d line %0d pixel %0d (line %0d after reset): expected %s, got %s",
                             info.image, info.line, info.pixel, info.stream_line, result_text(expected),
                             result_text(got));
     end
-    if (kept.size() == 0) begin
+    if (kept_candidates.size() == 0) begin
       if (!keep_going || errors < 5)
         note($sformatf("model energy %0d, scores by rank 1 to 8: %0d %0d %0d %0d %0d %0d %0d %0d", info.energy,
                        info.scores[0], info.scores[1], info.scores[2], info.scores[3], info.scores[4],
@@ -659,11 +667,11 @@ module colonsay_had_tb;
         return;
       end
       error(failure);
-      kept = candidates;
+      kept_candidates = candidates;
     end
-    if (kept.size() < candidates.size())
-      note($sformatf("%0d of %0d register histories still match", kept.size(), candidates.size()));
-    candidates = kept;
+    if (kept_candidates.size() < candidates.size())
+      note($sformatf("%0d of %0d register histories still match", kept_candidates.size(), candidates.size()));
+    candidates = kept_candidates;
   endfunction
 
   function automatic void take_score(logic [31:0] data, logic tuser, logic tlast);
