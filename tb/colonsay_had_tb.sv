@@ -125,6 +125,9 @@ module colonsay_had_tb;
   bit cfg_checks = 0;
   bit finished = 0;
 
+  // Triggered when a pixel is complete, a score is taken, the last queued beat is accepted or the core is reset
+  event progress;
+
   // reset bookkeeping
   longint core_reset_cycle = 0;
   longint core_release_cycle = 0;
@@ -440,6 +443,7 @@ module colonsay_had_tb;
       stall_end.push_back(stall_start[$] + 1 + $urandom_range(299, 0));
     end
     pixels_done++;
+    -> progress;
   endfunction
 
   function automatic void accept_beat(logic [31:0] data, logic tuser, logic tlast);
@@ -685,6 +689,7 @@ module colonsay_had_tb;
     end
     info = infos.pop_front();
     scores_since_reset++;
+    -> progress;
 
     // check the latency
     latency = int'(score_first - info.cycle);
@@ -820,6 +825,8 @@ module colonsay_had_tb;
         offering = 1;
         waiting = 0;
       end
+      if (accepted && !offering && !waiting)
+        -> progress;
     end
     if (offering) begin
       s_pix_tvalid <= 1;
@@ -1108,6 +1115,7 @@ module colonsay_had_tb;
   function automatic void on_core_reset();
     reset_candidates();
     infos.delete();
+    -> progress;
     stall_start.delete();
     stall_end.delete();
     score_waiting = 0;
@@ -1263,14 +1271,27 @@ module colonsay_had_tb;
     s_pix_tlast <= beat.tlast;
   endfunction
 
+  // The waits check their condition at a core clock edge, as a loop of single edges would, but sleep between the
+  // edges that can change it. Resuming the test in every cycle costs Verilator about 2% of a run.
   task automatic wait_sent();
-    while (beat_queue.size() > 0 || offering || waiting)
+    while (beat_queue.size() > 0 || offering || waiting) begin
+      @(progress);
       @(posedge clk_core);
+    end
   endtask
 
   task automatic wait_pixels(longint count);
-    while (pixels_done < count)
+    while (pixels_done < count) begin
+      @(progress);
       @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_scores();
+    while (infos.size() > 0) begin
+      @(progress);
+      @(posedge clk_core);
+    end
   endtask
 
   task automatic wait_cfg_cycles(int count);
@@ -1281,8 +1302,7 @@ module colonsay_had_tb;
   task automatic finish_run();
     int left;
     wait_sent();
-    while (infos.size() > 0)
-      @(posedge clk_core);
+    wait_scores();
     repeat (2 * FRAME) @(posedge clk_core);
     left = (inject == 18) ? 1 : 0;
     foreach (candidates[i])
@@ -1326,8 +1346,7 @@ module colonsay_had_tb;
                    flags_line_start));
     note("moderate anomalies from line 3, near the limit that sample pixel 127 sets");
     wait_sent();
-    while (infos.size() > 0)
-      @(posedge clk_core);
+    wait_scores();
     check_anomaly_flags(flags_line_start, 6);
     check_moderate_flags();
     if (scores_taken > 1)
@@ -1748,8 +1767,7 @@ module colonsay_had_tb;
     note("flat spectra at rank 8");
     push_line(256, 64, SCENE_FLAT, 1, none);
     wait_sent();
-    while (infos.size() > 0)
-      @(posedge clk_core);
+    wait_scores();
     flat_flags = 0;
     foreach (flags_by_line[line])
       flat_flags += flags_by_line[line];
