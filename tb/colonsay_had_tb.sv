@@ -196,18 +196,18 @@ module colonsay_had_tb;
   int none[$];
   had_candidate candidates[$];
   had_beat_t beat_log[$];
-
-  // The candidate functions keep their queues here, since an inlined function's local queue would be built at
-  // every core clock edge
-  had_settings_t image_options[$];
-  had_candidate next_candidates[$];
-  had_candidate kept_candidates[$];
   int tuser_count = 0;
   bit gram_strict = 0;
   longint gram_worst = 0;
   bit residual_strict = 0;
   real residual_worst = 0.0;
   int residual_misses = 0;
+
+  // The candidate functions keep their queues here, since an inlined function's local queue would be built at
+  // every core clock edge
+  had_settings_t image_options[$];
+  had_candidate next_candidates[$];
+  had_candidate kept_candidates[$];
 
   // register mirror
   had_settings_t registers;
@@ -1081,8 +1081,8 @@ module colonsay_had_tb;
 
   // Delays
 
-  // Wait in steps of constant length. Verilator schedules every process for a #0 as soon as one delay is not a
-  // constant, and that makes each core cycle about 40% slower.
+  // Wait in steps of constant length. As soon as one delay is not a constant, Verilator schedules the whole design
+  // for #0 delays, and that made sign-off's runs take 60% longer.
   task automatic wait_ps(int ps);
     repeat (ps / 1024) #1.024;
     if (ps[9]) #0.512;
