@@ -10,6 +10,10 @@ import klayout.db as db
 import klayout.rdb as rdb
 
 gds, top, report = sys.argv[1:4]
+
+# Give the deck whole paths, since it reads a relative report path from the GDS's folder
+gds = os.path.abspath(gds)
+report = os.path.abspath(report)
 deck = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc")
 
 # Run the kit's NWell and nBuLay tables alone, SRAM layouts included
