@@ -17,7 +17,7 @@ the macro in the chip.
 Hand-off views
 --------------
 
-Release 1.0 hands over the files below. The LEF and both Liberty models are
+Release 1.1 hands over the files below. The LEF and both Liberty models are
 committed under ``release/``, each opening with a line that names the
 commit of the sources they were built from; sign-off's ``rebuilt`` check
 holds them equal to a rebuild. The rest is rebuilt from the checkout by
@@ -63,9 +63,9 @@ reads the LEF and the model into a wrapper of one instance, applies the
 functional SDC with the block's external arrival and required times at
 every data port, and compares each port's setup and hold slack with the
 block's (``tests/README.rst``). On the release layout the largest
-difference was 0.039 ns at the slow corner and 0.025 ns at the fast one,
-within the allowed 0.05 ns, both at ``s_pix_tuser``, whose hold the model
-reads 0.035 ns (slow) and 0.022 ns (fast) better than the block. The
+difference was 0.022 ns at the slow corner and 0.019 ns at the fast one,
+within the allowed 0.05 ns, both at ``s_pix_tlast``, whose hold the model
+reads 0.021 ns (slow) and 0.016 ns (fast) better than the block. The
 outputs agree within 5 ps. Keep at least that much hold margin at the
 pixel inputs.
 
@@ -144,8 +144,8 @@ run over the cells and the SRAMs and join every SRAM's Metal4 supply
 stripes, and Metal1 rails run along every row.
 
 On the sustained workload of the testbench (run ``workload``, a pixel every
-160 ``clk_core`` cycles), sign-off's power check reads 114.9 mW at the
-typical corner (1.20 V, 25 C), of which 36.0 mW in the clock network.
+160 ``clk_core`` cycles), sign-off's power check reads 114.8 mW at the
+typical corner (1.20 V, 25 C), of which 36.2 mW in the clock network.
 Size your supply for the slow and fast corners on your own: no power was
 computed there.
 
@@ -154,7 +154,7 @@ judged against a limit of 3% with the block fed where horizontal TopMetal2
 straps at a 100 um pitch cross every TopMetal1 strap, at y = 50, 150 and so
 on to 1,850 um (722 feed points on ``VDD`` and 741 on ``VSS``, written by
 ``make power-sources`` into ``signoff/colonsay_had.power.toml``). With
-these feed points sign-off read at most 0.082% (0.99 mV on ``VDD``), on the
+these feed points sign-off read at most 0.059% (0.70 mV on ``VDD``), on the
 sustained workload at the typical corner. That result holds only if your grid feeds
 the block at least this densely. With sparser or differently placed
 straps, the IR drop must be judged again with your own feed points.
@@ -163,8 +163,9 @@ Fill and density
 ----------------
 
 The block carries filler cells in every free site of its rows but no metal
-or active fill. It passed the kit's main and extra rules, with no marker
-outside the SRAMs (``runs/06_outline_46.rst``), but no density rule was run
+or active fill. It passed the kit's main rules, and the layout of release
+1.0 passed the main and extra rules with no marker outside the SRAMs
+(``runs/06_outline_46.rst``), but no density rule was run
 on it: the kit's density rules are judged on a chip after its fill. The chip's fill must therefore bring
 every layer inside the block's outline to the kit's density windows:
 Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2. Run it on the
@@ -181,8 +182,8 @@ every shape of the block, and keep it clear of:
   cross them.
 
 The block's SPEF and sign-off timing count no fill. Metal fill adds
-capacitance to the block's wires; the routed layout keeps 0.89 ns of setup
-slack and 0.079 ns of hold slack, but the effect of your fill on them was
+capacitance to the block's wires; the routed layout keeps 0.80 ns of setup
+slack and 0.077 ns of hold slack, but the effect of your fill on them was
 not computed. Time the block again with fill if your fill is dense on
 Metal2 to Metal5.
 
@@ -193,8 +194,8 @@ Clocks
 clock          frequency    functional    shift and     uncertainty, setup   model minimum period,
                             period (ns)   capture (ns)  and hold (ns)        slow and fast (ns)
 =============  ===========  ============  ============  ===================  =====================
-``clk_core``   140 MHz      7.142         40.0          0.2, 0.05            6.262, 2.738
-``clk_cfg``    50 MHz       20.0          40.0          0.6, 0.05            3.331, 1.734
+``clk_core``   140 MHz      7.142         40.0          0.2, 0.05            6.319, 2.734
+``clk_cfg``    50 MHz       20.0          40.0          0.6, 0.05            3.427, 1.769
 =============  ===========  ============  ============  ===================  =====================
 
 In the functional mode the two clocks are asynchronous. Every path between
@@ -216,18 +217,18 @@ routed layout of the release, with the SPEF of ``make views``.
 =============  ======  =========  ==================================  ========
 clock          corner  registers  insertion delay, mean (range) (ns)  skew (ns)
 =============  ======  =========  ==================================  ========
-``clk_core``   slow    20,188     2.298 (2.061 to 2.546)              0.485
-``clk_core``   fast    20,188     1.005 (0.903 to 1.099)              0.196
-``clk_cfg``    slow    112        2.290 (2.278 to 2.302)              0.024
-``clk_cfg``    fast    112        0.974 (0.970 to 0.978)              0.009
+``clk_core``   slow    20,188     2.527 (2.310 to 2.752)              0.441
+``clk_core``   fast    20,188     1.104 (1.010 to 1.198)              0.188
+``clk_cfg``    slow    112        2.507 (2.505 to 2.510)              0.005
+``clk_cfg``    fast    112        1.056 (1.054 to 1.058)              0.003
 =============  ======  =========  ==================================  ========
 
-The SRAM clock pins see the clock at 1.149 to 1.230 ns at the slow corner,
-1.011 to 1.184 ns ahead of their lanes' registers, and at 0.509 to 0.551 ns
-at the fast corner, 0.433 to 0.505 ns ahead. The 156 ``clk_core`` registers
-at the ports lie within 0.229 ns of the mean arrival at the slow corner
-(0.088 ns at the fast one), and the 63 ``clk_cfg`` port registers within
-0.012 ns. The models carry the insertion delay on both clock pins
+The SRAM clock pins see the clock at 1.372 to 1.546 ns at the slow corner,
+1.053 to 1.151 ns ahead of their lanes' registers, and at 0.587 to 0.702 ns
+at the fast corner, 0.451 to 0.494 ns ahead. The 156 ``clk_core`` registers
+at the ports lie within 0.225 ns of the mean arrival at the slow corner
+(0.090 ns at the fast one), and the 63 ``clk_cfg`` port registers within
+0.003 ns. The models carry the insertion delay on both clock pins
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that your clock
 tree can balance the macro against its neighbours.
 
@@ -360,12 +361,12 @@ test:
    clock edge, and set it to 1 again after that edge.
 
 ``scan_en`` reaches the 20,300 scan multiplexers through a buffer tree of
-3,695 cells, at most 19 levels deep and of fanout 7 at most, built by the
-flow's repair. The capture mode times it at 25 MHz with a 12 ns budget at
-the port (``make scan-enable-report``): the tree takes 0.995 ns (slow) and
-0.445 ns (fast) from the port to its farthest scan enable, with 26.21 ns of
-setup slack at the slow corner, and the hold slack is 0.655 ns (slow) and
-0.279 ns (fast). The capture mode also times every
+3,763 cells, at most 20 levels deep, built by the flow's repair. The
+capture mode times it at 25 MHz with a 12 ns budget at the port
+(``make scan-enable-report``): the tree takes 0.857 ns (slow) and
+0.399 ns (fast) from the port to its farthest scan enable, with 26.32 ns of
+setup slack at the slow corner, and the hold slack is 0.503 ns (slow) and
+0.240 ns (fast). The capture mode also times every
 functional path and every crossing between the two clocks at 25 MHz, both
 corners.
 
@@ -395,13 +396,14 @@ come from the pixel stream. The models use the kit's SRAM timing at 1.08 V,
 125 C and at 1.32 V, -55 C, while the standard cells' fast corner is at
 -40 C.
 
-The kit's DRC deck reports 1,032 markers of rule ``NW.b1`` (PWell under
-1.8 um between NWells of different nets) inside the four middle SRAMs,
-those of lanes 1, 2, 5 and 6, in strips 1.66 um wide and 73 um tall at
-each SRAM's edge towards its back-to-back neighbour. The top and bottom
-SRAMs show none. Sign-off reads no marker inside the kit's SRAM layout and
-passed; the cause was not found (``signoff/pending``,
-``runs/06_outline_46.rst``). Your chip's DRC will report them too.
+The middle SRAMs of each column stand 6 um apart, with their array halves
+facing. The kit's wells rules find no marker in the whole GDS of release
+1.1, inside the SRAMs' own layout too (``make wells``), and sign-off's DRC
+reports none. Release 1.0 stood the pair 2 um apart, and sign-off's DRC,
+which keeps the kit's SRAMs as black boxes, then kept their facing array
+n-wells without the taps and reported 1,032 markers of ``NW.b1`` inside
+them. The real layout of 1.0 had none either, so your chip's DRC will
+report none at these SRAMs (``runs/08_release_1_1.rst``).
 
 What the views do not carry
 ---------------------------
@@ -413,7 +415,7 @@ What the views do not carry
   two pins have no arcs. To time the shift or capture mode in the chip, use
   the netlist and SPEF with ``colonsay_had_shift.sdc`` or
   ``colonsay_had_capture.sdc``.
-* The models read some pixel inputs' hold up to 0.035 ns better than the
+* The models read some pixel inputs' hold up to 0.021 ns better than the
   block does (``make model-check``), as noted under hand-off views.
 * The model writer leaves out path exceptions given with ``-through`` or
   ``-to`` and warns at both corners that the models may be too tight where
