@@ -4,7 +4,7 @@ Release 1.1: no wells marker at the SRAMs, a faster testbench
 Release 1.1 changes two things against release 1.0 (745fbd2). The middle
 SRAMs of each column stand 6 um apart instead of 2 um, which removes the
 1,032 markers of the wells rule ``NW.b1`` from sign-off's DRC report, and
-the testbench's ten runs take less than half their former time. The RTL,
+the testbench's ten runs take about half their former time. The RTL,
 the constraints, the outline and every other flow setting are those of
 1.0.
 
@@ -153,3 +153,68 @@ placer laid out the logic anew around the moved SRAMs. The bench time of
 41.0 s, over the 40 s that the bench check is meant to stay under, is the
 old bench on a machine that also ran the wells rules, the reports and a CI
 run; it shows the margin that 1.0 lacked.
+
+Release 1.1 from a clean checkout
+---------------------------------
+
+Release 1.1 is commit cb933d4. ``make signoff`` ran once on a fresh clone of
+that commit, with an empty build folder, on eight cores (``THREADS=8
+CPUS=0-7``), while the extra-rule DRC held six other cores. It built the
+layout from synthesis to GDS and the views, ran the whole sign-off with the
+release bars, then the own checks, the model check and the wells check. It
+took 73.7 minutes in all and exited 0.
+
+The sign-off ended in ``SIGNOFF PASS``: 31 checks passed and 3 had nothing
+to judge. The ``rebuilt`` check found the committed views equal to the ones
+this run built, and the ``record`` check found all 16 figures of
+``runs/signoff.csv`` equal; every figure of the developers' run above came
+out the same. The ten bench runs took 27.5 s (``rtl_simulation_s``), against
+34.9 s in the release run of 1.0 and 41.0 s in the developers' run above,
+both with the bench of 1.0. The check lines::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  bench        14 of 14 items passed, 134 s
+    PASS  crossings    9 of 9 items passed, 329 s
+    PASS  equiv        6 of 6 items passed, 379 s
+    PASS  placement    3 of 3 items passed, 402 s
+    PASS  antenna      1 of 1 items passed, 411 s
+    PASS  grid         7 of 7 items passed, 496 s
+    PASS  coverage     3 of 3 items passed, 508 s
+    PASS  parasitics   3 of 3 items passed, 603 s
+    PASS  electrical   28 of 28 items passed, 605 s
+    PASS  corners      15 of 15 items passed, 617 s
+    PASS  slack        51 of 51 items passed, 618 s
+    PASS  macros       7 of 7 items passed, 664 s
+    PASS  exceptions   3 of 3 items passed, 1106 s
+    PASS  constrained  26 of 26 items passed, 1108 s
+    PASS  clocks       24 of 24 items passed, 1109 s
+    PASS  sdc          33 of 33 items passed, 1110 s
+    PASS  power        4 of 4 items passed, 1913 s
+    PASS  lvs          10 of 10 items passed, 2020 s
+    PASS  routing      6 of 6 items passed, 2090 s
+    PASS  drc          3 of 3 items passed, 2361 s
+    PASS  gatesim      20 of 20 items passed, 2441 s
+    PASS  mutants      2 of 2 items passed, 2792 s
+    PASS  ir           2 of 2 items passed, 2859 s
+    PASS  rtl          7 of 7 items passed, 3418 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS colonsay_had: 31 passed; not applicable: frozen, levels, faults
+
+The project's checks after it::
+
+    scan shift: PASS, 8 chains, 40812 bits checked over 7638 cycles
+    four state: PASS, 296 samples of five control outputs, none X or Z
+    model check: PASS at the slow corner
+    model check: PASS at the fast corner
+    wells: PASS, 0 markers over 9 rules
+
+Not run on 1.1: the kit's extra rules and its density rules. Metal fill and
+density stay the chip's, as the integration notes say.

@@ -9,3 +9,7 @@ G clean checkout make signoff,signoff,0.874,0.000,0.037,0,0,2724690,05_signoff_p
 H outline at 46% and the capture mode,signoff --release,0.890,0.000,0.079,0,0,2735137,06_outline_46.rst
 I release 1.0 from a clean checkout,make signoff (release bars),0.890,0.000,0.079,0,0,2735137,07_release.rst
 J extra-rule DRC on the release layout,signoff drc with the extra rules,,,,,0,2735137,06_outline_46.rst
+K middle SRAMs 4 um apart,signoff drc and slack,0.810,0.000,-0.002,,0,,08_release_1_1.rst
+L middle SRAMs 6 um apart,signoff drc and slack,0.795,0.000,0.077,,0,,08_release_1_1.rst
+M whole sign-off of the 1.1 layout,signoff,0.795,0.000,0.077,0,0,2729387,08_release_1_1.rst
+N release 1.1 from a clean checkout,make signoff (release bars),0.795,0.000,0.077,0,0,2729387,08_release_1_1.rst
