@@ -163,9 +163,8 @@ Fill and density
 ----------------
 
 The block carries filler cells in every free site of its rows but no metal
-or active fill. It passed the kit's main rules, and the layout of release
-1.0 passed the main and extra rules with no marker outside the SRAMs
-(``runs/06_outline_46.rst``), but no density rule was run
+or active fill. It passed the kit's main and extra rules with no marker
+(``runs/08_release_1_1.rst``), but no density rule was run
 on it: the kit's density rules are judged on a chip after its fill. The chip's fill must therefore bring
 every layer inside the block's outline to the kit's density windows:
 Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2. Run it on the

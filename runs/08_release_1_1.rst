@@ -216,5 +216,28 @@ The project's checks after it::
     model check: PASS at the fast corner
     wells: PASS, 0 markers over 9 rules
 
-Not run on 1.1: the kit's extra rules and its density rules. Metal fill and
-density stay the chip's, as the integration notes say.
+The kit's extra rules ran once on the same layout in the developers' tree,
+beside the release run (``signoff run signoff/colonsay_had.toml -j 6 -D
+decks=extra --only drc --out build/signoff-drc-extra``, on CPUs 9 to 14,
+from 22:03). It passed after 2 hours 53 minutes (10,413 s), 862 rules
+with no marker, the wells group included. Each group's log gives its
+markers and time:
+
+==========  =========================================  ==============  ============
+group       rules                                      markers         time (s)
+==========  =========================================  ==============  ============
+front       main: Activ, Cont, GatPoly and others      0               1,127
+back        main: metals and vias                      0               1,047
+wells       main: NWell and nBuLay                     0               988
+extra1      latch-up ``LU.a``                          0               1,453
+extra2      latch-up ``LU.d``                          0               2,789
+extra3      latch-up ``LU.d1``                         0               2,753
+extra4      latch-up ``LU.c``, ``LU.c1``               0               7,031
+extra5      88 rules: metal and via widths and         0               1,792
+            spaces, fill shapes, slots
+extra0      179 rules: seal ring, pSD, contact bars,   0               9,820
+            wells, devices, pads and others
+==========  =========================================  ==============  ============
+
+The density rules were not run. Metal fill and density stay the chip's, as
+the integration notes say.

@@ -13,3 +13,4 @@ K middle SRAMs 4 um apart,signoff drc and slack,0.810,0.000,-0.002,,0,,08_releas
 L middle SRAMs 6 um apart,signoff drc and slack,0.795,0.000,0.077,,0,,08_release_1_1.rst
 M whole sign-off of the 1.1 layout,signoff,0.795,0.000,0.077,0,0,2729387,08_release_1_1.rst
 N release 1.1 from a clean checkout,make signoff (release bars),0.795,0.000,0.077,0,0,2729387,08_release_1_1.rst
+O extra-rule DRC on the 1.1 layout,signoff drc with the extra rules,,,,,0,2729387,08_release_1_1.rst
