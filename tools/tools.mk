@@ -38,6 +38,40 @@ synth-record: $(SYNTH_NETLIST)
 	@cp $(FLOW_DIR)/synth/synthesis.rst runs/synthesis.rst
 	@echo "synthesis: recorded in runs/synthesis.rst"
 
+# Break the synthesized netlist down by unit and lane register group
+BREAKDOWN_DIR := $(FLOW_DIR)/synth/breakdown-fault
+SYNTH_SOURCES := rtl constraints tools/synth.tcl design.json
+SYNTH_COMMIT = $(shell git log -1 --format=%h --abbrev=12 -- $(SYNTH_SOURCES))$(if $(shell git status --porcelain -- $(SYNTH_SOURCES)), with uncommitted changes)
+LANE_GROUPS := assembly,slice,mean,mean_next,band_sum,sample_register,work
+BREAKDOWN = $(PIN) python3 flow/synth_breakdown.py $(addprefix --liberty ,$(KIT_LIBS)) --rtl $(RTL_FILES) \
+    --apart u_sram --lane u_lane --groups $(LANE_GROUPS) --source "the sources of commit $(SYNTH_COMMIT)"
+
+.PHONY: synth-breakdown synth-breakdown-fault
+
+synth-breakdown: $(SYNTH_NETLIST) flow/synth_breakdown.py
+	@$(BREAKDOWN) --netlist $(SYNTH_NETLIST) --figures $(FLOW_DIR)/synth/synthesis.rst \
+	    --output $(FLOW_DIR)/synth/breakdown.rst
+
+# Show that the breakdown fails on a pin line cut short, a missing synthesis table and a total that differs
+synth-breakdown-fault: $(SYNTH_NETLIST) flow/synth_breakdown.py
+	@mkdir -p $(BREAKDOWN_DIR)
+	@sed '0,/^    \.Y(\(.*\)),$$/s//    .Y(\1,/' $(SYNTH_NETLIST) > $(BREAKDOWN_DIR)/cut.v
+	@sed 's/^\(flip-flops  *\)\([0-9]*\)$$/\1\21/' $(FLOW_DIR)/synth/synthesis.rst > $(BREAKDOWN_DIR)/changed.rst
+	@for fault in cut missing changed; do \
+	    netlist=$(SYNTH_NETLIST); figures=$(FLOW_DIR)/synth/synthesis.rst; \
+	    case $$fault in \
+	        cut) netlist=$(BREAKDOWN_DIR)/cut.v; expect="cannot parse line";; \
+	        missing) figures=$(BREAKDOWN_DIR)/missing.rst; expect="missing synthesis table";; \
+	        changed) figures=$(BREAKDOWN_DIR)/changed.rst; expect="totals differ .*flip-flops";; \
+	    esac; \
+	    log=$(BREAKDOWN_DIR)/$$fault.log; \
+	    $(BREAKDOWN) --netlist $$netlist --figures $$figures --output $(BREAKDOWN_DIR)/$$fault.rst > $$log 2>&1; \
+	    status=$$?; grep "FAIL" $$log; \
+	    if [ $$status -ne 0 ] && grep -q "^breakdown: FAIL.*$$expect" $$log; then \
+	        echo "breakdown fault: $$fault seen to fail"; \
+	    else echo "breakdown fault: $$fault NOT caught (exit $$status)"; exit 1; fi; \
+	done
+
 # Prove the placed netlist equal to the RTL, with scan held off and its outputs removed
 EQ_DIR = $(shell readlink -f $(FLOW_DIR))/eqcheck
 
