@@ -14,3 +14,4 @@ L middle SRAMs 6 um apart,signoff drc and slack,0.795,0.000,0.077,,0,,08_release
 M whole sign-off of the 1.1 layout,signoff,0.795,0.000,0.077,0,0,2729387,08_release_1_1.rst
 N release 1.1 from a clean checkout,make signoff (release bars),0.795,0.000,0.077,0,0,2729387,08_release_1_1.rst
 O extra-rule DRC on the 1.1 layout,signoff drc with the extra rules,,,,,0,2729387,08_release_1_1.rst
+P release 1.1 synthesis by unit and register group,synthesis,,,,,,2253394,09_area_baseline.rst
