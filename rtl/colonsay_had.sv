@@ -250,6 +250,8 @@ module colonsay_had
       .beat_slot(beat_slot),
       .frame_load(lane_frame_load[lane]),
       .frame_swap(lane_frame_swap[lane]),
+      .frame_line_last(frame_line_last),
+      .step_complete(step_complete),
       .broadcast_pass(lane_pass[4*lane +: 4]),
       .broadcast_vector(lane_vector[3*lane +: 3]),
       .broadcast_other(lane_other[3*lane +: 3]),

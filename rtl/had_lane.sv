@@ -15,6 +15,8 @@ module had_lane
   input  logic [4:0]  beat_slot,
   input  logic        frame_load,
   input  logic        frame_swap,
+  input  logic        frame_line_last,
+  input  logic        step_complete,
   input  logic [3:0]  broadcast_pass,
   input  logic [2:0]  broadcast_vector,
   input  logic [2:0]  broadcast_other,
@@ -31,20 +33,19 @@ module had_lane
 );
 
   localparam logic [2:0] LANE_ID = 3'(LANE);
-  localparam logic [4:0] RESET_WORD = 5'(4 * LANE);
+  localparam logic [5:0] RESET_WORD = 6'(4 * LANE);
+  localparam logic [5:0] INIT_LAST = 6'd35;
   localparam logic [7:0] CYCLE_IDLE = 8'd255;
   localparam logic [7:0] UPDATE_IDLE = 8'd0;
   localparam logic [7:0] UPDATE_LATCH = 8'd135;
   localparam logic [7:0] UPDATE_FIRST = 8'd136;
   localparam logic [7:0] UPDATE_LAST = 8'd191;
   localparam logic [7:0] REPORT_CYCLE = 8'd165;
-  localparam logic [7:0] DETECT_LAST = 8'd143;
   localparam logic [7:0] DETECT_NEXT_LAST = 8'd142;
-  localparam logic [7:0] FIRST_PASS_LAST = 8'd14;
-
-  localparam logic [1:0] DIVIDE_LOAD = 2'd0;
-  localparam logic [1:0] DIVIDE_ITERATE = 2'd1;
-  localparam logic [1:0] DIVIDE_ROUND = 2'd2;
+  localparam logic [7:0] DETECT_LAST = 8'd143;
+  localparam logic [7:0] CENTRE_LAST = 8'd14;
+  localparam logic [7:0] PREFETCH_DECODE = 8'd140;
+  localparam logic [7:0] PREFETCH_LATE_DECODE = 8'd156;
 
   // The sign corrections of the eight partial product rows. Bits 14 and 15 are clear, so the last digit's increment
   // shares the row.
@@ -90,6 +91,16 @@ module had_lane
     return length;
   endfunction
 
+  // Pick a 12-bit mean from the low 48 bits of a mean word
+  function automatic logic [SAMPLE_BITS-1:0] mean_field(input logic [47:0] word, input logic [1:0] field);
+    case (field)
+      2'd0: return word[11:0];
+      2'd1: return word[23:12];
+      2'd2: return word[35:24];
+      default: return word[47:36];
+    endcase
+  endfunction
+
   // Beat register
   logic        own_beat;
   logic        beat_valid_q;
@@ -102,6 +113,7 @@ module had_lane
   // Frame load and broadcast registers
   (* keep = "true" *) logic frame_load_q;
   logic        frame_swap_q;
+  logic        frame_line_last_q;
   logic [3:0]  frame_pass;
   logic [2:0]  frame_vector;
   logic [2:0]  frame_other;
@@ -133,52 +145,81 @@ module had_lane
   logic       pass_scale;
   logic       pass_stored;
   logic       pass_renormalise;
+  logic       frame_sample_energy;
+  logic       frame_divide;
 
   // Assembly register
   logic [7:0][23:0] assembly;
   logic [191:0]     assembly_bits;
-  logic [11:0]      assembly_first_band;
   logic             slice_end;
   logic             slice_sample;
 
   // Attributes of the running frame
   logic active_buffer;
-  logic swap_running;
+  logic frame_buffer;
   logic sums_running;
   logic sums_restarting;
+  logic sum_buffer;
   logic detect_next;
-  logic swap_window;
-  logic accumulate_window;
-  logic accumulate_restart;
+  logic centre_next;
 
-  // Frame slice, means and band sums
-  logic [LANE_BANDS-1:0][SAMPLE_BITS-1:0] slice;
-  logic [SAMPLE_BITS-1:0]                 slice_head;
-  logic [LANE_BANDS-1:0][SAMPLE_BITS-1:0] mean;
-  logic [SAMPLE_BITS-1:0]                 mean_head;
-  logic [LANE_BANDS-1:0][SAMPLE_BITS-1:0] mean_next;
-  logic                                   mean_next_rotate;
-  logic [SAMPLE_BITS-1:0]                 mean_next_tail;
-  logic [LANE_BANDS-1:0][16:0]            band_sum;
-  logic                                   band_sum_rotate;
-  logic [16:0]                            band_sum_tail;
-  logic signed [CENTRED_BITS-1:0]         centred;
+  // Centred pixel, loaded raw and centred in place during the energy pass
+  logic [LANE_BANDS-1:0][CENTRED_BITS-1:0] centred;
+  logic [SAMPLE_BITS-1:0]                  raw_head;
+  logic [3:0]                              centre_band;
+  logic [SAMPLE_BITS-1:0]                  centre_mean;
+  logic signed [CENTRED_BITS-1:0]          centred_value;
+  logic signed [CENTRED_BITS-1:0]          detect_operand;
+
+  // Mean word register, the second destination of a read
+  logic [47:0] mean_hold;
+
+  // Centred band sums of the line's samples
+  logic        sums_read;
+  logic [2:0]  sums_read_word;
+  logic        sums_write;
+  logic [2:0]  sums_write_word;
+  logic [63:0] sums_data;
+  logic signed [CENTRED_BITS-1:0] sums_low_band;
+  logic signed [CENTRED_BITS-1:0] sums_high_band;
+  logic signed [23:0] sums_low_old;
+  logic signed [23:0] sums_high_old;
 
   // Mean divider
-  logic        divide_start;
-  logic        divide_busy;
-  logic [1:0]  divide_phase;
+  logic        divide_window;
+  logic [7:0]  divide_offset;
+  logic [3:0]  divide_position;
   logic [3:0]  divide_band;
-  logic [3:0]  divide_count;
-  logic [5:0]  divide_samples;
+  logic        divide_sum_read;
+  logic        divide_mean_read;
   logic        divide_load;
+  logic        divide_add;
+  logic        divide_iterate;
   logic        divide_round;
   logic [5:0]  divide_remainder;
   logic [11:0] divide_quotient;
+  logic signed [23:0] divide_sum_field;
+  logic [17:0] divide_product;
   logic [5:0]  divide_trial;
   logic        divide_fits;
   logic [6:0]  divide_twice;
   logic        divide_up;
+  logic        mean_write;
+  logic [1:0]  mean_write_word;
+  logic [63:0] mean_data;
+
+  // Means of the frame and the next means of the sample energy pass
+  logic        mean_first_read;
+  logic        mean_deferred;
+  logic        mean_hold_read;
+  logic [1:0]  mean_read_word;
+  logic        mean_read_other;
+  logic        prefetch_read;
+  logic        prefetch_other;
+  logic        prefetch_swap;
+  logic        prefetch_done;
+  logic        next_mean_read;
+  logic [1:0]  next_mean_word;
 
   // Sample write of the intake
   logic        slice_complete;
@@ -188,8 +229,8 @@ module had_lane
   logic        sample_pixel_ended;
   logic        sample_issue;
 
-  // Reset basis
-  logic [4:0] init_word;
+  // Reset basis and means
+  logic [5:0] init_word;
 
   // Memory port
   logic        ram_enable;
@@ -197,6 +238,10 @@ module had_lane
   logic [7:0]  ram_address;
   logic [63:0] ram_write_data;
   logic [63:0] ram_read_data;
+  logic        ram_to_read;
+  logic        ram_to_hold;
+  logic        read_load;
+  logic        hold_load;
   logic [63:0] read_q;
 
   // Fixed slots of the next cycle
@@ -217,6 +262,8 @@ module had_lane
   logic        init_write;
   logic        fixed_request;
   logic        fixed_write;
+  logic        fixed_to_hold;
+  logic        fixed_to_read;
   logic [4:0]  slot_select;
   logic [1:0]  slot_word;
   logic [7:0]  slot_address;
@@ -226,11 +273,13 @@ module had_lane
   logic [63:0] init_data;
   logic [63:0] next_write_data;
 
-  // Sample register
-  logic [191:0]       sample_register;
-  logic               sample_load;
-  logic               sample_window;
-  logic signed [12:0] centred_sample;
+  // Centred sample of the power step
+  logic [LANE_BANDS-1:0][CENTRED_BITS-1:0] sample_centred;
+  logic                                    sample_load;
+  logic [1:0]                              sample_load_word;
+  logic                                    sample_window;
+  logic signed [CENTRED_BITS-1:0]          sample_value;
+  logic signed [CENTRED_BITS-1:0]          sample_operand;
 
   // Working register
   logic [LANE_BANDS-1:0][WORK_BITS-1:0] work;
@@ -411,6 +460,8 @@ module had_lane
   assign pass_scale = update_pass == STEP_SCALE;
   assign pass_stored = update_pass == STEP_STORED_NORM;
   assign pass_renormalise = pass_gs_dot | pass_norm;
+  assign frame_sample_energy = frame_pass == STEP_SAMPLE_ENERGY;
+  assign frame_divide = (frame_pass == STEP_DIVIDE) | (frame_pass == STEP_DIVIDE_WAIT);
 
   // Write each beat into its own slot
   always_ff @(posedge clk) begin
@@ -422,7 +473,6 @@ module had_lane
   end
 
   assign assembly_bits = assembly;
-  assign assembly_first_band = assembly_bits[11:0];
 
   // Note whether the slice just completed is a sample
   assign slice_end = beat_valid_q & (beat_position_q == 3'd7);
@@ -435,130 +485,158 @@ module had_lane
     end
   end
 
-  // Hold the swap and the band sum work of the frame
+  // Hold the swap, the line's end and the band sum work of the frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_buffer <= 1'b0;
-      swap_running <= 1'b0;
+      frame_line_last_q <= 1'b0;
       sums_running <= 1'b0;
       sums_restarting <= 1'b0;
+      sum_buffer <= 1'b0;
     end else if (frame_load_q) begin
       active_buffer <= active_buffer ^ frame_swap_q;
-      swap_running <= frame_swap_q;
+      frame_line_last_q <= frame_line_last;
       sums_running <= slice_sample;
       sums_restarting <= sample_slot == 5'd0;
-    end
-  end
-
-  // Place the rotations of the detection, whose next cycle is one of the detection passes
-  assign detect_next = frame_load_q | (frame_cycle <= DETECT_NEXT_LAST);
-  assign swap_window = frame_load_q ? frame_swap_q : (swap_running & (frame_cycle <= FIRST_PASS_LAST));
-  assign accumulate_window = frame_load_q ? slice_sample : (sums_running & (frame_cycle <= FIRST_PASS_LAST));
-  assign accumulate_restart = frame_load_q ? (sample_slot == 5'd0) : sums_restarting;
-
-  // The slice is loaded one band ahead and rotates freely, because the load cycle centres band 0 straight from the
-  // assembly register and every frame reloads it.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < LANE_BANDS; b++) begin
-      if (frame_load_q) begin
-        slice[b] <= assembly_bits[12*((b+1)%LANE_BANDS) +: 12];
-      end else begin
-        slice[b] <= slice[(b+1)%LANE_BANDS];
+      if (slice_sample && sample_slot == 5'd0) begin
+        sum_buffer <= active_buffer ^ frame_swap_q;
       end
     end
   end
 
-  assign slice_head = frame_load_q ? assembly_first_band : slice[0];
+  // Take the frame's buffer in its load cycle, before the swap reaches the register
+  assign frame_buffer = active_buffer ^ (frame_load_q & frame_swap_q);
 
-  // Rotate the means in step with the slice. A swap frame centres with the next means during its first pass and
-  // copies them in at the tail, so the active means hold the new values from the second pass on.
-  assign mean_head = swap_window ? mean_next[0] : mean[0];
+  // Place the detection, whose next cycle is one of its passes, and the centring in its first pass
+  assign detect_next = frame_load_q | (frame_cycle <= DETECT_NEXT_LAST);
+  assign centre_next = frame_load_q | (frame_cycle <= CENTRE_LAST);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mean <= '0;
-    end else if (detect_next) begin
-      mean <= {mean_head, mean[LANE_BANDS-1:1]};
-    end
-  end
+  // Centre the band at the head by its mean. Word 0 of the means was prefetched, word 1 is in the read register and
+  // words 2 and 3 follow word 0 into the mean register.
+  assign raw_head = frame_load_q ? assembly_bits[11:0] : centred[0][SAMPLE_BITS-1:0];
+  assign centre_band = frame_load_q ? 4'd0 : 4'(frame_cycle + 8'd1);
+  assign centre_mean = (centre_band[3:2] == 2'd1) ? mean_field(read_q[47:0], centre_band[1:0]) : mean_field(mean_hold, centre_band[1:0]);
+  assign centred_value = signed'({1'b0, raw_head}) - signed'({1'b0, centre_mean});
+  assign detect_operand = centre_next ? centred_value : signed'(centred[0]);
 
-  // Centre the band of the next cycle
-  assign centred = signed'({1'b0, slice_head}) - signed'({1'b0, mean_head});
-
-  // Add a sample slice into the band sums during the first pass
-  assign band_sum_rotate = accumulate_window | divide_load;
-  assign band_sum_tail = accumulate_window ? ((accumulate_restart ? 17'd0 : band_sum[0]) + 17'(slice_head)) : band_sum[0];
-
+  // The pixel is loaded one band ahead, since the load cycle centres band 0 straight from the assembly register. Each
+  // centred band replaces its raw value at the tail, and the register then rotates freely through the projections.
   always_ff @(posedge clk) begin
-    if (band_sum_rotate) begin
-      band_sum <= {band_sum_tail, band_sum[LANE_BANDS-1:1]};
+    if (frame_load_q) begin
+      for (int b = 0; b < LANE_BANDS - 1; b++) begin
+        centred[b] <= CENTRED_BITS'(assembly_bits[12*(b+1) +: 12]);
+      end
+      centred[LANE_BANDS-1] <= centred_value;
+    end else if (detect_next) begin
+      centred <= {detect_operand, centred[LANE_BANDS-1:1]};
     end
   end
 
-  // Divide the band sums by the sample count, taking each from the head
-  assign divide_start = (frame_cycle == 8'd4) & (frame_pass == STEP_DIVIDE);
-  assign divide_load = divide_busy & (divide_phase == DIVIDE_LOAD);
-  assign divide_round = divide_busy & (divide_phase == DIVIDE_ROUND);
-  assign divide_trial = {divide_remainder[4:0], divide_quotient[11]};
-  assign divide_fits = divide_trial >= divide_samples;
-  assign divide_twice = {divide_remainder, 1'b0};
-  assign divide_up = (divide_twice > 7'(divide_samples)) | ((divide_twice == 7'(divide_samples)) & divide_quotient[0]);
+  // Read the frame's mean words. Word 1 waits a cycle when an accumulation write of the last frame holds the port,
+  // and still arrives before band 4.
+  assign mean_first_read = (frame_load_q & ~sum_write) | mean_deferred;
+  assign mean_hold_read = (frame_cycle == 8'd4) | (frame_cycle == 8'd8);
+  assign mean_read_word = (frame_cycle == 8'd8) ? 2'd3 : 2'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      divide_busy <= 1'b0;
-      divide_phase <= DIVIDE_LOAD;
-      divide_band <= '0;
-      divide_count <= '0;
-      divide_samples <= '0;
-    end else if (divide_start) begin
-      divide_busy <= 1'b1;
-      divide_phase <= DIVIDE_LOAD;
-      divide_band <= '0;
-      divide_samples <= frame_samples;
-    end else if (divide_busy) begin
-      case (divide_phase)
-        DIVIDE_LOAD: begin
-          divide_phase <= DIVIDE_ITERATE;
-          divide_count <= '0;
-        end
-        DIVIDE_ITERATE: begin
-          divide_count <= divide_count + 4'd1;
-          if (divide_count == 4'd11) begin
-            divide_phase <= DIVIDE_ROUND;
-          end
-        end
-        default: begin
-          divide_phase <= DIVIDE_LOAD;
-          divide_band <= divide_band + 4'd1;
-          if (divide_band == 4'd15) begin
-            divide_busy <= 1'b0;
-          end
-        end
-      endcase
+      mean_deferred <= 1'b0;
+    end else begin
+      mean_deferred <= frame_load_q & sum_write;
     end
   end
 
-  // The dividend's low bits leave the quotient register at the top as the quotient bits enter at the bottom. The
-  // quotient fits 12 bits, since a sum never exceeds 4095 times the count.
+  // Prefetch word 0 of the next frame's means from the buffer that the next pixel makes active. Only the pixel after a
+  // line's last swaps, and only with the step complete, which is settled long before this cycle. The sample energy
+  // pass holds the mean register until cycle 158, so its frame prefetches later.
+  assign prefetch_read = frame_sample_energy ? (frame_cycle == PREFETCH_LATE_DECODE) : (frame_cycle == PREFETCH_DECODE);
+  assign prefetch_other = frame_line_last_q & step_complete;
+
+  // Read the next means for the sample energy pass
+  assign next_mean_read = frame_sample_energy & (frame_cycle >= 8'd140) & (frame_cycle <= 8'd152) & (frame_cycle[1:0] == 2'b00);
+  assign next_mean_word = 2'((frame_cycle - 8'd140) >> 2);
+
+  // Add the centred sample pixel into the line's sums, two bands a word, read and written back within a projection pass.
+  // Each word lands when its bands sit at fixed places of the rotating register.
+  always_comb begin
+    sums_read = 1'b0;
+    sums_read_word = '0;
+    sums_write = 1'b0;
+    sums_write_word = '0;
+    case (frame_cycle)
+      8'd27: begin sums_read = 1'b1; sums_read_word = 3'd0; end
+      8'd43: begin sums_read = 1'b1; sums_read_word = 3'd1; end
+      8'd47: begin sums_read = 1'b1; sums_read_word = 3'd2; end
+      8'd63: begin sums_read = 1'b1; sums_read_word = 3'd3; end
+      8'd67: begin sums_read = 1'b1; sums_read_word = 3'd4; end
+      8'd83: begin sums_read = 1'b1; sums_read_word = 3'd5; end
+      8'd87: begin sums_read = 1'b1; sums_read_word = 3'd6; end
+      8'd103: begin sums_read = 1'b1; sums_read_word = 3'd7; end
+      8'd30: begin sums_write = 1'b1; sums_write_word = 3'd0; end
+      8'd46: begin sums_write = 1'b1; sums_write_word = 3'd1; end
+      8'd50: begin sums_write = 1'b1; sums_write_word = 3'd2; end
+      8'd66: begin sums_write = 1'b1; sums_write_word = 3'd3; end
+      8'd70: begin sums_write = 1'b1; sums_write_word = 3'd4; end
+      8'd86: begin sums_write = 1'b1; sums_write_word = 3'd5; end
+      8'd90: begin sums_write = 1'b1; sums_write_word = 3'd6; end
+      8'd106: begin sums_write = 1'b1; sums_write_word = 3'd7; end
+      default: begin end
+    endcase
+    sums_read = sums_read & sums_running;
+    sums_write = sums_write & sums_running;
+  end
+
+  assign sums_low_band = sums_write_word[0] ? signed'(centred[3]) : signed'(centred[1]);
+  assign sums_high_band = sums_write_word[0] ? signed'(centred[4]) : signed'(centred[2]);
+  assign sums_low_old = sums_restarting ? 24'sd0 : signed'(mean_hold[23:0]);
+  assign sums_high_old = sums_restarting ? 24'sd0 : signed'(mean_hold[47:24]);
+  assign sums_data = {16'd0, sums_high_old + 24'(sums_high_band), sums_low_old + 24'(sums_low_band)};
+
+  // Divide the line's band sums by the sample count, one band in each 16-cycle slot from cycle 16 of the step's first two
+  // frames. A slot reads the centred sum and the mean that it was centred by, restores the sum and divides it; its quotient
+  // enters the working register, which no pass uses in these frames.
+  assign divide_window = frame_divide & (frame_cycle >= 8'd16) & (frame_cycle <= 8'd146);
+  assign divide_offset = frame_cycle - 8'd16;
+  assign divide_position = divide_offset[3:0];
+  assign divide_band = {frame_pass == STEP_DIVIDE_WAIT, divide_offset[6:4]};
+  assign divide_sum_read = divide_window & ~divide_offset[7] & (divide_position == 4'd0);
+  assign divide_mean_read = divide_window & ~divide_offset[7] & (divide_position == 4'd2);
+  assign divide_load = divide_window & ~divide_offset[7] & (divide_position == 4'd3);
+  assign divide_add = divide_window & ~divide_offset[7] & (divide_position == 4'd5);
+  assign divide_iterate = divide_window & ((~divide_offset[7] & (divide_position >= 4'd6)) | ((divide_offset >= 8'd16) & (divide_position <= 4'd1)));
+  assign divide_round = divide_window & (divide_offset >= 8'd16) & (divide_position == 4'd2);
+
+  assign divide_sum_field = divide_band[0] ? signed'(mean_hold[47:24]) : signed'(mean_hold[23:0]);
+  assign divide_product = 18'(frame_samples) * 18'(mean_field(mean_hold, divide_band[1:0]));
+  assign divide_trial = {divide_remainder[4:0], divide_quotient[11]};
+  assign divide_fits = divide_trial >= frame_samples;
+  assign divide_twice = {divide_remainder, 1'b0};
+  assign divide_up = (divide_twice > 7'(frame_samples)) | ((divide_twice == 7'(frame_samples)) & divide_quotient[0]);
+
+  // The remainder and quotient registers first hold the sum, whose top bit is clear once the mean is added back, then
+  // the dividend's low bits leave the quotient register at the top as the quotient bits enter at the bottom.
   always_ff @(posedge clk) begin
     if (divide_load) begin
-      divide_remainder <= {1'b0, band_sum[0][16:12]};
-      divide_quotient <= band_sum[0][11:0];
-    end else if (divide_busy && divide_phase == DIVIDE_ITERATE) begin
-      divide_remainder <= divide_fits ? divide_trial - divide_samples : divide_trial;
+      {divide_remainder, divide_quotient} <= 18'(divide_sum_field);
+    end else if (divide_add) begin
+      {divide_remainder, divide_quotient} <= {divide_remainder, divide_quotient} + divide_product;
+    end else if (divide_iterate) begin
+      divide_remainder <= divide_fits ? divide_trial - frame_samples : divide_trial;
       divide_quotient <= {divide_quotient[10:0], divide_fits};
     end
   end
 
-  // Rotate the next means with the sample passes and the swap, and shift each new mean in at the tail
-  assign mean_next_rotate = swap_window | sample_window | divide_round;
-  assign mean_next_tail = divide_round ? divide_quotient + 12'(divide_up) : mean_next[0];
+  // Write the next means from the working register once the last quotient is in
+  assign mean_write = (frame_pass == STEP_DIVIDE_WAIT) & (frame_cycle >= 8'd147) & (frame_cycle <= 8'd150);
+  assign mean_write_word = 2'(frame_cycle - 8'd147);
 
-  always_ff @(posedge clk) begin
-    if (mean_next_rotate) begin
-      mean_next <= {mean_next_tail, mean_next[LANE_BANDS-1:1]};
-    end
+  always_comb begin
+    case (mean_write_word)
+      2'd0: mean_data = {16'd0, work[3][11:0], work[2][11:0], work[1][11:0], work[0][11:0]};
+      2'd1: mean_data = {16'd0, work[7][11:0], work[6][11:0], work[5][11:0], work[4][11:0]};
+      2'd2: mean_data = {16'd0, work[11][11:0], work[10][11:0], work[9][11:0], work[8][11:0]};
+      default: mean_data = {16'd0, work[15][11:0], work[14][11:0], work[13][11:0], work[12][11:0]};
+    endcase
   end
 
   // Queue the sample slice for its slot
@@ -590,14 +668,14 @@ module had_lane
     end
   end
 
-  // Write the reset basis into buffer 0
+  // Write the reset basis into buffer 0, then zero means into mean buffer 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_word <= '0;
       init_done <= 1'b0;
     end else if (!init_done) begin
-      init_word <= init_word + 5'd1;
-      if (init_word == 5'd31) begin
+      init_word <= init_word + 6'd1;
+      if (init_word == INIT_LAST) begin
         init_done <= 1'b1;
       end
     end
@@ -607,8 +685,8 @@ module had_lane
   assign detect_read = (frame_cycle >= 8'd13) & (frame_cycle <= 8'd137) & (frame_cycle[1:0] == 2'b01);
   assign detect_word = 5'((frame_cycle - 8'd13) >> 2);
 
-  assign sample_read = (frame_cycle >= 8'd7) & (frame_cycle <= 8'd9) & (frame_pass == STEP_SAMPLE_ENERGY);
-  assign sample_read_word = 2'(frame_cycle - 8'd7);
+  assign sample_read = (frame_cycle >= 8'd5) & (frame_cycle <= 8'd7) & frame_sample_energy;
+  assign sample_read_word = 2'(frame_cycle - 8'd5);
 
   always_comb begin
     basis_read = 1'b0;
@@ -628,12 +706,16 @@ module had_lane
   assign sum_read_word = 3'((update_cycle - 8'd143) >> 1);
   assign sum_write = pass_accumulate & (update_cycle >= 8'd148) & (update_cycle <= 8'd162) & ~update_cycle[0];
   assign sum_write_word = 3'((update_cycle - 8'd148) >> 1);
-  assign scale_write = pass_scale & (update_cycle >= 8'd163) & (update_cycle <= 8'd166);
-  assign scale_write_word = 2'(update_cycle - 8'd163);
+
+  // Write the scaled vector in the next frame, before its stored-vector norm pass takes the working register
+  assign scale_write = pass_scale & (frame_cycle >= 8'd12) & (frame_cycle <= 8'd24) & (frame_cycle[1:0] == 2'b00);
+  assign scale_write_word = 2'((frame_cycle - 8'd12) >> 2);
   assign init_write = ~init_done;
 
-  assign fixed_request = detect_read | sample_read | basis_read | sum_read | sum_write | scale_write | init_write;
-  assign fixed_write = sum_write | scale_write | init_write;
+  assign fixed_to_read = detect_read | sample_read | basis_read | sum_read | mean_first_read;
+  assign fixed_to_hold = mean_hold_read | prefetch_read | next_mean_read | sums_read | divide_sum_read | divide_mean_read;
+  assign fixed_write = sum_write | scale_write | sums_write | mean_write | init_write;
+  assign fixed_request = fixed_to_read | fixed_to_hold | fixed_write;
   assign sample_issue = sample_pending & ~fixed_request;
 
   // Address a sample slot word for the intake's write or the sample read
@@ -645,9 +727,6 @@ module had_lane
     next_address = slot_address;
     if (detect_read) begin
       next_address = BASIS_BASE + {2'b00, active_buffer, detect_word};
-    end
-    if (sample_read) begin
-      next_address = slot_address;
     end
     if (basis_read) begin
       next_address = BASIS_BASE + {2'b00, active_buffer ^ basis_read_new, basis_read_vector, basis_read_word};
@@ -661,8 +740,35 @@ module had_lane
     if (scale_write) begin
       next_address = BASIS_BASE + {2'b00, ~active_buffer, update_vector, scale_write_word};
     end
+    if (mean_first_read) begin
+      next_address = MEAN_BASE + {5'd0, frame_buffer, 2'd1};
+    end
+    if (mean_hold_read) begin
+      next_address = MEAN_BASE + {5'd0, active_buffer, mean_read_word};
+    end
+    if (prefetch_read) begin
+      next_address = MEAN_BASE + {5'd0, active_buffer ^ prefetch_other, 2'd0};
+    end
+    if (next_mean_read) begin
+      next_address = MEAN_BASE + {5'd0, ~active_buffer, next_mean_word};
+    end
+    if (sums_read) begin
+      next_address = CENTRED_SUM_BASE + {5'd0, sums_read_word};
+    end
+    if (sums_write) begin
+      next_address = CENTRED_SUM_BASE + {5'd0, sums_write_word};
+    end
+    if (divide_sum_read) begin
+      next_address = CENTRED_SUM_BASE + {5'd0, divide_band[3:1]};
+    end
+    if (divide_mean_read) begin
+      next_address = MEAN_BASE + {5'd0, sum_buffer, divide_band[3:2]};
+    end
+    if (mean_write) begin
+      next_address = MEAN_BASE + {5'd0, ~active_buffer, mean_write_word};
+    end
     if (init_write) begin
-      next_address = BASIS_BASE + {3'b000, init_word};
+      next_address = init_word[5] ? MEAN_BASE + {6'd0, init_word[1:0]} : BASIS_BASE + {3'b000, init_word[4:0]};
     end
   end
 
@@ -689,18 +795,27 @@ module had_lane
   // The writers are merged without priority, since at most one fixed slot is active and the intake writes only in a
   // cycle without one.
   assign next_write_data = ({64{~fixed_write}} & sample_data) | ({64{sum_write}} & {result_q, low_result_q})
-                         | ({64{scale_write}} & scale_data) | ({64{init_write}} & init_data);
+                         | ({64{scale_write}} & scale_data) | ({64{sums_write}} & sums_data)
+                         | ({64{mean_write}} & mean_data) | ({64{init_write}} & init_data);
 
-  // Register the port request
+  // Register the port request and the destination of a read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
       ram_address <= '0;
+      ram_to_read <= 1'b0;
+      ram_to_hold <= 1'b0;
+      read_load <= 1'b0;
+      hold_load <= 1'b0;
     end else begin
       ram_enable <= fixed_request | sample_issue;
       ram_write <= fixed_write | sample_issue;
       ram_address <= next_address;
+      ram_to_read <= fixed_to_read;
+      ram_to_hold <= fixed_to_hold;
+      read_load <= ram_to_read;
+      hold_load <= ram_to_hold;
     end
   end
 
@@ -718,26 +833,44 @@ module had_lane
     .read_data(ram_read_data)
   );
 
-  // The read register takes the macro's output with no logic in front, because its clock-to-output leaves little of the cycle.
+  // Both read destinations take the macro's output with no logic in front, because its clock-to-output leaves little
+  // of the cycle. Their enables become clock gates.
   always_ff @(posedge clk) begin
-    read_q <= ram_read_data;
-  end
-
-  // Shift the sample in a word at a time, then rotate it with the next means in each operand window
-  assign sample_load = (frame_cycle >= 8'd10) & (frame_cycle <= 8'd12) & (frame_pass == STEP_SAMPLE_ENERGY);
-  assign sample_window = (pass_energy | pass_dot | pass_accumulate) & (update_cycle >= 8'd143) & (update_cycle <= 8'd158);
-
-  always_ff @(posedge clk) begin
-    if (sample_load) begin
-      sample_register <= {read_q, sample_register[191:64]};
-    end else if (sample_window) begin
-      sample_register <= {sample_register[11:0], sample_register[191:12]};
+    if (read_load) begin
+      read_q <= ram_read_data;
     end
   end
 
-  // Centre the sample by the next means
-  assign centred_sample = signed'({1'b0, sample_register[11:0]}) - signed'({1'b0, mean_next[0]});
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mean_hold <= '0;
+    end else if (hold_load) begin
+      mean_hold <= ram_read_data[47:0];
+    end
+  end
 
+  // Load the sample a word at a time into its bands, then centre it by the next means in the sample energy pass and
+  // rotate it with every sample pass
+  assign sample_load = frame_sample_energy & (frame_cycle >= 8'd8) & (frame_cycle <= 8'd10);
+  assign sample_load_word = 2'(frame_cycle - 8'd8);
+  assign sample_window = (pass_energy | pass_dot | pass_accumulate) & (update_cycle >= 8'd143) & (update_cycle <= 8'd158);
+  assign sample_value = signed'({1'b0, sample_centred[0][SAMPLE_BITS-1:0]}) - signed'({1'b0, mean_field(mean_hold, 2'(update_cycle - 8'd143))});
+  assign sample_operand = pass_energy ? sample_value : signed'(sample_centred[0]);
+
+  always_ff @(posedge clk) begin
+    if (sample_load) begin
+      for (int b = 0; b < LANE_BANDS; b++) begin
+        for (int i = 0; i < SAMPLE_BITS; i++) begin
+          if (sample_load_word == 2'((12 * b + i) / 64)) begin
+            sample_centred[b][i] <= read_q[(12 * b + i) % 64];
+          end
+        end
+        sample_centred[b][SAMPLE_BITS] <= 1'b0;
+      end
+    end else if (sample_window) begin
+      sample_centred <= {sample_operand, sample_centred[LANE_BANDS-1:1]};
+    end
+  end
   // Place the update stages in the pass
   assign dot_window = pass_dot & (update_cycle >= 8'd144) & (update_cycle <= 8'd159);
   assign term_window = pass_accumulate & (update_cycle >= 8'd145) & (update_cycle <= 8'd160);
@@ -755,7 +888,7 @@ module had_lane
   // Every new entry enters at the tail as the old one leaves the head. A pass whose results arrive d cycles after their
   // entries were read rotates 16 + d times, so each result takes the place of the entry d bands on and the vector ends
   // at rest: one extra rotation for the renormalisation, four for the scale.
-  assign work_rotate = dot_window | term_window | prestage_window | round_valid_q;
+  assign work_rotate = dot_window | term_window | prestage_window | round_valid_q | divide_round;
 
   always_comb begin
     work_tail = work_head;
@@ -764,6 +897,9 @@ module had_lane
     end
     if (round_valid_q) begin
       work_tail = round_entry;
+    end
+    if (divide_round) begin
+      work_tail = WORK_BITS'(divide_quotient + 12'(divide_up));
     end
   end
 
@@ -785,10 +921,10 @@ module had_lane
   always_comb begin
     operand_a_next = '0;
     if (detect_next) begin
-      operand_a_next = OPERAND_BITS'(centred);
+      operand_a_next = OPERAND_BITS'(detect_operand);
     end else if (operand_window) begin
       if (pass_energy || pass_dot || pass_accumulate) begin
-        operand_a_next = OPERAND_BITS'(centred_sample);
+        operand_a_next = OPERAND_BITS'(sample_operand);
       end
       if (pass_gs_dot || pass_norm || pass_stored) begin
         operand_a_next = prestage_value;
@@ -1002,17 +1138,34 @@ module had_lane
   end
 
   // Run the clock while anything can still change
-  assign clock_enable = ~init_done | own_beat | beat_valid_q | frame_load | frame_load_q | (frame_cycle != CYCLE_IDLE) | (update_cycle != UPDATE_IDLE) | divide_busy | sample_pending | ram_enable | report_valid;
+  assign clock_enable = ~init_done | own_beat | beat_valid_q | frame_load | frame_load_q | (frame_cycle != CYCLE_IDLE) | (update_cycle != UPDATE_IDLE) | sample_pending | ram_enable | read_load | hold_load | report_valid;
 
   // Port checks
   one_requester: assert property (
     @(posedge clk) disable iff (!rst_n)
-    $onehot0({detect_read, sample_read, basis_read, sum_read, sum_write, scale_write, init_write})
+    $onehot0({detect_read, sample_read, basis_read, sum_read, sum_write, scale_write, init_write, mean_first_read, mean_hold_read,
+              prefetch_read, next_mean_read, sums_read, sums_write, divide_sum_read, divide_mean_read, mean_write})
   );
 
   sample_written_in_time: assert property (
     @(posedge clk) disable iff (!rst_n)
     beat_valid_q && sample_pending && !slice_complete && !(sample_issue && sample_word == 2'd2) |-> !sample_pixel_ended
+  );
+
+  // The prefetched mean word came from the buffer that the next frame made active
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_done <= 1'b0;
+      prefetch_swap <= 1'b0;
+    end else if (prefetch_read) begin
+      prefetch_done <= 1'b1;
+      prefetch_swap <= prefetch_other;
+    end
+  end
+
+  prefetch_from_active_buffer: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    frame_load_q && prefetch_done |-> prefetch_swap == frame_swap_q
   );
 
 endmodule

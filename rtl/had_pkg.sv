@@ -37,6 +37,8 @@ package had_pkg;
   // lane memory map
   localparam logic [7:0] BASIS_BASE = 8'd96;
   localparam logic [7:0] SUM_BASE = 8'd160;
+  localparam logic [7:0] MEAN_BASE = 8'd224;
+  localparam logic [7:0] CENTRED_SUM_BASE = 8'd232;
   localparam logic [15:0] RESET_BASIS_ENTRY = 16'd32767;
 
   // update passes, as the engine broadcasts them with each frame
