@@ -91,7 +91,17 @@ module had_lane
     return length;
   endfunction
 
-  // Pick a 12-bit mean from the low 48 bits of a mean word
+  // Take the low 12 bits of each 16-bit field of a word, as the mean register holds them
+  function automatic logic [47:0] packed_fields(input logic [63:0] word);
+    return {word[59:48], word[43:32], word[27:16], word[11:0]};
+  endfunction
+
+  // Spread a packed 48-bit value over the low 12 bits of a word's 16-bit fields
+  function automatic logic [63:0] spread_fields(input logic [47:0] value);
+    return {4'd0, value[47:36], 4'd0, value[35:24], 4'd0, value[23:12], 4'd0, value[11:0]};
+  endfunction
+
+  // Pick a 12-bit mean from a packed mean word
   function automatic logic [SAMPLE_BITS-1:0] mean_field(input logic [47:0] word, input logic [1:0] field);
     case (field)
       2'd0: return word[11:0];
@@ -182,8 +192,10 @@ module had_lane
   logic [63:0] sums_data;
   logic signed [CENTRED_BITS-1:0] sums_low_band;
   logic signed [CENTRED_BITS-1:0] sums_high_band;
-  logic signed [23:0] sums_low_old;
-  logic signed [23:0] sums_high_old;
+  logic signed [17:0] sums_low_old;
+  logic signed [17:0] sums_high_old;
+  logic signed [17:0] sums_low_new;
+  logic signed [17:0] sums_high_new;
 
   // Mean divider
   logic        divide_window;
@@ -206,7 +218,6 @@ module had_lane
   logic        divide_up;
   logic        mean_write;
   logic [1:0]  mean_write_word;
-  logic [63:0] mean_data;
 
   // Means of the frame and the next means of the sample energy pass
   logic        mean_first_read;
@@ -259,6 +270,8 @@ module had_lane
   logic [2:0]  sum_write_word;
   logic        scale_write;
   logic [1:0]  scale_write_word;
+  logic        work_write;
+  logic [1:0]  work_write_word;
   logic        init_write;
   logic        fixed_request;
   logic        fixed_write;
@@ -269,7 +282,7 @@ module had_lane
   logic [7:0]  slot_address;
   logic [7:0]  next_address;
   logic [63:0] sample_data;
-  logic [63:0] scale_data;
+  logic [63:0] work_data;
   logic [63:0] init_data;
   logic [63:0] next_write_data;
 
@@ -515,7 +528,7 @@ module had_lane
   // words 2 and 3 follow word 0 into the mean register.
   assign raw_head = frame_load_q ? assembly_bits[11:0] : centred[0][SAMPLE_BITS-1:0];
   assign centre_band = frame_load_q ? 4'd0 : 4'(frame_cycle + 8'd1);
-  assign centre_mean = (centre_band[3:2] == 2'd1) ? mean_field(read_q[47:0], centre_band[1:0]) : mean_field(mean_hold, centre_band[1:0]);
+  assign centre_mean = (centre_band[3:2] == 2'd1) ? mean_field(packed_fields(read_q), centre_band[1:0]) : mean_field(mean_hold, centre_band[1:0]);
   assign centred_value = signed'({1'b0, raw_head}) - signed'({1'b0, centre_mean});
   assign detect_operand = centre_next ? centred_value : signed'(centred[0]);
 
@@ -588,9 +601,11 @@ module had_lane
 
   assign sums_low_band = sums_write_word[0] ? signed'(centred[3]) : signed'(centred[1]);
   assign sums_high_band = sums_write_word[0] ? signed'(centred[4]) : signed'(centred[2]);
-  assign sums_low_old = sums_restarting ? 24'sd0 : signed'(mean_hold[23:0]);
-  assign sums_high_old = sums_restarting ? 24'sd0 : signed'(mean_hold[47:24]);
-  assign sums_data = {16'd0, sums_high_old + 24'(sums_high_band), sums_low_old + 24'(sums_low_band)};
+  assign sums_low_old = sums_restarting ? 18'sd0 : signed'(mean_hold[17:0]);
+  assign sums_high_old = sums_restarting ? 18'sd0 : signed'(mean_hold[41:24]);
+  assign sums_low_new = sums_low_old + 18'(sums_low_band);
+  assign sums_high_new = sums_high_old + 18'(sums_high_band);
+  assign sums_data = spread_fields({24'(sums_high_new), 24'(sums_low_new)});
 
   // Divide the line's band sums by the sample count, one band in each 16-cycle slot from cycle 16 of the step's first two
   // frames. A slot reads the centred sum and the mean that it was centred by, restores the sum and divides it; its quotient
@@ -630,14 +645,6 @@ module had_lane
   assign mean_write = (frame_pass == STEP_DIVIDE_WAIT) & (frame_cycle >= 8'd147) & (frame_cycle <= 8'd150);
   assign mean_write_word = 2'(frame_cycle - 8'd147);
 
-  always_comb begin
-    case (mean_write_word)
-      2'd0: mean_data = {16'd0, work[3][11:0], work[2][11:0], work[1][11:0], work[0][11:0]};
-      2'd1: mean_data = {16'd0, work[7][11:0], work[6][11:0], work[5][11:0], work[4][11:0]};
-      2'd2: mean_data = {16'd0, work[11][11:0], work[10][11:0], work[9][11:0], work[8][11:0]};
-      default: mean_data = {16'd0, work[15][11:0], work[14][11:0], work[13][11:0], work[12][11:0]};
-    endcase
-  end
 
   // Queue the sample slice for its slot
   assign slice_complete = slice_end & beat_sample_q;
@@ -772,7 +779,11 @@ module had_lane
     end
   end
 
-  // Take a sample word from the assembly register and a basis word from the working register at rest
+  // Take a sample word from the assembly register, and a basis or mean word from the working register at rest, whose
+  // quotients fill the low 12 bits of each entry
+  assign work_write = scale_write | mean_write;
+  assign work_write_word = scale_write ? scale_write_word : mean_write_word;
+
   always_comb begin
     case (sample_word)
       2'd0: sample_data = assembly_bits[63:0];
@@ -782,11 +793,11 @@ module had_lane
   end
 
   always_comb begin
-    case (scale_write_word)
-      2'd0: scale_data = {work[3][15:0], work[2][15:0], work[1][15:0], work[0][15:0]};
-      2'd1: scale_data = {work[7][15:0], work[6][15:0], work[5][15:0], work[4][15:0]};
-      2'd2: scale_data = {work[11][15:0], work[10][15:0], work[9][15:0], work[8][15:0]};
-      default: scale_data = {work[15][15:0], work[14][15:0], work[13][15:0], work[12][15:0]};
+    case (work_write_word)
+      2'd0: work_data = {work[3][15:0], work[2][15:0], work[1][15:0], work[0][15:0]};
+      2'd1: work_data = {work[7][15:0], work[6][15:0], work[5][15:0], work[4][15:0]};
+      2'd2: work_data = {work[11][15:0], work[10][15:0], work[9][15:0], work[8][15:0]};
+      default: work_data = {work[15][15:0], work[14][15:0], work[13][15:0], work[12][15:0]};
     endcase
   end
 
@@ -795,8 +806,7 @@ module had_lane
   // The writers are merged without priority, since at most one fixed slot is active and the intake writes only in a
   // cycle without one.
   assign next_write_data = ({64{~fixed_write}} & sample_data) | ({64{sum_write}} & {result_q, low_result_q})
-                         | ({64{scale_write}} & scale_data) | ({64{sums_write}} & sums_data)
-                         | ({64{mean_write}} & mean_data) | ({64{init_write}} & init_data);
+                         | ({64{work_write}} & work_data) | ({64{sums_write}} & sums_data) | ({64{init_write}} & init_data);
 
   // Register the port request and the destination of a read
   always_ff @(posedge clk or negedge rst_n) begin
@@ -845,7 +855,7 @@ module had_lane
     if (!rst_n) begin
       mean_hold <= '0;
     end else if (hold_load) begin
-      mean_hold <= ram_read_data[47:0];
+      mean_hold <= packed_fields(ram_read_data);
     end
   end
 
