@@ -103,12 +103,7 @@ module had_lane
 
   // Pick a 12-bit mean from a packed mean word
   function automatic logic [SAMPLE_BITS-1:0] mean_field(input logic [47:0] word, input logic [1:0] field);
-    case (field)
-      2'd0: return word[11:0];
-      2'd1: return word[23:12];
-      2'd2: return word[35:24];
-      default: return word[47:36];
-    endcase
+    return word[SAMPLE_BITS*field +: SAMPLE_BITS];
   endfunction
 
   // Beat register
