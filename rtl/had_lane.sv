@@ -709,9 +709,10 @@ module had_lane
   assign sum_write = pass_accumulate & (update_cycle >= 8'd148) & (update_cycle <= 8'd162) & ~update_cycle[0];
   assign sum_write_word = 3'((update_cycle - 8'd148) >> 1);
 
-  // Write the scaled vector in the next frame, before its stored-vector norm pass takes the working register
-  assign scale_write = pass_scale & (frame_cycle >= 8'd12) & (frame_cycle <= 8'd24) & (frame_cycle[1:0] == 2'b00);
-  assign scale_write_word = 2'((frame_cycle - 8'd12) >> 2);
+  // Write the scaled vector in cycles 10 to 13 of the next frame, which no other slot of any frame uses. The next frame
+  // may also be a new step's first, whose divider reads from cycle 17.
+  assign scale_write = pass_scale & (frame_cycle >= 8'd9) & (frame_cycle <= 8'd12);
+  assign scale_write_word = 2'(frame_cycle - 8'd9);
   assign init_write = ~init_done;
 
   assign fixed_to_read = detect_read | sample_read | basis_read | sum_read | mean_first_read;
