@@ -42,7 +42,7 @@ synth-record: $(SYNTH_NETLIST)
 BREAKDOWN_DIR := $(FLOW_DIR)/synth/breakdown-fault
 SYNTH_SOURCES := rtl constraints tools/synth.tcl design.json
 SYNTH_COMMIT = $(shell git log -1 --format=%h --abbrev=12 -- $(SYNTH_SOURCES))$(if $(shell git status --porcelain -- $(SYNTH_SOURCES)), with uncommitted changes)
-LANE_GROUPS := assembly,slice,mean,mean_next,band_sum,sample_register,work
+LANE_GROUPS := assembly,centred,sample_centred,mean_hold,work
 BREAKDOWN = $(PIN) python3 flow/synth_breakdown.py $(addprefix --liberty ,$(KIT_LIBS)) --rtl $(RTL_FILES) \
     --apart u_sram --lane u_lane --groups $(LANE_GROUPS) --source "the sources of commit $(SYNTH_COMMIT)"
 
