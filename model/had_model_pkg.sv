@@ -243,8 +243,12 @@ package had_model_pkg;
     localparam int VECTOR_WORDS = (LANE_BANDS + 3) / 4;
     localparam int SUM_WORDS = (LANE_BANDS + 1) / 2;
     localparam int BASIS_BASE = MAX_SAMPLES * SLOT_WORDS;
+    localparam int MEAN_WORDS = (LANE_BANDS + 3) / 4;
+    localparam int CENTRED_SUM_WORDS = (LANE_BANDS + 1) / 2;
     localparam int SUM_BASE = BASIS_BASE + 2 * VECTORS * VECTOR_WORDS;
-    localparam int WORDS_USED = SUM_BASE + VECTORS * SUM_WORDS;
+    localparam int MEAN_BASE = SUM_BASE + VECTORS * SUM_WORDS;
+    localparam int CENTRED_SUM_BASE = MEAN_BASE + 2 * MEAN_WORDS;
+    localparam int WORDS_USED = CENTRED_SUM_BASE + CENTRED_SUM_WORDS;
     localparam int FRAME_CYCLES = FRAME_PASSES * LANE_BANDS;
 
     // active set
@@ -339,10 +343,14 @@ package had_model_pkg;
       return WORDS_USED;
     endfunction
 
+    // Words with every value at its own width across word boundaries: 12-bit samples and means, 16-bit basis
+    // entries, 32-bit sums and 18-bit centred band sums
     static function int packed_words_per_lane();
       return (MAX_SAMPLES * LANE_BANDS * 12 + 63) / 64
            + (2 * VECTORS * LANE_BANDS * 16 + 63) / 64
-           + (VECTORS * LANE_BANDS * 32 + 63) / 64;
+           + (VECTORS * LANE_BANDS * 32 + 63) / 64
+           + (2 * LANE_BANDS * 12 + 63) / 64
+           + (LANE_BANDS * 18 + 63) / 64;
     endfunction
 
     static function int bands_per_lane();
@@ -365,6 +373,15 @@ package had_model_pkg;
       return SUM_BASE + k * SUM_WORDS + w;
     endfunction
 
+    // Word w of mean buffer b, which pairs with basis buffer b
+    static function int mean_address(int buffer, int w);
+      return MEAN_BASE + buffer * MEAN_WORDS + w;
+    endfunction
+
+    static function int centred_sum_address(int w);
+      return CENTRED_SUM_BASE + w;
+    endfunction
+
     static function int slot_words();
       return SLOT_WORDS;
     endfunction
@@ -375,6 +392,14 @@ package had_model_pkg;
 
     static function int sum_words();
       return SUM_WORDS;
+    endfunction
+
+    static function int mean_words();
+      return MEAN_WORDS;
+    endfunction
+
+    static function int centred_sum_words();
+      return CENTRED_SUM_WORDS;
     endfunction
 
     // Band of the reset basis entry of vector k
