@@ -56,6 +56,7 @@ MODEL_FAULTS := rsqrt_accuracy:+inject=3 \
                 power_step_sums:+fault=sum_field_16 \
                 power_step_sums:+fault=energy_active_means \
                 memory_map:+inject=1 \
+                memory_map:+inject_means=1 \
                 memory_map:+sram_words=200 \
                 memory_map:+sram_words=400 \
                 flat_scene:+fault=no_norm_scale \
