@@ -68,6 +68,10 @@ MODEL_FAULTS := rsqrt_accuracy:+inject=3 \
                 sram_port:+inject=collision \
                 sram_port:+inject=late_write \
                 sram_port:+inject=stale_sum \
+                sram_port:+inject=prefetch_buffer \
+                sram_port:+inject=mean_register \
+                sram_port:+inject=scale_slots \
+                sram_port:+inject=no_deferral \
                 stream_rules:+late_tlast=1
 
 # A test listed as a known miss must fail a check that its plain run passes
