@@ -32,8 +32,9 @@ Data flow
 A pixel has 128 bands of 12-bit unsigned samples and arrives as 64 beats of
 the pixel stream. Beat ``i`` carries band ``2i`` in bits 11:0 and band
 ``2i+1`` in bits 27:16. Lane ``l`` owns bands ``16l`` to ``16l+15``, that is
-beats ``8l`` to ``8l+7``. Every lane assembles its slice of the pixel, centres
-it by the active band means and runs the pixel's frame.
+beats ``8l`` to ``8l+7``. Every lane assembles its slice of the pixel in a
+register, runs the pixel's frame and centres the slice band by band in the
+frame's first pass, with the active band means that it reads from its SRAM.
 
 A frame takes 160 ``clk_core`` cycles and has ten passes of 16 cycles. In
 every cycle each lane makes one signed 16 x 16 bit product, and the
@@ -91,9 +92,9 @@ Detection
 Centring
 ~~~~~~~~
 
-``c[b] = x[b] - mean[b]`` with the active means. The lane computes it for all
-sixteen bands when the pixel's last beat has reached the lanes, and holds it
-for the whole frame.
+``c[b] = x[b] - mean[b]`` with the active means. The lane centres band ``b``
+in frame cycle ``b - 1``, the cycle before its energy product, and holds the
+centred values for the rest of the frame.
 
 Projection and score
 ~~~~~~~~~~~~~~~~~~~~
@@ -214,9 +215,9 @@ estimate.
 Band means
 ~~~~~~~~~~
 
-Each lane adds the samples of the line's sample pixels into sixteen band sums
-``S[b]`` (at most ``32 * 4095``, 17 bits). At step indices 0 and 1 it divides
-them:
+The band sum ``S[b]`` is the sum of band ``b`` over the line's sample pixels
+(at most ``32 * 4095``, 17 bits). At step indices 0 and 1 each lane divides
+its sixteen sums:
 
 ``mean_next[b] = rne_div(S[b], m)``
 
@@ -225,6 +226,13 @@ where ``rne_div`` is the quotient rounded half to even: with
 ``2r > m``, ``q + (q mod 2)`` if ``2r = m``, and ``q`` otherwise. The sums
 restart with the line's first sample pixel. The step's centred samples are
 ``cs_j[b] = x_j[b] - mean_next[b]`` (13-bit signed).
+
+A lane does not keep ``S[b]`` itself. In the frame of each sample pixel it adds
+the pixel's centred values into the centred sums
+``S_c[b] = sum over the line's samples of (x_j[b] - mean[b])`` (18-bit signed),
+where ``mean`` is the line's active mean, which cannot change within a line.
+At the divide it restores ``S[b] = S_c[b] + m * mean[b]`` exactly with the same
+means, so the next means are those of the formula above, bit for bit.
 
 Shift of the power step
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,8 +371,10 @@ value 32767 at the first band of lane ``k`` (global band ``16k``) and zero
 elsewhere, whatever the rank. The means are zero, the norm scales are those
 of this basis (``rsqrt(32767^2)`` with one added to its exponent, that is
 ``y = 4194432`` and ``h = -2``, the value the stored-vector norm pass
-measures), the reference is invalid and no step runs. The lanes
-write this basis into the SRAM before the core accepts its first beat.
+measures), the reference is invalid and no step runs. Before the core
+accepts its first beat, each lane writes this basis into basis buffer 0 and
+zero means into mean buffer 0, 36 words in 36 cycles. Its mean register
+resets to zero, which serves as the first frame's mean word 0.
 
 Lane memory
 -----------
@@ -378,7 +388,10 @@ words        contents
 96 to 127    basis buffer 0, 8 vectors x 16 entries, four Q1.15 entries a word
 128 to 159   basis buffer 1
 160 to 223   power-step sums V, 8 sums x 16 bands, two 32-bit fields a word
-224 to 255   unused
+224 to 227   mean buffer 0, 16 means, four a word
+228 to 231   mean buffer 1
+232 to 239   centred band sums ``S_c``, 16 bands, two a word
+240 to 255   unused
 ===========  ===================================================================
 
 A sample slot holds the lane's 192-bit slice with band ``b`` in bits
@@ -386,55 +399,170 @@ A sample slot holds the lane's 192-bit slice with band ``b`` in bits
 basis buffer, vector ``k`` occupies words ``4k`` to ``4k + 3`` and band ``b``
 sits in bits ``16(b mod 4) + 15 : 16(b mod 4)`` of word ``4k + b/4``. Sum
 ``k`` occupies words ``160 + 8k`` to ``167 + 8k`` with band ``b`` in bits
-``32(b mod 2) + 31 : 32(b mod 2)`` of word ``160 + 8k + b/2``. One basis
-buffer is active (read by the detection and the sample passes), the other
-receives the new basis, and the swap exchanges them. The means, band sums and
-the next means are held in registers, not in the SRAM. The map takes 224 of
-256 words with eight lanes. A six-lane build would need 22 bands a lane and
-``32 * 22 * 12 / 64 + 2 * 8 * 22 * 16 / 64 + 8 * 22 * 32 / 64``
-= 132 + 88 + 88 = 308 words, so it does not fit, and the lane count is not
-changed without a new plan.
+``32(b mod 2) + 31 : 32(b mod 2)`` of word ``160 + 8k + b/2``.
+
+Mean buffer ``b`` goes with basis buffer ``b``. One pair is active (read by
+the detection and the sample passes), the other receives the new basis and
+the next means, and the swap exchanges both. Mean and centred-sum words keep
+their data in the low 12 bits of each 16-bit field, and the upper four bits
+of every field are zero. Word ``w`` of a mean buffer holds the mean of band
+``4w + f`` in bits ``16f + 11 : 16f``. Centred-sum word ``w`` holds
+``S_c[2w]`` and ``S_c[2w+1]`` as 24-bit two's complement values, ``S_c[2w]``
+in bits 11:0 (its low half) and 27:16 (its high half), ``S_c[2w+1]`` in bits
+43:32 and 59:48.
+
+The map takes 240 of 256 words with eight lanes. A six-lane build would need
+22 bands a lane. Even with every value packed across word boundaries at its
+own width (12-bit samples and means, 16-bit basis entries, 32-bit sums and
+18-bit centred sums), it would take
+``32 * 22 * 12 / 64 + 2 * 8 * 22 * 16 / 64 + 8 * 22 * 32 / 64 + 2 * 22 * 12 / 64 + 22 * 18 / 64``
+= 132 + 88 + 88 + 9 + 7 = 324 words, each term rounded up, so it does not
+fit, and the lane count is not changed without a new plan.
+
+Registers beside the SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five per-band registers of each lane stay in flip-flops, because the port or
+the read register has no room for them in the cycles where they are needed.
+Cycles are frame cycles with frames back to back.
+
+================  ====  ==========================================================
+register          bits  reason
+================  ====  ==========================================================
+assembly          192   Lane 7's slice is complete only in the frame's load cycle
+                        (cycle -1), in which band 0 is centred, so the slice
+                        cannot pass through the SRAM first.
+centred pixel     208   The detection takes one centred band a cycle for 144
+                        cycles, and the read register carries a basis word in
+                        every cycle from 16 to 143. Reading the slice and the
+                        means again for each of the nine passes would take 63
+                        more reads a frame into a third destination register.
+centred sample    208   It is formed once, in the sample energy pass, and used by
+                        the 16 passes that follow. An accumulation frame has five
+                        free port cycles from 141 to 163 (142, 143, 145, 147 and
+                        162), too few for the sample's 3 words and the next
+                        means' 4.
+working register  320   It holds u_k from the sample dot pass to the
+                        accumulation's unit term, the Gram-Schmidt vector between
+                        passes and the divider's quotients. The unit term needs
+                        u_k in cycles 145 to 160, while the read register carries
+                        a sum word in every cycle from 146 to 161, and an extra
+                        pass to read it would change the frames a step needs.
+mean register     48    The read register holds mean word 1 in cycles 3 to 6 and a
+                        basis word from 16 to 143, so mean words 0, 2 and 3 land
+                        in a register of their own, which also takes the next
+                        means, the centred sums and the divider's operands.
+================  ====  ==========================================================
 
 Slot table
 ~~~~~~~~~~
 
-The port does one access a cycle. The lane reads its SRAM with a latency of
-two cycles: a read issued in lane cycle ``t`` leaves its word in the read
-register at the SRAM's pins during cycles ``t + 2`` onwards, until the next
-read. Every access has a fixed place in the frame except the intake's sample
-writes, which take any cycle that the table leaves free. Lane cycle ``t`` is
-the frame cycle, and 160 to 171 are cycles 0 to 11 of the next frame.
+The port does one access a cycle. The lane registers a request in lane cycle
+``t``, the frame cycle, which counts on past 159 into the next frame's cycles
+0, 1 and so on when frames are back to back. A read leaves its word in one of
+two registers at the SRAM's pins from cycle ``t + 2`` until the next read to
+that register lands. The read register (64 bits) takes basis, sum and sample
+words and mean word 1. The mean register (48 bits) takes the low 12 bits of
+each field of the other mean words, the centred sums and the divider's
+operands. Each register loads only on its own reads, and a write leaves both
+as they are. Every access has a fixed place in the frame except the intake's
+sample writes, which take any cycle that the table leaves free.
 
-=====================  =============================================  ===============================
-pass type              reads (lane cycle)                             writes (lane cycle)
-=====================  =============================================  ===============================
-energy                 none                                           none
-projection k           u_k words 0 to 3 at 14 + 16k + 4w              none
-sample energy          the sample's 3 words at 8, 9, 10               none
-sample dot product     u_k (active buffer) at 142, 146, 150, 154      none
-sample accumulation    V_k words 0 to 7 at 144 + 2w                   V_k words 0 to 7 at 149 + 2w
-narrowing              V_k words 0 to 7 at 144 + 2w                   none
-Gram-Schmidt dot       u'_i (new buffer) at 142, 146, 150, 154        none
-subtraction            u'_i (new buffer) at 142, 146, 150, 154        none
-norm                   none                                           none
-scale                  none                                           u'_k words 0 to 3 at 164 to 167
-stored-vector norm     none                                           none
-sample write           none                                           3 words, any free cycle
-=====================  =============================================  ===============================
+===================================  =================================  =====================  ===========================
+read                                 lane cycle                         frame                  register, cycles used
+===================================  =================================  =====================  ===========================
+mean word 1, frame's buffer          0, or 1 (see below)                every                  read, 3 to 6
+mean word 2                          5                                  every                  mean, 7 to 10
+mean word 3                          9                                  every                  mean, 11 to 14
+u_k word w, active buffer            14 + 16k + 4w                      every                  read, t + 2 to t + 5
+mean word 0 for the next frame       141, or 157 in a sample energy     every                  mean, -1 to 2 of the
+                                     frame                                                     next frame
+sample word w of slot j              6 + w                              sample energy          read, t + 2
+next-mean word w, other buffer       141 + 4w                           sample energy          mean, t + 2 to t + 5
+centred-sum word w                   28, 44, 48, 64, 68, 84, 88, 104    sample pixel           mean, t + 2
+centred-sum word of band b           17 + 16i                           step index 0           mean, t + 2
+                                                                        (b = i) and 1
+                                                                        (b = 8 + i)
+mean word of band b, from the        19 + 16i                           step index 0 and 1     mean, t + 2
+buffer that centred the sums
+u_k (active) or u'_i (new) word w    142 + 4w                           sample dot,            read, t + 2 to t + 5
+                                                                        Gram-Schmidt dot,
+                                                                        subtraction
+V_k word w                           144 + 2w                           accumulation,          read, t + 2 and t + 3
+                                                                        narrowing
+===================================  =================================  =====================  ===========================
 
-The read register holds one word, so a read must not land while an earlier
-word is still in use: the projection's last word (read at 138) is used until
-cycle 143, which is why no update read comes before 142, and the sample's
-words read at 8, 9 and 10 are taken from the read register in cycles 10, 11
-and 12. The detection uses 32 cycles a frame, the update at most 16, and the
-intake 3 for a sample pixel, out of 160. A sample slice waits in the lane's
-assembly register, which the next pixel's beats for that lane overwrite at
-the earliest 56 cycles after its last beat. Those 56 cycles always hold more
-than three free cycles, so a sample write never waits past that point. Sample
-``j`` of line ``L`` is loaded into the lane's sample register at step index
-``2 + 17j``, before pixel ``32j + 31`` of line ``L+1`` overwrites its slot
-(at frame ``32j + 30`` at the earliest). The model prints the update's frames
-per line, and the RTL asserts that no two requesters meet on a port.
+===================================  =================================  ==========================
+write                                lane cycle                         frame
+===================================  =================================  ==========================
+centred-sum word w                   its read + 3                       sample pixel
+next-mean word w, other buffer       148 + w                            step index 1
+V_k word w                           149 + 2w                           sample accumulation
+u'_k word w, new buffer              10 + w of the next frame           scale
+sample word w of slot j              any free cycle                     sample pixel
+reset basis and zero means           the 36 cycles after a core reset   before the first frame
+===================================  =================================  ==========================
+
+The fixed accesses never meet. Projection reads fall on cycles 2 mod 4,
+centred-sum reads on 0 mod 4 and their writes on 3 mod 4, and the divider's
+reads on 1 and 3 mod 4 from cycle 17, in the frames at step indices 0 and 1,
+which are never sample pixels. No other slot of any frame uses cycles 10 to
+13, which take the scale writes, since the frame after a scale pass may be
+the first of a new step, whose divider reads from cycle 17. Mean word 1 is read at cycle 0
+unless an accumulation write of the previous frame holds that cycle, which
+happens only when a frame starts 161 or 163 cycles after an accumulation
+frame. It is then read at cycle 1 and lands at 3, the cycle that centres band
+4.
+
+A read must not land while its register's word is still in use. The last
+projection word is used until 143, so no update read comes before 142. A
+sample energy frame uses its next means until 158, so it prefetches the next
+frame's mean word 0 at 157. With frames back to back, that word lands in the
+next frame's load cycle, which uses it at once.
+
+The prefetch comes before the next pixel's swap is decided, so the lane
+predicts the swap. The next pixel swaps exactly when this frame is its
+line's last pixel and the running step is complete, and the prefetch then
+reads the other buffer. Both are settled by cycle 140. The line's last pixel
+is marked when its frame is loaded, and the step is complete once the frame
+at step index ``17m + 104`` has started and the stored-vector norm of
+vector 7 has come back, which in RTL simulation is cycle 57 of that frame
+when frames are back to back. The RTL asserts
+(``prefetch_from_active_buffer``) that every prefetched word came from the
+buffer that its frame uses.
+
+A sample pixel's frame reads centred-sum word ``w`` when bands ``2w`` and
+``2w+1`` have reached places 1 and 2 (even ``w``) or 3 and 4 (odd ``w``) of
+the rotating centred register, adds the two bands and writes the word back in
+the cycle after it lands. At the line's first sample (slot 0) the old sums
+are ignored.
+
+The data are always ready in time:
+
+* Sample ``j`` of line ``L`` is loaded into the centred sample register at
+  step index ``2 + 17j``, before pixel ``32j + 31`` of line ``L+1``
+  overwrites its slot (at frame ``32j + 30`` at the earliest).
+* The divider reads line ``L``'s centred sums at step indices 0 and 1 of
+  line ``L+1``, before pixel 31 of line ``L+1`` restarts them, together
+  with the mean buffer that was active at line ``L``'s first sample. At
+  step index 1 the next means go to the other buffer at 148 to 151, after
+  the divider's last read at 131 and before the first sample energy pass
+  reads them at step index 2.
+* A sample slice waits in the lane's assembly register. Its first word can
+  be written in the fifth cycle after the beat that completes the slice is
+  accepted, and its last must be written by the fourth cycle after the
+  lane's next beat is accepted, which comes at least 57 cycles after that
+  beat. In every stream of the model test ``sram_port``, any 57 consecutive
+  cycles hold at least 25 that the table leaves free, so a sample write never
+  misses, and the RTL asserts (``sample_written_in_time``) that it never
+  does.
+
+The detection uses 36 cycles a frame, a sample pixel's centred sums 16, the
+divider 16 (20 at step index 1), the update at most 16 and the intake 3 for a
+sample pixel, so no frame uses more than 71 of its 160 cycles. The model
+test ``sram_port`` places every access of this table cycle by cycle, checks
+each read's register and data, and prints the update's frames per line, and
+the RTL asserts that no two requesters meet on a port (``one_requester``).
 
 Timing
 ------
@@ -496,9 +624,9 @@ release against a bound, not an exact cycle.
 A reset of ``clk_core`` alone returns the detector to its reset state and
 loses the image in flight, the scores in the FIFO and the running step.
 While it lasts, ``s_pix_tready`` and ``m_score_tvalid`` are low. After it
-ends, the core writes the reset basis into the SRAMs and takes the current
-register values from ``clk_cfg`` before it accepts a beat, and it then
-discards beats until one carries ``s_pix_tuser``. The registers on
+ends, the core writes the reset basis and zero means into the SRAMs and
+takes the current register values from ``clk_cfg`` before it accepts a beat,
+and it then discards beats until one carries ``s_pix_tuser``. The registers on
 ``clk_cfg`` keep their values. A write made while the core is in reset is
 acknowledged at once and reaches the core with that transfer.
 
