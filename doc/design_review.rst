@@ -192,3 +192,172 @@ tests (``make model-test``) and the layout runs recorded in ``runs/``.
        samples a line and the threshold rule are the candidates, and each
        changes the algorithm of the requirements' reference.
      - model test ``stream_rules`` (listed as a known miss)
+
+Release 2.0
+-----------
+
+Release 2.0 moves the lanes' means, next means and band sums into their
+SRAMs and keeps the rest of the function as it was (architecture, last
+section). Its plan was reviewed against the budgets, by reading the released
+specification, the lane RTL and the synthesis records, which found A1 to A4.
+The new memory map and slot table were then worked through at limits and
+mode changes, by following the lane RTL cycle by cycle and with the model
+test ``sram_port``, which found one fault (B8), fixed in the RTL. B1 to B7
+and B9 are cases that the map and table survive, with the reason. Bench runs
+are the ten runs of the locked testbench, all of which pass on the release
+2.0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - A1
+     - With one word and one beat of the incoming slice a lane, a pixel sent
+       as one 64-beat burst during an accumulation frame loses beats: the
+       port is busy every cycle from 148 to 159, lane 7's first word
+       completes at 154, and beats arrive at 155 and 156. The first mean
+       word has no read slot after 147 either.
+     - wrong results
+     - The incoming 192-bit slice stays in the assembly register until its
+       frame has centred it, and mean word 0 of the next frame is read at
+       141 (157 in a sample energy frame).
+     - bench ``workload`` and ``gaps`` with the lane's assertions
+       ``one_requester`` and ``sample_written_in_time``; model test
+       ``sram_port`` (B1)
+   * - A2
+     - Moving the sample register, the next means and the working values
+       into the SRAM adds up to 11 reads to the sample accumulation pass,
+       which has six free cycles, and an added pass changes the frames a
+       step needs (17m + 105), which decides whether a step completes.
+     - wrong results
+     - The sample is centred once, in the sample energy pass, into a 208-bit
+       register, and u_k and the Gram-Schmidt values stay in the working
+       register. Passes and frame counts are those of release 1.1.
+     - model test ``sram_port``: 241 frames needed and 238 update passes at
+       256-pixel lines and rank 8, as in release 1.1; every bench run
+       bit-exact against the model
+   * - A3
+     - An acceptance of at most 11,000 flip-flops leaves 389 per-band bits a
+       lane after the 617 other bits, while A1 and A2 keep 656 and the
+       detection operands about 208 more.
+     - blocks acceptance
+     - Acceptance derived from the rewritten slot table: about 16,000
+       flip-flops.
+     - synthesis breakdown by unit and register group before and after;
+       the release 1.1 baseline is ``runs/09_area_baseline.rst``, the
+       release 2.0 breakdown is not yet recorded
+   * - A4
+     - An acceptance of at most 50,000 logic cells needs 18,944 cells
+       removed, but release 1.1 already gates its register bits, so a moved
+       bit saves about 1.4 cells.
+     - blocks acceptance
+     - Acceptance of about 62,000 logic cells, with further cuts only where
+       the breakdown shows their source.
+     - as A3
+   * - B1
+     - A 64-beat burst during an accumulation frame, with each lane's slice
+       completing in the busy cycles 148 to 161 in turn.
+     - none
+     - Lane 7's last beat reaches the assembly register in the frame's load
+       cycle, which takes the slice, and the next pixel's first beat reaches
+       lane 0 at the end of that cycle. A sample slice then has at least 57
+       cycles for its three writes, and any 57 cycles hold at least 25 free
+       ones.
+     - model test ``sram_port``: 1,024-pixel lines with every sample pixel
+       one 64-beat burst (8 after an accumulation frame), all eight lanes,
+       writes within their windows; bench ``workload`` and ``gaps`` with
+       ``sample_written_in_time``
+   * - B2
+     - A core reset in mid-line and during an update pass, leaving old
+       means, centred sums, sums V, samples and basis buffer 1 in the SRAM.
+     - none
+     - The reset writes the reset basis and zero means into buffer 0 in 36
+       cycles and clears the mean register. Every other word is written
+       after the reset before it is read: slot 0 restarts the centred sums,
+       the first accumulation ignores the old V, the next means are written
+       at step index 1, and no step runs on the line in progress.
+     - bench ``anomaly`` (core reset in mid-line during a step) and
+       ``resets``; model test ``sram_port``, whose lanes start from an SRAM
+       with every other word unwritten
+   * - B3
+     - A new image with another line length or rank: the step on the last
+       line of the previous image runs in the new image's first line with
+       its own m, or is abandoned when that line is too short.
+     - none beyond B8
+     - Rank does not enter the lane's schedule. The step's m travels with
+       the broadcast, and an abandoned step leaves nothing that a later
+       step reads before writing it.
+     - bench ``lengths`` (1,024 then 256 and 512 then 256 pixels); model
+       test ``sram_port`` (288 then 256, 512 then 277, 512 then 377)
+   * - B4
+     - 256-pixel lines at rank 8, where the step needs the most of its
+       line's frames.
+     - none
+     - The step needs 241 of 256 frames with 238 update passes, as in
+       release 1.1, and no frame uses more than 71 of 160 port cycles.
+     - bench ``workload``; model test ``sram_port``
+   * - B5
+     - Score-stream back-pressure spaces frames more than 160 cycles apart.
+       A frame that starts 161 or 163 cycles after an accumulation frame
+       finds that frame's last sum write in its cycle 0, where mean word 1
+       is read.
+     - none
+     - Mean word 1 then waits to cycle 1 and lands at 3, in time for band 4.
+       The prefetched mean word 0 stays in the mean register across any
+       gap, since no other read lands there before the next frame's
+       cycle 7.
+     - model test ``sram_port`` (last beats 160 to 168 cycles apart, 44
+       reads moved; ``+inject=no_deferral`` fails); ``one_requester``.
+       No bench run starts a frame 161 or 163 cycles after an accumulation
+       frame, since ``backpressure`` spaces frames 160 or more than 191
+       cycles apart.
+   * - B6
+     - Scan capture of the read register and the new mean register, which
+       both load only on their own reads and take the SRAM's output.
+     - none
+     - In test mode their clock gates are held open, so both shift through
+       their scan multiplexers like every other register. A capture takes
+       the SRAM's output, which no pattern controls, as the read register
+       of release 1.1 did. After a test, a core reset clears the mean
+       register and the other words are written before they are read (B2).
+     - ``make scan-shift`` on the routed netlist, not yet run on release
+       2.0
+   * - B7
+     - The step completes in the line's last frame (a 512-pixel line, then
+       377-pixel lines: step index 17m + 104 = 376 is pixel 376), so the
+       prefetch must choose the other buffer in the same frame in which the
+       step completes.
+     - none
+     - The step is complete from cycle 57 of that frame with frames back to
+       back, once the last stored-vector norm has come back, and the
+       prefetch chooses its buffer at 140, 83 cycles later.
+     - ``prefetch_from_active_buffer`` in every bench run, none of which
+       completes a step in a line's last frame; model test ``sram_port``
+       (512 then 377, ``+inject=prefetch_buffer`` fails)
+   * - B8
+     - A line ends on a scale pass and the next frame starts a new step
+       (a 288-pixel line, then 256-pixel lines, or a 512-pixel line, then
+       277-pixel lines). The scale writes at cycles 13, 17, 21 and 25 of the
+       next frame meet the divider's first read at 17. The write displaces
+       the read, so the next means of bands 0 and 1 are wrong.
+     - wrong results
+     - The scale writes go to cycles 10 to 13 of the next frame, which no
+       other slot of any frame uses. The working register is at rest from
+       cycle 3.
+     - model test ``sram_port`` (288 then 256, 512 then 277;
+       ``+inject=scale_slots`` fails); ``one_requester``. No bench run ends
+       a line on a scale pass.
+   * - B9
+     - A swap at the first pixel of the line in which a step divides: the
+       mean buffer that centred the previous line's sums becomes the
+       inactive one, which the step's next means overwrite.
+     - none
+     - The divider reads that buffer up to cycle 131 of step index 1, and
+       the next means are written at 148 to 151 of the same frame.
+     - model test ``sram_port`` (data tags of every read); bench
+       ``workload``, where every line from line 2 swaps
