@@ -198,6 +198,64 @@ four-state-fault: $(OWN_NETLIST) tests/four_state/reset_x_tb.sv
 	    else echo "four state fault: rst_core_n $$fault NOT caught (exit $$status)"; exit 1; fi; \
 	done
 
+# Directed stream cases of the lane slot table, on the RTL with its assertions, in build/stream-cases
+STREAM_DIR := $(BUILD)/stream-cases
+STREAM_FAULT_DIR := $(STREAM_DIR)/fault
+STREAM_BENCH := $(STREAM_DIR)/obj/stream_cases
+STREAM_FAULT_BENCH := $(STREAM_FAULT_DIR)/obj/stream_cases
+STREAM_FAULT_PATCH := tests/cases/stream_cases_fault.patch
+STREAM_TEST := model/had_model_pkg.sv tb/had_bench_pkg.sv tests/stream_cases/stream_cases_tb.sv
+STREAM_VERILATOR = $(PIN) verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps -DFUNCTIONAL --top-module stream_cases_tb -o stream_cases
+STREAM_RUN = $(PIN) timeout 300
+STREAM_FAULTS := scale_256:one_requester scale_277:one_requester step_last_frame:prefetch_from_active_buffer \
+                 deferral:one_requester
+
+.PHONY: stream-cases stream-cases-fault
+
+# Build the test on the RTL
+$(STREAM_BENCH): $(RTL_FILES) design.json $(STREAM_TEST)
+	@mkdir -p $(@D)
+	@echo "stream cases: building the RTL in Verilator"
+	@$(STREAM_VERILATOR) --Mdir $(@D) $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(STREAM_TEST) \
+	    > $(STREAM_DIR)/build.log 2>&1 || { tail -20 $(STREAM_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(STREAM_DIR)/build.log
+
+# Build it on a copy of the RTL with the lane patched
+$(STREAM_FAULT_BENCH): $(RTL_FILES) design.json $(STREAM_TEST) $(STREAM_FAULT_PATCH)
+	@rm -rf $(STREAM_FAULT_DIR) && mkdir -p $(@D)
+	@cp -r rtl $(STREAM_FAULT_DIR)/rtl
+	@patch -s -d $(STREAM_FAULT_DIR) -p1 < $(STREAM_FAULT_PATCH)
+	@echo "stream cases: building a copy of the RTL with $(STREAM_FAULT_PATCH)"
+	@$(STREAM_VERILATOR) --Mdir $(@D) $(addprefix $(STREAM_FAULT_DIR)/,$(RTL_FILES)) $(SRAM_MODELS) $(CELL_MODELS) \
+	    $(STREAM_TEST) > $(STREAM_FAULT_DIR)/build.log 2>&1 || { tail -20 $(STREAM_FAULT_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(STREAM_FAULT_DIR)/build.log
+
+# Run the four phases against the model
+stream-cases: $(STREAM_BENCH)
+	@set -o pipefail; $(STREAM_RUN) $(STREAM_BENCH) 2>&1 | tee $(STREAM_DIR)/run.log | grep -v "^- "; status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q "^stream cases: PASS" $(STREAM_DIR)/run.log; then \
+	        echo "stream cases: FAIL (exit $$status)"; exit 1; fi
+
+# Show that each phase fails on the patched lane with its own assertion, and a run fails on a corrupted expected score
+stream-cases-fault: $(STREAM_BENCH) $(STREAM_FAULT_BENCH)
+	@for fault in $(STREAM_FAULTS); do \
+	    phase=$${fault%%:*}; check=$${fault##*:}; log=$(STREAM_FAULT_DIR)/$$phase.log; \
+	    $(STREAM_RUN) $(STREAM_FAULT_BENCH) +phases=$$phase > $$log 2>&1; status=$$?; \
+	    grep -E "ERROR|Assertion failed" $$log | head -2; \
+	    if [ $$status -ne 0 ] && grep -q "Assertion failed in .*\.$$check:" $$log \
+	        && ! grep -q "^stream cases: PASS" $$log; then \
+	        echo "stream cases fault: $$phase seen to fail on $$check"; \
+	    else echo "stream cases fault: $$phase NOT caught (exit $$status)"; exit 1; fi; \
+	done
+	@log=$(STREAM_FAULT_DIR)/score.log; \
+	    $(STREAM_RUN) $(STREAM_BENCH) +phases=scale_256 +fault_score > $$log 2>&1; status=$$?; \
+	    grep -E "ERROR" $$log | head -2; \
+	    if [ $$status -ne 0 ] && grep -q "ERROR score beat 10: expected" $$log \
+	        && grep -q "^stream cases: FAIL" $$log; then \
+	        echo "stream cases fault: corrupted expected score seen to fail"; \
+	    else echo "stream cases fault: corrupted expected score NOT caught (exit $$status)"; exit 1; fi
+
 # The testbench's runs in the four-state simulator, as sign-off runs them in Verilator
 BENCH_FOUR_STATE_DIR := build/bench-four-state
 BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
