@@ -1,9 +1,9 @@
 # Detailed placement
 
 source flow/load.tcl
-open_stage 5_stitch
+open_stage 5_scan_enable
 
-# Buffer scan enable and every other net over its fanout, slew or load limit
+# Buffer every net over its fanout, slew or load limit; the scan enable tree is kept from repair
 estimate_parasitics -placement
 repair_design
 

@@ -7,7 +7,7 @@ FLOW_SETUP := flow/settings.tcl flow/load.tcl constraints/colonsay_had_func.sdc 
 SIGNOFF_CONFIG := signoff/colonsay_had.toml
 PLACED := $(FLOW_DIR)/6_placed.odb
 
-.PHONY: floorplan scan-swap grid global-place scan-stitch placed cts global-route route eco final gds views \
+.PHONY: floorplan scan-swap grid global-place scan-stitch scan-enable-tree placed cts global-route route eco final gds views \
         clock-report scan-enable-report release-views signoff signoff-timing wells wells-fault model-check model-check-fault power-sources flow-check flow-timing flow-picture flow-picture-routed \
         flow-congestion flow-ci flow-check-fault check-floorplan check-floorplan-fault early flow-clean
 
@@ -38,7 +38,11 @@ $(FLOW_DIR)/5_stitch.odb: $(FLOW_DIR)/4_global.odb flow/scan_stitch.tcl flow/sca
 	$(call run_stage,scan_stitch)
 	@grep "^scan stitch" $(FLOW_LOGS)/scan_stitch.log
 
-$(PLACED): $(FLOW_DIR)/5_stitch.odb flow/detail_place.tcl
+$(FLOW_DIR)/5_scan_enable.odb: $(FLOW_DIR)/5_stitch.odb flow/scan_enable_tree.tcl
+	$(call run_stage,scan_enable_tree)
+	@grep "^scan enable tree" $(FLOW_LOGS)/scan_enable_tree.log
+
+$(PLACED): $(FLOW_DIR)/5_scan_enable.odb flow/detail_place.tcl
 	$(call run_stage,detail_place)
 	@grep -E "^Design area|^worst slack|^tns" $(FLOW_LOGS)/detail_place.log
 
@@ -190,6 +194,7 @@ scan-swap: $(FLOW_DIR)/2_scan.odb
 grid: $(FLOW_DIR)/3_grid.odb
 global-place: $(FLOW_DIR)/4_global.odb
 scan-stitch: $(FLOW_DIR)/5_stitch.odb
+scan-enable-tree: $(FLOW_DIR)/5_scan_enable.odb
 placed: $(PLACED)
 cts: $(FLOW_DIR)/7_cts.odb
 global-route: $(FLOW_DIR)/8_global_route.odb

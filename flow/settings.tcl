@@ -46,6 +46,17 @@ set place_density 0.62
 # Scan
 set scan_chains 8
 set lockup_master sg13g2_dllrq_1
+# Liberty's fanout limit of 8 binds the scan enable tree as it binds the clock trees.
+set scan_enable_fanout 8
+# Each tree buffer is the smallest of these whose drive resistance times its load stays within 0.2 ns at the slow corner, so small cells
+# serve the short leaf nets and sg13g2_buf_16 the nets across the die. At 0.4 ns most leaves took sg13g2_buf_1 and the tree 3.7 ns on
+# placement estimates, near the 4.35 ns that the flow's timing of scan_en at the core clock leaves.
+set scan_enable_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_rc 0.2
+# The latest hold requirement at a scan enable lay 0.17 ns after the port's earliest arrival in release 1.1 (fast corner, routed),
+# from the registers' clock spread, so the tree takes at least 0.3 ns there with ideal clocks.
+set scan_enable_hold_delay 0.3
+set scan_enable_delay_cell sg13g2_dlygate4sd3_1
 
 # Clock tree
 # Liberty's fanout limit of 8 binds the clock nets too, so every level of the tree keeps to it.
