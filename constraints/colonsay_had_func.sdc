@@ -21,9 +21,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test controls
-# Hold scan enable and test mode off, since the functional mode never shifts or bypasses. Test mode is static, set before a test and held through it, so its paths are timed in no mode; scan enable is timed in the capture mode. The flow leaves both free so that it repairs the shift paths and scan enable's tree too.
+# Hold scan enable and test mode off, since the functional mode never shifts or bypasses. Test mode is static, set before a test and held through it, so its paths are timed in no mode; scan enable is timed in the capture mode. The flow leaves both free so that it repairs the shift paths.
 if {![info exists ::test_controls_free] || !$::test_controls_free} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+    # Bound the test controls' paths into clk_cfg's registers as synchronous ones, with both clocks' insertion delay, since the tester clocks the two in phase. The crossing bound below would count clk_core's insertion delay, which the ports' budget carries, and leave out clk_cfg's.
+    set_max_delay $core_period -from [get_ports {scan_en test_mode}] -to [get_clocks clk_cfg]
 }
 
 # Drivers and loads
