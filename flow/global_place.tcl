@@ -7,7 +7,7 @@ open_stage 3_grid
 buffer_ports
 
 # Keep the port buffers through later repairs, which may take out a lone repeater behind an input
-# The scan outputs get their buffers when the chains are stitched.
+# The scan ports get their buffers when the chains are stitched.
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [string match scan_out* [$bterm getName]]} continue

@@ -122,7 +122,7 @@ proc place_beside {inst other} {
 set scan_enable [port_net scan_en]
 set lockup [$db findMaster $lockup_master]
 set tie_high [$db findMaster sg13g2_tiehi]
-set out_buffer [$db findMaster sg13g2_buf_2]
+set port_buffer [$db findMaster sg13g2_buf_2]
 set report [open $build/scan_chains.txt w]
 set latches 0
 dict for {chain segments} $chains {
@@ -134,7 +134,19 @@ dict for {chain segments} $chains {
     set insts [concat [lrange $insts 0 $at-1] [lrange $insts $at+1 end] [list [lindex $insts $at]]]
     lset segments end [list $clock $insts]
 
-    set previous [port_net "scan_in\[$chain\]"]
+    # Buffer the scan input at its pin, which the port buffering before placement skipped while the port had no load
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm X] connect $previous
+    set pin [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}] \
+        [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+
     set last {}
     set names {}
     set clocks {}
@@ -170,7 +182,7 @@ dict for {chain segments} $chains {
     $port disconnect
     set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
     $port connect $port_net
-    set buffer [odb::dbInst_create $block $out_buffer "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $port_net
     place_beside $buffer $last
