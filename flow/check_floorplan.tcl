@@ -219,7 +219,8 @@ foreach net [$block getNets] {
     set source [net_source $net]
     if {[lindex $source 0] ne "port" || [lindex $source 1] ne "scan_en"} continue
     set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
-    set worst_fanout [expr {max($worst_fanout, $loads + [llength [$net getBTerms]] - 1)}]
+    set outputs [llength [lmap bterm [$net getBTerms] { if {[$bterm getIoType] ne "OUTPUT"} continue; set bterm }]]
+    set worst_fanout [expr {max($worst_fanout, $loads + $outputs)}]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCE"} { incr enable_loads }
     }

@@ -129,7 +129,7 @@ model-check-fault: model-check tests/cases/damage_model.py
 	    if [ $$status -ne 0 ] && grep -q "^m_score_tvalid .*FAIL" $(MODEL_DIR)/fault_slow.rpt; then \
 	        echo "model check fault: caught"; else echo "model check fault: NOT caught"; exit 1; fi
 
-# Scan enable tree in the capture mode at both corners: depth, latest and earliest arrival, slacks
+# Scan enable tree at both corners: cells and fanout by level, latest and earliest arrival and slacks in the capture mode
 scan-enable-report: $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib flow/scan_enable_report.tcl
 	@for corner in slow fast; do \
 	    REPORT_CORNER=$$corner $(PNR) flow/scan_enable_report.tcl > $(FLOW_LOGS)/scan_enable_$$corner.log 2>&1 \
@@ -257,11 +257,12 @@ check-floorplan: $(PLACED)
 	@$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log | grep -E "^check floorplan|^  (pass|FAIL|note)"; \
 	    exit $${PIPESTATUS[0]}
 
-# Show that the floorplan check catches a flipped SRAM and a misplaced pin
+# Show that the floorplan check catches a flipped SRAM, a misplaced pin and a scan enable buffer over its fanout
 check-floorplan-fault: $(PLACED)
 	@FLOORPLAN_CASE=tests/cases/floorplan_fault.tcl $(PNR) flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_fault.log 2>&1; \
 	    status=$$?; grep "FAIL" $(FLOW_LOGS)/check_floorplan_fault.log; \
-	    if [ $$status -ne 0 ] && grep -q "lane 1 SRAM R0" $(FLOW_LOGS)/check_floorplan_fault.log; then \
+	    if [ $$status -ne 0 ] && grep -q "lane 1 SRAM R0" $(FLOW_LOGS)/check_floorplan_fault.log \
+	        && grep -Eq "FAIL  scan_en reaches .* fanout (9|[1-9][0-9]) at most" $(FLOW_LOGS)/check_floorplan_fault.log; then \
 	        echo "check floorplan fault: caught"; else echo "check floorplan fault: NOT caught"; exit 1; fi
 
 # Sign-off's early checks on the placed design

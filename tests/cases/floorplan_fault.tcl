@@ -1,4 +1,4 @@
-# Floorplan fault: a flipped SRAM and a pixel pin behind a macro
+# Floorplan fault: a flipped SRAM, a pixel pin behind a macro and a scan enable buffer over its fanout
 
 # Turn lane 1's SRAM so that its pins face away from its channel
 set sram [[ord::get_db_block] findInst {g_lane\[1\].u_lane.u_sram.u_macro}]
@@ -10,3 +10,20 @@ $sram setPlacementStatus FIRM
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 place_pin -pin_name s_pix_tvalid -layer Metal3 -location [list 0 [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]] -force_to_die_boundary
+
+# Hang the scan enables of one leaf of the scan enable tree on another, so that its buffer drives about sixteen
+set leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SCE] getNet]
+    dict set leaves [$net getName] $net
+    if {[dict size $leaves] == 2} break
+}
+lassign [dict values $leaves] kept moved
+$kept setDoNotTouch 0
+$moved setDoNotTouch 0
+foreach iterm [$moved getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $kept
+}
