@@ -359,15 +359,47 @@ test:
    chain. For a capture, set it to 0 after the last shift edge, give one
    clock edge, and set it to 1 again after that edge.
 
-``scan_en`` reaches the 20,300 scan multiplexers through a buffer tree of
-3,763 cells, at most 20 levels deep, built by the flow's repair. The
-capture mode times it at 25 MHz with a 12 ns budget at the port
-(``make scan-enable-report``): the tree takes 0.857 ns (slow) and
-0.399 ns (fast) from the port to its farthest scan enable, with 26.32 ns of
-setup slack at the slow corner, and the hold slack is 0.503 ns (slow) and
-0.240 ns (fast). The capture mode also times every
-functional path and every crossing between the two clocks at 25 MHz, both
-corners.
+``scan_en`` reaches the 20,300 scan multiplexers through a buffer tree that
+a flow stage of its own builds once the chains are stitched
+(``flow/scan_enable_tree.tcl``). The stage finds the scan enables by query,
+as the ``SCE`` pins on the port's net, and splits them by place into groups
+of at most eight, cutting the longer side of each set in turn. Each group
+gets a buffer at its centroid, moved out of the SRAM halos, and the buffers
+are grouped the same way, level by level, up to a single root. A buffer
+beside the ``scan_en`` pin drives the root. Eight is the kit's Liberty
+fanout limit, which sign-off checks. Each buffer is the smallest
+``sg13g2_buf`` cell whose drive resistance times its estimated load stays
+within 0.2 ns at the slow corner, so small cells serve the short leaf nets
+and ``sg13g2_buf_16`` the long nets across the die. The tree of the layout
+in ``runs/10_scan_enable_tree.rst``:
+
+=====  =====  ===============  ==================================================
+level  cells  loads each       cells by type
+=====  =====  ===============  ==================================================
+1      1      the root         ``sg13g2_buf_16`` beside the pin
+2      1      5                ``sg13g2_buf_16``, the root
+3      5      8                ``sg13g2_buf_16``
+4      40     7 or 8           39 ``sg13g2_buf_8``, 1 ``sg13g2_buf_4``
+5      318    7 or 8           198 ``sg13g2_buf_4``, 118 ``sg13g2_buf_2``,
+                               2 ``sg13g2_buf_8``
+6      2,538  7 or 8 scan      2,389 ``sg13g2_buf_2``, 147 ``sg13g2_buf_4``,
+              enables          2 ``sg13g2_buf_8``
+=====  =====  ===============  ==================================================
+
+The stage marks the tree's cells and nets ``dont_touch``, so no later repair
+resizes, removes or buffers them, and the routed layout holds the same
+2,903 cells. It also measures the tree's shortest delay at the fast corner
+and adds delay cells before the root while that is under 0.3 ns, so that
+the scan enables keep their hold against the registers' clock spread. This
+tree takes 1.27 ns there on placement estimates and needs none.
+
+The capture mode times ``scan_en`` at 25 MHz with a 12 ns budget at the
+port (``make scan-enable-report``). On the extracted wires the tree takes
+1.30 to 2.00 ns at the slow corner and 0.60 to 0.97 ns at the fast corner
+from the port to a scan enable, with 25.09 ns of setup slack at the slow
+corner, and the hold slack at the scan enables is 1.22 ns (slow) and
+0.47 ns (fast). The capture mode also times every functional path and
+every crossing between the two clocks at 25 MHz, both corners.
 
 ``make scan-shift`` checks the shift on the routed netlist in Verilator,
 with both clocks in phase at 25 MHz, by shifting 0011 through all eight
