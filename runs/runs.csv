@@ -15,3 +15,4 @@ M whole sign-off of the 1.1 layout,signoff,0.795,0.000,0.077,0,0,2729387,08_rele
 N release 1.1 from a clean checkout,make signoff (release bars),0.795,0.000,0.077,0,0,2729387,08_release_1_1.rst
 O extra-rule DRC on the 1.1 layout,signoff drc with the extra rules,,,,,0,2729387,08_release_1_1.rst
 P release 1.1 synthesis by unit and register group,synthesis,,,,,,2253394,09_area_baseline.rst
+Q scan enable tree of its own stage,signoff timing,0.339,0.000,0.094,0,,2722736,10_scan_enable_tree.rst
