@@ -162,11 +162,11 @@ registers = ["g_lane*.u_lane.frame_first", "g_lane*.u_lane.frame_last"]
 reason = "synthesis joins each lane's first-sample and last-sample flags with equal registers from reset on; the equivalence proof of the placed netlist against the RTL covers them"
 
 
-# Outline of the frozen RTL's layout at 46% utilization, within the locked die area
+# Outline of release 2.0's layout at 46% utilization, within the locked die area
 [[goal]]
 figure = "die_width_um"
-max = 3103.68
+max = 2951.04
 
 [[goal]]
 figure = "die_height_um"
-max = 1946.70
+max = 1852.20
