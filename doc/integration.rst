@@ -82,34 +82,35 @@ run of the flow changes them.
 Outline and pins
 ----------------
 
-The macro is 3,103.68 x 1,946.70 um (6.04 mm2), class ``BLOCK``, with its
+The macro is 2,951.04 x 1,852.20 um (5.47 mm2), class ``BLOCK``, with its
 origin at the lower left corner. The core sits 10.08 um inside the west and
 east edges and 11.34 um inside the north and south edges. Signal pins are
 0.20 x 0.72 um rectangles on the boundary, on Metal3 on the west and east
 edges and on Metal4 on the north and south edges. The positions below are
-the pins' lower left corners, read from the release LEF.
+the pins' lower left corners, read from the release LEF of release 2.0.
 
 =====  ======  =========================================================  ========================
 side   layer   pins                                                       position (um)
 =====  ======  =========================================================  ========================
-north  Metal4  ``clk_core``                                               x 1,551.74
-north  Metal4  ``clk_cfg``                                                x 1,542.14
-north  Metal4  ``rst_core_n``, ``rst_cfg_n``                              x 1,508.54, 1,512.38
-north  Metal4  ``cfg_req``, ``cfg_we``, ``cfg_addr[3:0]``,                x 1,513.34 to 1,592.06
+north  Metal4  ``clk_core``                                               x 1,475.42
+north  Metal4  ``clk_cfg``                                                x 1,451.90
+north  Metal4  ``rst_cfg_n``                                              x 1,415.42
+north  Metal4  ``rst_core_n``                                             x 1,977.98
+north  Metal4  ``cfg_req``, ``cfg_we``, ``cfg_addr[3:0]``,                x 1,419.26 to 1,500.86
                ``cfg_wdata[10:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
-north  Metal4  ``cfg_wdata[31:28]``, not read                             x 801.02 to 803.90
-north  Metal4  ``cfg_wdata[27:11]``, not read                             x 2,280.38 to 2,302.46
-west   Metal3  ``s_pix_tdata[27:16]``, ``s_pix_tdata[11:0]``,             y 469.88 to 1,566.92
+north  Metal4  ``cfg_wdata[31:30]``, not read                             x 801.02, 801.98
+north  Metal4  ``cfg_wdata[29:11]``, not read                             x 2,123.90 to 2,149.82
+west   Metal3  ``s_pix_tdata[27:16]``, ``s_pix_tdata[11:0]``,             y 454.76 to 1,482.92
                ``s_pix_tvalid``, ``s_pix_tlast``, ``s_pix_tuser``,
                ``s_pix_tready``
-west   Metal3  ``s_pix_tdata[31:28]``, ``s_pix_tdata[15:14]``, not read   y 142.28 to 146.48
-west   Metal3  ``s_pix_tdata[13:12]``, not read                           y 1,802.96, 1,803.80
-east   Metal3  ``m_score_tdata[31:0]``, ``m_score_tvalid``,               y 1,328.36 to 1,419.08
+west   Metal3  ``s_pix_tdata[31:28]``, not read                           y 142.28 to 144.80
+west   Metal3  ``s_pix_tdata[15:12]``, not read                           y 1,703.84 to 1,706.36
+east   Metal3  ``m_score_tdata[31:0]``, ``m_score_tvalid``,               y 1,272.92 to 1,347.68
                ``m_score_tlast``, ``m_score_tuser``, ``m_score_tready``
-south  Metal4  ``test_mode``                                              x 1,529.66
-south  Metal4  ``scan_out[7:0]``                                          x 1,545.98 to 1,556.54
-south  Metal4  ``scan_en``, ``scan_in[1:0]``                              x 801.02 to 802.94
-south  Metal4  ``scan_in[7:2]``                                           x 2,293.82 to 2,302.46
+south  Metal4  ``test_mode``                                              x 1,505.66
+south  Metal4  ``scan_out[7:0]``                                          x 1,471.10 to 1,480.70
+south  Metal4  ``scan_en``, ``scan_in[0]``                                x 801.02, 801.98
+south  Metal4  ``scan_in[7:1]``                                           x 2,139.26 to 2,149.82
 =====  ======  =========================================================  ========================
 
 The 29 inputs marked as not read are the bits that the interface document
@@ -135,8 +136,8 @@ block's grid, and every strap is part of the pin.
 =====  =======  =====  ==============  =================  ==================
 net    straps   width  pitch per net   centre x (um)      y (um)
 =====  =======  =====  ==============  =================  ==================
-VSS    39       5 um   80 um           30.08 + 80k        10.71 to 1,935.58
-VDD    38       5 um   80 um           70.08 + 80k        11.12 to 1,935.99
+VSS    37       5 um   80 um           30.08 + 80k        10.71 to 1,841.49
+VDD    36       5 um   80 um           70.08 + 80k        11.12 to 1,841.08
 =====  =======  =====  ==============  =================  ==================
 
 Below the straps, horizontal Metal5 straps (2.0 um wide, 30.24 um pitch)
@@ -152,7 +153,7 @@ computed there.
 Connect the straps from your TopMetal2 grid. The block's static IR drop is
 judged against a limit of 3% with the block fed where horizontal TopMetal2
 straps at a 100 um pitch cross every TopMetal1 strap, at y = 50, 150 and so
-on to 1,850 um (722 feed points on ``VDD`` and 741 on ``VSS``, written by
+on to 1,750 um (648 feed points on ``VDD`` and 666 on ``VSS``, written by
 ``make power-sources`` into ``signoff/colonsay_had.power.toml``). With
 these feed points sign-off read at most 0.059% (0.70 mV on ``VDD``), on the
 sustained workload at the typical corner. That result holds only if your grid feeds
@@ -333,9 +334,9 @@ the routed layout of the release.
 =============  =========  ====================================================
 chain          registers  clocks
 =============  =========  ====================================================
-0, 2, 4, 6     2,537      ``clk_core``
-1, 3, 5        2,538      ``clk_core``
-7              2,538      2,426 on ``clk_core``, then a lockup latch
+0, 2, 4, 6     1,951      ``clk_core``
+1, 3, 5        1,952      ``clk_core``
+7              1,953      1,841 on ``clk_core``, then a lockup latch
                           (``sg13g2_dllrq_1``), then 112 on ``clk_cfg``
 =============  =========  ====================================================
 
@@ -355,11 +356,11 @@ test:
    The SDCs time the lockup latch of chain 7 and every path between the two
    domains as ordinary paths, which holds only while the clocks are in
    phase.
-#. Set ``scan_en`` to 1 and shift 2,538 cycles to load or unload every
+#. Set ``scan_en`` to 1 and shift 1,953 cycles to load or unload every
    chain. For a capture, set it to 0 after the last shift edge, give one
    clock edge, and set it to 1 again after that edge.
 
-``scan_en`` reaches the 20,300 scan multiplexers through a buffer tree that
+``scan_en`` reaches the 15,612 scan multiplexers through a buffer tree that
 a flow stage of its own builds once the chains are stitched
 (``flow/scan_enable_tree.tcl``). The stage finds the scan enables by query,
 as the ``SCE`` pins on the port's net, and splits them by place into groups
@@ -370,35 +371,35 @@ beside the ``scan_en`` pin drives the root. Eight is the kit's Liberty
 fanout limit, which sign-off checks. Each buffer is the smallest
 ``sg13g2_buf`` cell whose drive resistance times its estimated load stays
 within 0.2 ns at the slow corner, so small cells serve the short leaf nets
-and ``sg13g2_buf_16`` the long nets across the die. The tree of the layout
-in ``runs/10_scan_enable_tree.rst``:
+and ``sg13g2_buf_16`` the long nets across the die. The tree of the release
+2.0 layout:
 
 =====  =====  ===============  ==================================================
 level  cells  loads each       cells by type
 =====  =====  ===============  ==================================================
 1      1      the root         ``sg13g2_buf_16`` beside the pin
-2      1      5                ``sg13g2_buf_16``, the root
-3      5      8                ``sg13g2_buf_16``
-4      40     7 or 8           39 ``sg13g2_buf_8``, 1 ``sg13g2_buf_4``
-5      318    7 or 8           198 ``sg13g2_buf_4``, 118 ``sg13g2_buf_2``,
-                               2 ``sg13g2_buf_8``
-6      2,538  7 or 8 scan      2,389 ``sg13g2_buf_2``, 147 ``sg13g2_buf_4``,
-              enables          2 ``sg13g2_buf_8``
+2      1      4                ``sg13g2_buf_16``, the root
+3      4      7 or 8           ``sg13g2_buf_16``
+4      31     7 or 8           30 ``sg13g2_buf_8``, 1 ``sg13g2_buf_4``
+5      244    8 at most        159 ``sg13g2_buf_4``, 84 ``sg13g2_buf_2``,
+                               1 ``sg13g2_buf_8``
+6      1,952  8 scan enables   1,802 ``sg13g2_buf_2``, 150 ``sg13g2_buf_4``
+              at most
 =====  =====  ===============  ==================================================
 
 The stage marks the tree's cells and nets ``dont_touch``, so no later repair
 resizes, removes or buffers them, and the routed layout holds the same
-2,903 cells. It also measures the tree's shortest delay at the fast corner
+2,233 cells. It also measures the tree's shortest delay at the fast corner
 and adds delay cells before the root while that is under 0.3 ns, so that
 the scan enables keep their hold against the registers' clock spread. This
-tree takes 1.27 ns there on placement estimates and needs none.
+tree takes 1.34 ns there on placement estimates and needs none.
 
 The capture mode times ``scan_en`` at 25 MHz with a 12 ns budget at the
 port (``make scan-enable-report``). On the extracted wires the tree takes
-1.30 to 2.00 ns at the slow corner and 0.60 to 0.97 ns at the fast corner
-from the port to a scan enable, with 25.09 ns of setup slack at the slow
-corner, and the hold slack at the scan enables is 1.22 ns (slow) and
-0.47 ns (fast). The capture mode also times every functional path and
+1.34 to 1.83 ns at the slow corner and 0.63 to 0.85 ns at the fast corner
+from the port to a scan enable, with 25.14 ns of setup slack at the slow
+corner, and the hold slack at the scan enables is 1.28 ns (slow) and
+0.55 ns (fast). The capture mode also times every functional path and
 every crossing between the two clocks at 25 MHz, both corners.
 
 ``make scan-shift`` checks the shift on the routed netlist in Verilator,

@@ -695,14 +695,14 @@ layout ended at 43.6% after routing. The outline limit is a die of at most
 ==========================================  ==========================================
 size                                        value
 ==========================================  ==========================================
-cell area after the scan swap               1,802,971 um2
-with 10% for tree and repair                1,983,268 um2
+cell area after the scan swap               1,564,621 um2
+with 10% for tree and repair                1,721,083 um2
 SRAMs (8 x 784.48 x 118.78 um)              745,444 um2
-core                                        3,083.52 x 1,924.02 um (5.93 mm2)
-die                                         3,103.68 x 1,946.70 um (6,041,933 um2)
+core                                        2,930.88 x 1,829.52 um (5.36 mm2)
+die                                         2,951.04 x 1,852.20 um (5,465,916 um2)
 die margin around the core (x, y)           10.08 um, 11.34 um
-lane channel between two SRAMs              784.48 x 721.45 um
-spine between the SRAM columns              1,514.56 um wide
+lane channel between two SRAMs              784.48 x 674.20 um
+spine between the SRAM columns              1,361.92 um wide
 gap between the middle SRAMs                6.0 um
 SRAM halo for placement (x, y)              6 um, 12 um
 Metal1 rails                                0.44 um, every row (3.78 um)

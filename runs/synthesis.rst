@@ -1,28 +1,30 @@
 Synthesis
 =========
 
-Synthesis at the slow corner (1.08 V, 125 C), before scan insertion, for
-clk_core at 7.142 ns, with clock gating on ``sg13g2_slgcp_1`` for groups of
-8 to 16 register bits that share an enable.
+Synthesis of release 2.0 at the slow corner (1.08 V, 125 C), before scan
+insertion, for clk_core at 7.142 ns, with clock gating on ``sg13g2_slgcp_1``
+for groups of 8 to 16 register bits that share an enable. Release 1.1 had
+72,353 cells, 68,944 of them without buffers and ties, and 20,300
+flip-flops; ``runs/09_area_baseline.rst`` breaks them down by unit.
 
 ==============================  ==========
 figure                               value
 ==============================  ==========
-cells                                72353
-cells without buffers and ties       68944
-flip-flops                           20300
-clock gates                           1563
-cell area (um2)                    1507950
+cells                                73482
+cells without buffers and ties       70325
+flip-flops                           15612
+clock gates                           1243
+cell area (um2)                    1337678
 SRAMs                                    8
 SRAM area (um2)                     745444
-total area (um2)                   2253394
+total area (um2)                   2083123
 ==============================  ==========
 
 Clock gating
 ------------
 
-Both columns come from the same RTL (the 16 x 16 lane multiplier) and the
-same constraints. Gating replaces the hold multiplexers of 12,163 register
+Both columns come from the same RTL, that of release 1.0 (the 16 x 16 lane
+multiplier), and the same constraints. Gating replaces the hold multiplexers of 12,163 register
 bits with 1,554 gates, about 3,000 cells a lane, and brings the count under
 sign-off's size bar of 1.5 times the planned 60,000 cells, which counts
 buffers and ties aside.
