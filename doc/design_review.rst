@@ -248,9 +248,9 @@ are the ten runs of the locked testbench, all of which pass on the release
      - blocks acceptance
      - Acceptance derived from the rewritten slot table: about 16,000
        flip-flops.
-     - synthesis breakdown by unit and register group before and after;
-       the release 1.1 baseline is ``runs/09_area_baseline.rst``, the
-       release 2.0 breakdown is not yet recorded
+     - synthesis breakdown by unit and register group before and after
+       (``runs/09_area_baseline.rst``, ``runs/11_release_2_0.rst``): 15,612
+       flip-flops, met
    * - A4
      - An acceptance of at most 50,000 logic cells needs 18,944 cells
        removed, but release 1.1 already gates its register bits, so a moved
@@ -258,7 +258,10 @@ are the ten runs of the locked testbench, all of which pass on the release
      - blocks acceptance
      - Acceptance of about 62,000 logic cells, with further cuts only where
        the breakdown shows their source.
-     - as A3
+     - as A3: 70,325 logic cells after three attempts, not met, since the
+       SRAM access added about 1,200 cells a lane of multiplexers, slot
+       decoding and the divider's restoring product; listed in
+       ``signoff/pending``
    * - B1
      - A 64-beat burst during an accumulation frame, with each lane's slice
        completing in the busy cycles 148 to 161 in turn.
@@ -325,8 +328,8 @@ are the ten runs of the locked testbench, all of which pass on the release
        the SRAM's output, which no pattern controls, as the read register
        of release 1.1 did. After a test, a core reset clears the mean
        register and the other words are written before they are read (B2).
-     - ``make scan-shift`` on the routed netlist, not yet run on release
-       2.0
+     - ``make scan-shift`` on the routed netlist of release 2.0: all eight
+       chains shift 0011 with no mismatch (``runs/11_release_2_0.rst``)
    * - B7
      - The step completes in the line's last frame (a 512-pixel line, then
        377-pixel lines: step index 17m + 104 = 376 is pixel 376), so the

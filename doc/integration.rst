@@ -336,7 +336,7 @@ chain          registers  clocks
 =============  =========  ====================================================
 0, 2, 4, 6     1,951      ``clk_core``
 1, 3, 5        1,952      ``clk_core``
-7              1,953      1,841 on ``clk_core``, then a lockup latch
+7              1,952      1,840 on ``clk_core``, then a lockup latch
                           (``sg13g2_dllrq_1``), then 112 on ``clk_cfg``
 =============  =========  ====================================================
 
@@ -356,7 +356,7 @@ test:
    The SDCs time the lockup latch of chain 7 and every path between the two
    domains as ordinary paths, which holds only while the clocks are in
    phase.
-#. Set ``scan_en`` to 1 and shift 1,953 cycles to load or unload every
+#. Set ``scan_en`` to 1 and shift 1,952 cycles to load or unload every
    chain. For a capture, set it to 0 after the last shift edge, give one
    clock edge, and set it to 1 again after that edge.
 
