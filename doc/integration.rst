@@ -145,8 +145,8 @@ run over the cells and the SRAMs and join every SRAM's Metal4 supply
 stripes, and Metal1 rails run along every row.
 
 On the sustained workload of the testbench (run ``workload``, a pixel every
-160 ``clk_core`` cycles), sign-off's power check reads 114.8 mW at the
-typical corner (1.20 V, 25 C), of which 36.2 mW in the clock network.
+160 ``clk_core`` cycles), sign-off's power check reads 97.2 mW at the
+typical corner (1.20 V, 25 C), of which 29.3 mW in the clock network.
 Size your supply for the slow and fast corners on your own: no power was
 computed there.
 
@@ -155,7 +155,7 @@ judged against a limit of 3% with the block fed where horizontal TopMetal2
 straps at a 100 um pitch cross every TopMetal1 strap, at y = 50, 150 and so
 on to 1,750 um (648 feed points on ``VDD`` and 666 on ``VSS``, written by
 ``make power-sources`` into ``signoff/colonsay_had.power.toml``). With
-these feed points sign-off read at most 0.059% (0.70 mV on ``VDD``), on the
+these feed points sign-off read at most 0.046% (0.56 mV on ``VSS``), on the
 sustained workload at the typical corner. That result holds only if your grid feeds
 the block at least this densely. With sparser or differently placed
 straps, the IR drop must be judged again with your own feed points.

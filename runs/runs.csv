@@ -16,3 +16,6 @@ N release 1.1 from a clean checkout,make signoff (release bars),0.795,0.000,0.07
 O extra-rule DRC on the 1.1 layout,signoff drc with the extra rules,,,,,0,2729387,08_release_1_1.rst
 P release 1.1 synthesis by unit and register group,synthesis,,,,,,2253394,09_area_baseline.rst
 Q scan enable tree of its own stage,signoff timing,0.339,0.000,0.094,0,,2722736,10_scan_enable_tree.rst
+R first release 2.0 layout,signoff timing,0.602,0.000,0.060,0,,2455850,11_release_2_0.rst
+S release 2.0 layout before the scan enable tree,signoff,0.602,0.000,0.060,0,0,2455850,11_release_2_0.rst
+T whole sign-off of the release 2.0 layout,signoff,0.391,0.000,0.077,0,0,2445980,11_release_2_0.rst
