@@ -232,9 +232,61 @@ stops at its aim. The margin is met at the slow corner with OCV and the
 Release 2.0 from a clean checkout
 ---------------------------------
 
-``make signoff`` on a fresh clone of the release commit, with an empty build
-folder and the release bars, follows the release commit; its result is
-added here once it has run.
+Release 2.0 is commit 98f3f7c. ``make signoff`` ran once on a fresh clone of
+that commit, with an empty build folder, on eight cores (``THREADS=8
+CPUS=0-7``), while the extra-rule DRC held two other cores and a CI run of
+the same commit six more. It built the layout from synthesis to GDS and the
+views, ran the whole sign-off with the release bars, then the own checks,
+the model check and the wells check. It took 70.7 minutes in all and exited
+0.
+
+The sign-off ended in ``SIGNOFF PASS``: 31 checks passed and 3 had nothing
+to judge. The ``rebuilt`` check found the committed views equal to the ones
+this run built, and the ``record`` check found all 18 figures of
+``runs/signoff.csv`` equal; every figure of the developers' run above came
+out the same. The ten bench runs took 29.1 s (``rtl_simulation_s``) on the
+loaded machine. The scan shift (31,436 bits over 5,880 cycles, no
+mismatch), four-state, model (0.013 ns and 0.010 ns) and wells (no marker)
+checks passed. The check lines::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 90 s
+    PASS  bench        14 of 14 items passed, 233 s
+    PASS  coverage     3 of 3 items passed, 376 s
+    PASS  crossings    9 of 9 items passed, 419 s
+    PASS  antenna      1 of 1 items passed, 424 s
+    PASS  equiv        6 of 6 items passed, 439 s
+    PASS  grid         7 of 7 items passed, 508 s
+    PASS  placement    3 of 3 items passed, 509 s
+    PASS  macros       7 of 7 items passed, 986 s
+    PASS  parasitics   3 of 3 items passed, 1210 s
+    PASS  electrical   28 of 28 items passed, 1210 s
+    PASS  corners      15 of 15 items passed, 1216 s
+    PASS  slack        51 of 51 items passed, 1216 s
+    PASS  power        4 of 4 items passed, 1536 s
+    PASS  exceptions   3 of 3 items passed, 1802 s
+    PASS  constrained  26 of 26 items passed, 1804 s
+    PASS  clocks       24 of 24 items passed, 1806 s
+    PASS  sdc          33 of 33 items passed, 1806 s
+    PASS  lvs          10 of 10 items passed, 2120 s
+    PASS  gatesim      20 of 20 items passed, 2273 s
+    PASS  drc          3 of 3 items passed, 2633 s
+    PASS  ir           2 of 2 items passed, 2717 s
+    PASS  routing      6 of 6 items passed, 2780 s
+    PASS  mutants      2 of 2 items passed, 3001 s
+    PASS  rtl          7 of 7 items passed, 3330 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+
+``.ci/run`` on a clean clone of the same commit, with an empty ``HOME`` and
+``CPUS=9-14 THREADS=6``, passed in 19.9 minutes beside the release run,
+with the stream cases and their fault case.
 
 Not run
 -------

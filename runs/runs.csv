@@ -19,3 +19,4 @@ Q scan enable tree of its own stage,signoff timing,0.339,0.000,0.094,0,,2722736,
 R first release 2.0 layout,signoff timing,0.602,0.000,0.060,0,,2455850,11_release_2_0.rst
 S release 2.0 layout before the scan enable tree,signoff,0.602,0.000,0.060,0,0,2455850,11_release_2_0.rst
 T whole sign-off of the release 2.0 layout,signoff,0.391,0.000,0.077,0,0,2445980,11_release_2_0.rst
+U release 2.0 from a clean checkout,make signoff (release bars),0.391,0.000,0.077,0,0,2445980,11_release_2_0.rst
