@@ -288,10 +288,35 @@ checks passed. The check lines::
 ``CPUS=9-14 THREADS=6``, passed in 19.9 minutes beside the release run,
 with the stream cases and their fault case.
 
+Extra-rule DRC
+--------------
+
+The kit's extra rules ran once on the release 2.0 layout in the developers'
+tree, beside the developers' sign-off and then the release run
+(``signoff run signoff/colonsay_had.toml -j 6 -D decks=extra --only drc
+--out build/signoff-drc-extra20``, on CPUs 8 to 13, from 03:36). It passed
+after 2 hours 18 minutes (8,301 s), 862 rules with no marker, the wells
+group included::
+
+    PASS  drc          3 of 3 items passed, 8301 s
+
+==========  =========================================  ==============  ============
+group       rules                                      markers         time (s)
+==========  =========================================  ==============  ============
+front       main: Activ, Cont, GatPoly and others      0               1,018
+back        main: metals and vias                      0               1,105
+wells       main: NWell and nBuLay                     0               744
+extra1      latch-up ``LU.a``                          0               1,060
+extra2      latch-up ``LU.d``                          0               2,065
+extra3      latch-up ``LU.d1``                         0               2,390
+extra4      latch-up ``LU.c``, ``LU.c1``               0               6,101
+extra5      88 rules: metal and via widths and         0               1,693
+            spaces, fill shapes, slots
+extra0      179 rules: seal ring, pSD, contact bars,   0               7,745
+            wells, devices, pads and others
+==========  =========================================  ==============  ============
+
 Not run
 -------
 
-DRC with the kit's extra rules started on this layout beside the developers'
-sign-off (``signoff run signoff/colonsay_had.toml -D decks=extra --only
-drc``) and had not ended at the release commit. Metal fill and the density
-rules are the chip's, as in earlier releases.
+Metal fill and the density rules are the chip's, as in earlier releases.

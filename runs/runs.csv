@@ -20,3 +20,4 @@ R first release 2.0 layout,signoff timing,0.602,0.000,0.060,0,,2455850,11_releas
 S release 2.0 layout before the scan enable tree,signoff,0.602,0.000,0.060,0,0,2455850,11_release_2_0.rst
 T whole sign-off of the release 2.0 layout,signoff,0.391,0.000,0.077,0,0,2445980,11_release_2_0.rst
 U release 2.0 from a clean checkout,make signoff (release bars),0.391,0.000,0.077,0,0,2445980,11_release_2_0.rst
+V extra-rule DRC on the release 2.0 layout,signoff drc with the extra rules,,,,,0,2445980,11_release_2_0.rst
