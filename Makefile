@@ -8,6 +8,7 @@ CONFIG := signoff/colonsay_had.toml
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: help ci bench-signoff mutants coverage
 
