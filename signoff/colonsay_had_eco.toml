@@ -162,6 +162,24 @@ registers = ["g_lane*.u_lane.frame_first", "g_lane*.u_lane.frame_last"]
 reason = "synthesis joins each lane's first-sample and last-sample flags with equal registers from reset on; the equivalence proof of the placed netlist against the RTL covers them"
 
 
+# The ECO starts from release 2.0's routed layout, rebuilt by make, and keeps its ports, pins, outline,
+# placement and clock tree
+[frozen]
+start = "build/flow/final/colonsay_had.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "_061971_", "_062184_", "_062187_", "_062343_", "_062344_", "_062346_", "_062347_", "_062348_",
+    "_062349_", "_062350_", "_062351_", "_062353_", "_062354_", "_062355_", "_062356_", "_062357_",
+    "_062358_", "_062359_", "_062360_", "_062361_", "_062362_", "_062363_", "_062364_", "_062365_",
+    "_062366_", "_062367_", "_062368_", "_062369_", "_062370_", "_062657_", "_062658_", "_066600_",
+    "_073051_", "_073192_", "_085288_", "_085289_", "_096765_", "_113087_", "hold15467", "hold16275",
+    "hold16788", "rebuffer586", "remap15178", "remap15179",
+    "u_config.floor_value*", "u_config.hold_floor*", "u_config.shadow_floor*", "u_intake.active_floor*",
+    "u_intake.pix_floor*", "u_frame_control.frame_floor*", "u_score.flag_floor*",
+    "eco_clockgate*", "eco_clock_gate_*", "eco_clock_buffer_*",
+]
+reason = "the cells that the changed registers and the new scan links leave driving nothing are removed (logic of the old read, acknowledge and flag decoding, and the hold buffers of the moved scan links); the floor's 217 registers join the clock trees, the synthesized clock gates of FLOOR and its copies are added with copies of full gates that drive their flops directly, and clock buffers hang new sinks at the depth of the old ones"
+
 # Outline of release 2.0's layout, which the ECO keeps
 [[goal]]
 figure = "die_width_um"
@@ -170,3 +188,30 @@ max = 2951.04
 [[goal]]
 figure = "die_height_um"
 max = 1852.20
+
+# The ECO's own figures, from its estimate: the edits add about 650 cells (the copied cones, ties, clock and scan
+# enable buffers) and remove about 50, and the repair round adds up to about 900 buffers; no start cell moves
+[[goal]]
+figure = "cells_added"
+max = 1600
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2600
+
+# Power on the sustained workload within 2% of release 2.0's 97.2 mW
+[[goal]]
+figure = "power_mw"
+max = 99.2
