@@ -364,3 +364,226 @@ are the ten runs of the locked testbench, all of which pass on the release
        the next means are written at 148 to 151 of the same frame.
      - model test ``sram_port`` (data tags of every read); bench
        ``workload``, where every line from line 2 swaps
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 adds the threshold floor ``FLOOR`` as an ECO on the routed
+database of release 2.0 (architecture, "Release 2.0.1: a threshold floor by
+ECO on release 2.0"). Its plan was reviewed once at limits, errors and mode
+changes, by reading the interface, the specification's threshold rule, the
+register file, frame control, the score unit, the locked testbench, the scan
+and ECO stages of the flow and sign-off's rules for frozen layouts. The
+review found E1 to E4, which were fixed in the plan. The RTL patch in
+``eco/`` was then worked through once at limits and mode changes, by reading
+it and following ``FLOOR`` from the register port through the holding
+register, the shadow, the active set and the frame attributes to the score
+unit's compare. It found no fault. F1 to F12 are the cases that the patch
+survives, with the reason.
+
+The tests in the first table below run on the patched sources, which make
+copies into the build folder. The last column of the second table names the
+tests that cover each row. Their results go into the run record of release
+2.0.1, not into this table.
+
+===================================  ==========================================================
+test                                 what it does
+===================================  ==========================================================
+``make eco-bench``                   runs the patched testbench's ten runs on the patched RTL.
+                                     Sign-off's ``bench`` check of
+                                     ``signoff/colonsay_had_eco.toml`` runs the same ten.
+``make eco-bench-four-state``        runs the same ten runs in four states
+``make floor-cases``                 drives ``FLOOR`` in scenes where the floor decides flags
+                                     and checks every score and flag against the patched
+                                     model, in the phases ``write_during_image``,
+                                     ``write_during_core_reset``, ``cfg_reset_during_write``,
+                                     ``core_reset_mid_line``, ``floor_meets_threshold``,
+                                     ``largest_floor`` and ``floor_zero``
+``make floor-cases-fault``           removes the floor compare from a copy of the patched RTL
+                                     and expects ``make floor-cases`` to fail on it
+``make signoff``                     rebuilds release 2.0 and the ECO and signs off both. For
+                                     the ECO it runs ``signoff/colonsay_had_eco.toml``, whose
+                                     checks include ``frozen``, ``rebuilt``, ``equiv``,
+                                     ``slack``, ``gatesim`` and ``mutants``.
+``make eco-own-checks``              runs the scan shift simulation through every chain of
+                                     the ECO layout's netlist
+``make eco-check-floorplan``         runs the floorplan check, with its scan enable test, on
+                                     the ECO layout
+===================================  ==========================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - E1
+     - The locked testbench's ``config`` run writes 0xFFFFFFFF to every
+       address from 5 to 15, expects the acknowledge at the second
+       ``clk_cfg`` edge and reads 0 back. With ``FLOOR`` at address 5 the
+       acknowledge waits for the shadow transfer and the read gives
+       0x7FFFFFFF, so the run fails, and with it gate-level simulation and
+       the mutant check. No address is free.
+     - wrong results
+     - A copy of the testbench is patched in ``eco/`` for address 5 alone
+       (read value, acknowledge as a shadow write, the floor in the flag
+       check through the patched model), and the ECO signs off with that
+       copy. Release 2.0 keeps the locked testbench.
+     - ``make eco-bench``; ``bench``, ``gatesim`` and ``mutants`` in the
+       ECO's sign-off run (``make signoff``); the testbench patch's diff,
+       which touches address 5 and the flag check only
+   * - E2
+     - The changed decode of ``cfg_ack``, ``write_wait`` and ``dirty`` and
+       the new read multiplexer leave old gates dead, and removing them
+       removes start cells. Legalizing with every cell free and rerunning
+       the clock latency matching moves start cells and changes the
+       ``clk_cfg_match_*`` buffers, so sign-off's ``frozen`` placement
+       check fails.
+     - blocks sign-off
+     - Every start cell is locked around each legalization, and the
+       latency matching is not rerun. No start cell is moved or resized.
+       The removed cells are listed under ``except`` with their reason, and
+       the target for moved cells is 0.
+     - ``frozen``, its figures and the ECO's goals in the ECO's sign-off
+       run (``make signoff``), with ``equiv`` against the patched RTL's
+       netlist and ``slack``
+   * - E3
+     - Synthesis gates the 31-bit ``FLOOR`` register and its copies with new
+       clock gates whose scan enable is tied low. In shift such a gate never
+       opens, so the chain through ``FLOOR`` shifts a constant. A gate of 16
+       loads also breaks the clock fanout limit of 8.
+     - blocks sign-off
+     - The ECO ties each new gate's scan enable to ``test_mode``, buffers
+       each new gated net to the fanout limit, and lists the gates and
+       buffers under the clock tree's ``except``.
+     - ``make eco-own-checks`` (scan shift through every chain) and
+       ``make eco-check-floorplan`` (scan enable test) on the ECO layout.
+       The fanout of the new gated nets has no test of its own yet, since
+       ``make clock-report`` reads the layout of release 2.0 only.
+   * - E4
+     - The Liberty views of release 2.0 have no timing arc on
+       ``cfg_wdata[30:11]``, which release 2.0 never reads. Building the
+       views of release 2.0.1 into ``release/`` fails the ``rebuilt`` check
+       of release 2.0, and keeping the views of release 2.0 gives the chip no
+       arcs for the upper bits of ``FLOOR``.
+     - wrong hand-off
+     - The views of release 2.0.1 are built in a folder of their own and
+       committed under ``release/2.0.1/``, with ``[[rebuilt]]`` entries in
+       the ECO's configuration.
+     - the ``rebuilt`` checks of both configurations in one
+       ``make signoff``
+   * - F1
+     - ``FLOOR`` at 0, its reset value, also after a ``clk_cfg`` reset.
+     - none
+     - ``16 * score > M * reference_R`` already needs a score of at least 1
+       for every ``M``, 0 included, so ``score > 0`` changes no flag, and
+       every flag is that of release 2.0.
+     - ``make floor-cases`` phase ``floor_zero``; ``make eco-bench``, whose
+       flag check runs through the patched model
+   * - F2
+     - The largest ``FLOOR``, 0x7FFFFFFF, also written as 0xFFFFFFFF.
+     - none
+     - Bit 31 is ignored and reads 0. A score is at most
+       ``128 * 4095^2 = 2,146,435,200``, below ``2^31 - 1``, and the compare
+       is exact over 31 bits, so no pixel is flagged and nothing saturates.
+     - ``make floor-cases`` phase ``largest_floor``; ``make eco-bench`` run
+       ``config`` (0xFFFFFFFF to address 5 reads back 0x7FFFFFFF)
+   * - F3
+     - A ``FLOOR`` write during an image, then a ``s_pix_tuser`` beat.
+     - none
+     - The write is acknowledged once the shadow holds it. The
+       ``s_pix_tuser`` beat copies the shadow to the active set, and each
+       pixel carries the floor of its image through the intake, frame
+       control and the score unit. The running image keeps the old floor up
+       to its last pixel, and the new image uses the new one from its first.
+     - ``make floor-cases`` phase ``write_during_image``
+   * - F4
+     - A ``s_pix_tuser`` beat accepted before a ``FLOOR`` write's
+       acknowledge.
+     - none
+     - The holding register loads ``FLOOR`` with the other registers at the
+       start of a transfer and stays stable while the request is up, and the
+       shadow takes all 31 bits in one ``clk_core`` cycle. The image uses
+       the old or the new floor, never a mixture.
+     - the register file's assertions ``hold_stable_while_requested`` and
+       ``shadow_changes_on_take``, which the patch extends to the floor, in
+       every run of ``make eco-bench``; ``crossings`` in the ECO's sign-off
+       run (``hold_floor`` to ``shadow_floor`` as a qualified crossing)
+   * - F5
+     - A ``FLOOR`` write while the core is in reset.
+     - none
+     - The write is applied and acknowledged at once, since ``clk_cfg``
+       sees the core in reset with the crossing idle. The core fetches every
+       register, ``FLOOR`` included, after its reset and before its first
+       beat.
+     - ``make floor-cases`` phase ``write_during_core_reset``
+   * - F6
+     - ``rst_cfg_n`` during a ``FLOOR`` write.
+     - none
+     - The write is lost and ``FLOOR`` returns to 0, which crosses as a
+       normal transfer after the reset. Like the holding register of the
+       other values, the floor's has no reset, so a reset during a transfer
+       cannot change what the core samples. A write that the core took before the
+       reset stays in the shadow until the 0 arrives.
+     - ``make floor-cases`` phase ``cfg_reset_during_write``
+   * - F7
+     - ``rst_core_n`` in mid-line with ``FLOOR`` set.
+     - none
+     - The core's copies of the floor return to 0 with the image in flight,
+       and the register keeps its value, which the core fetches after the
+       reset before its first beat. No pixel is flagged before line 5 after
+       a core reset, so the copies' reset value decides no flag.
+     - ``make floor-cases`` phase ``core_reset_mid_line``
+   * - F8
+     - A ``FLOOR`` write meeting a ``THRESHOLD`` write, in either order, with
+       ``s_pix_tuser`` beats between them.
+     - none
+     - The port takes one request at a time, and the second write is applied
+       only after the first one's transfer has ended. Every transfer carries
+       all four registers from one load of the holding register, so no image
+       uses the second write without the first.
+     - ``make floor-cases`` phase ``floor_meets_threshold``
+   * - F9
+     - Frames back to back across an image start that brings a new floor,
+       with the old image's last pixel still in the score unit when the new
+       image's first frame starts.
+     - none
+     - The score unit takes the frame's floor at the frame start and reads
+       it at the score step of the frame's rank, as it reads the rank, before
+       the next frame start at cycle 160 at the earliest. Each pixel is
+       compared with its own image's floor.
+     - ``make floor-cases`` phase ``write_during_image``; ``make eco-bench``
+       run ``workload`` at full rate
+   * - F10
+     - Scores, 160 cycles a pixel and the latency of 167 cycles with the
+       floor in the flag.
+     - none
+     - The floor enters no score, no frame schedule and no SRAM slot, and it
+       is compared in the cycle of the threshold compare.
+     - ``make eco-bench`` run ``workload`` (``cycles_per_pixel``,
+       ``latency_cycles``, ``latency_spread_cycles``) and the goals on them
+       in the ECO's sign-off run
+   * - F11
+     - Release 2.0 beside the ECO: address 5 must still read 0 and be
+       acknowledged at once on the release 2.0 RTL.
+     - none
+     - The RTL, the testbench and the scripts of release 2.0 stay locked.
+       Every change of release 2.0.1 is a patch in ``eco/`` applied to a
+       copy in the build folder.
+     - ``make signoff``: the ``lock`` and ``bench`` checks of
+       ``signoff/colonsay_had.toml``, whose locked ``config`` run expects
+       exactly that
+   * - F12
+     - Scan shift and four-state simulation of the new registers. The
+       floor's holding register has no reset and is unknown until the first
+       transfer.
+     - none
+     - The holding register is loaded at a transfer's start, before its
+       request rises, so the shadow never takes an unknown floor. In shift
+       the new clock gates are open (E3), and the new flip-flops are scan
+       flops on a chain.
+     - ``make eco-bench-four-state``; ``make eco-own-checks`` (scan shift
+       through every chain)

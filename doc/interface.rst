@@ -8,6 +8,8 @@ rising edge of ``clk_core``. The register port is a request/acknowledge port
 on ``clk_cfg``. This document gives what you see at the ports, and the outcome
 wherever two requests can meet.
 The integration notes give the pins' places, the port budgets and the hand-off views.
+It describes release 2.0.1, which adds the ``FLOOR`` register to release 2.0.
+Where the two releases differ, the text says so.
 
 Ports
 -----
@@ -55,10 +57,10 @@ Pixel stream
 A pixel is 64 beats, beat ``i`` carrying bands ``2i`` and ``2i+1``. A line is
 ``LINE_LENGTH`` pixels, counted by the core, and an image is a sequence of
 lines that starts with a beat carrying ``s_pix_tuser``. The core takes the
-active settings (``LINE_LENGTH``, ``RANK``, ``THRESHOLD``) from its shadow
-copy of the registers at every ``s_pix_tuser`` beat. The settings then stay
-fixed until the next ``s_pix_tuser`` beat. Rank and threshold travel with each
-pixel through the pipeline.
+active settings (``LINE_LENGTH``, ``RANK``, ``THRESHOLD`` and ``FLOOR``) from
+its shadow copy of the registers at every ``s_pix_tuser`` beat. The settings
+then stay fixed until the next ``s_pix_tuser`` beat. Rank, threshold and floor
+travel with each pixel through the pipeline.
 
 ``s_pix_tready`` is high except in these cases:
 
@@ -120,9 +122,10 @@ A request is presented by raising ``cfg_req`` with ``cfg_we``, ``cfg_addr``
 and ``cfg_wdata``, all held until ``cfg_ack`` is high for one cycle. In the
 cycle after the acknowledge, a ``cfg_req`` that is still high is a new
 request. Reads are acknowledged in the cycle after the request is seen.
-Writes to ``LINE_LENGTH``, ``RANK`` and ``THRESHOLD`` are acknowledged only
-once the core's shadow copy holds the new value, at once while the core is in
-reset. Other writes are acknowledged in the cycle after the request.
+Writes to ``LINE_LENGTH``, ``RANK``, ``THRESHOLD`` and ``FLOOR`` are
+acknowledged only once the core's shadow copy holds the new value, at once
+while the core is in reset. Other writes are acknowledged in the cycle after
+the request.
 
 ========  ===============  ====  ==========  ==========================================
 address   register         type  reset       contents
@@ -132,12 +135,26 @@ address   register         type  reset       contents
 2         ``RANK``         RW    8           background rank, 1 to 8, in 3:0
 3         ``THRESHOLD``    RW    0x18        threshold multiple, Q4.4, in 7:0
 4         ``STATUS``       W1C   0           sticky events, see below
-5 to 15                    RO    0           reads give 0, writes are ignored
+5         ``FLOOR``        RW    0           flag floor, in 30:0 (release 2.0.1)
+6 to 15                    RO    0           reads give 0, writes are ignored
 ========  ===============  ====  ==========  ==========================================
 
 A write of ``LINE_LENGTH`` or ``RANK`` outside its range leaves the register
 unchanged, sets STATUS bit 4 and is acknowledged in the cycle after the
 request. Unused bits read as 0 and are ignored on writes.
+
+``FLOOR`` is the score that a pixel must exceed to be flagged, in addition to
+the threshold rule of the specification. Every value from 0 to 2^31 - 1 is in
+range, so a ``FLOOR`` write never sets STATUS bit 4. Bit 31 reads as 0 and
+is ignored, so a write of 0xFFFFFFFF reads back as 0x7FFFFFFF. At 0, which
+is the reset value, every flag is that of release 2.0. At 0x7FFFFFFF no pixel
+is flagged, since every score is below it.
+
+``FLOOR`` belongs to release 2.0.1. In release 2.0, address 5 behaves as
+addresses 6 to 15: it reads 0, and a write to it is ignored and acknowledged
+in the cycle after the request. ``ID`` reads 0x48414401 in both releases, so
+you tell them apart by writing a value other than 0 to address 5, reading it
+back, and then writing the floor you want.
 
 =====  ======================================================================
 bit    STATUS event
@@ -156,30 +173,82 @@ after they happen.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-========================================  ===================================================
-case                                      outcome
-========================================  ===================================================
-a write acknowledged, then a              the image uses the new value, on any cycle after
-``s_pix_tuser`` beat                      the acknowledge
-a ``s_pix_tuser`` beat accepted before    the order is free: the image uses either the old
-the write's acknowledge                   or the new value, never a mixture
-a write while the core is in reset        acknowledged at once; the core takes the value
-                                          when it leaves reset, before its first beat
-``rst_cfg_n`` during a write              the write is lost and the register returns to its
-                                          reset value, which reaches the shadow as a
-                                          normal transfer after the reset ends; if the
-                                          core took the lost write before the reset, the
-                                          shadow holds it until then
-``rst_cfg_n`` across a ``s_pix_tuser``    the image uses a value the shadow held (the old
-beat                                      value, a write lost in the reset, or the reset
-                                          value), never a mixture
-``rst_core_n`` during a write             the write completes in ``clk_cfg``; the core takes
-                                          the value after its reset
-the first request after ``rst_cfg_n``     served normally; a write waits for the transfer
-ends                                      of the reset values to finish first
-the first beat after ``rst_core_n``       not accepted until the reset basis and the
-ends                                      registers are in the core
-backpressure on the score of a line's     the score waits with ``m_score_tlast`` high, and
-last pixel                                the intake keeps accepting beats until its
-                                          pixel-last rule stops it
-========================================  ===================================================
+A write in this table is a write of ``LINE_LENGTH``, ``RANK``, ``THRESHOLD``
+or ``FLOOR`` whose value is in range. Each ``FLOOR`` row gives its case as the
+flags show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - case
+     - outcome
+   * - a write acknowledged, then a ``s_pix_tuser`` beat
+     - the image uses the new value, on any cycle after the acknowledge
+   * - a ``FLOOR`` write during an image, acknowledged, then a
+       ``s_pix_tuser`` beat
+     - the rest of the running image is flagged against the old floor, since
+       every pixel carries its own. Every pixel of the new image is flagged
+       against the new floor.
+   * - a ``s_pix_tuser`` beat accepted before the write's acknowledge
+     - the order is free: the image uses either the old or the new value,
+       never a mixture
+   * - a ``s_pix_tuser`` beat accepted before a ``FLOOR`` write's
+       acknowledge
+     - the order is free. Every pixel of the image is flagged against the old
+       floor or every pixel against the new one, never against a value made
+       of bits of both.
+   * - a write while the core is in reset
+     - acknowledged at once; the core takes the value when it leaves reset,
+       before its first beat
+   * - a ``FLOOR`` write while the core is in reset
+     - acknowledged at once. The core takes the floor when it leaves reset,
+       before its first beat, and the first image after the reset uses it.
+   * - ``rst_cfg_n`` during a write
+     - the write is lost and the register returns to its reset value, which
+       reaches the shadow as a normal transfer after the reset ends; if the
+       core took the lost write before the reset, the shadow holds it until
+       then
+   * - ``rst_cfg_n`` during a ``FLOOR`` write
+     - the write is lost and ``FLOOR`` returns to 0. The 0 reaches the shadow
+       as a normal transfer after the reset ends, and images that start after
+       that transfer are flagged as in release 2.0. Until then the shadow
+       keeps its earlier floor, or the lost write if the core took it, while
+       ``FLOOR`` already reads 0.
+   * - ``rst_cfg_n`` across a ``s_pix_tuser`` beat
+     - the image uses a value the shadow held (the old value, a write lost in
+       the reset, or the reset value), never a mixture
+   * - ``rst_cfg_n`` across a ``s_pix_tuser`` beat, after a ``FLOOR``
+       write
+     - the image is flagged against a floor that the shadow held (the old
+       floor, the write lost in the reset, or 0), never a mixture
+   * - ``rst_core_n`` during a write
+     - the write completes in ``clk_cfg``; the core takes the value after its
+       reset
+   * - ``rst_core_n`` during a ``FLOOR`` write
+     - the write completes in ``clk_cfg``, and the core takes the floor after
+       its reset, before its first beat
+   * - ``rst_core_n`` in mid-line, with ``FLOOR`` set
+     - the image in flight and its scores are lost, and ``FLOOR`` keeps its
+       value. The core takes it with the other registers after the reset,
+       and the next image uses it. No pixel is flagged before line 5 after a
+       core reset, whatever the floor.
+   * - the first request after ``rst_cfg_n`` ends
+     - served normally; a write waits for the transfer of the reset values
+       to finish first
+   * - the first ``FLOOR`` write after ``rst_cfg_n`` ends
+     - it waits for the transfer of the reset values, ``FLOOR`` at 0 among
+       them, and is then acknowledged as any ``FLOOR`` write
+   * - the first beat after ``rst_core_n`` ends
+     - not accepted until the reset basis and the registers, ``FLOOR``
+       included, are in the core
+   * - a ``FLOOR`` write and a ``THRESHOLD`` write in turn, either first,
+       with ``s_pix_tuser`` beats among them
+     - the port serves one request at a time, so the second write starts
+       after the first is acknowledged. Every transfer to the shadow carries
+       all four registers at once, so an image never uses the second write
+       without the first. An image that starts between the two acknowledges
+       uses the first write and either value of the other register.
+   * - backpressure on the score of a line's last pixel
+     - the score waits with ``m_score_tlast`` high, and the intake keeps
+       accepting beats until its pixel-last rule stops it

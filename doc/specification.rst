@@ -4,10 +4,11 @@ Colonsay-HAD specification
 Colonsay-HAD scores every pixel of a pushbroom hyperspectral image by its
 energy outside a background subspace of rank 1 to 8, and flags a pixel when
 that score exceeds a programmable multiple of the largest residual among the
-previous line's sample pixels. The background subspace is estimated on the
-fly. During each line the detector runs one block power step on the previous
-line's samples, orthonormalizes the result by Gram-Schmidt and makes it active
-two lines after the samples were taken.
+previous line's sample pixels and, from release 2.0.1, a programmable floor.
+The background subspace is estimated on the fly. During each line the
+detector runs one block power step on the previous line's samples,
+orthonormalizes the result by Gram-Schmidt and makes it active two lines
+after the samples were taken.
 
 It is one flat macro, ``colonsay_had``, on IHP SG13G2, with eight lanes of
 sixteen bands each, one 256 x 64 single-port SRAM per lane, a central
@@ -17,7 +18,9 @@ clock ``clk_cfg`` at 50 MHz. The ports and registers are specified in the
 interface document. This document gives the algorithm exactly, with every
 number format and rounding, the frame schedule, the memory map, the update
 schedule and what each reset does. The reference model in ``model/`` follows
-it bit for bit, and the RTL is checked against the model.
+it bit for bit, and the RTL is checked against the model. Release 2.0.1
+adds the floor as an ECO on release 2.0, and its RTL, model and testbench are
+those of release 2.0 with the patches in ``eco/``.
 
 The reference documents (the FPGA detector of this kind) describe a
 line-by-line subspace detector whose fixed-point sizing and threshold rule
@@ -74,6 +77,7 @@ E                              31-bit unsigned
 q_k                            25-bit signed, 8 fractional bits
 score                          31-bit unsigned
 threshold multiple             8-bit unsigned, Q4.4 (1.5 after reset)
+floor                          31-bit unsigned (0 after reset), release 2.0.1
 =============================  ==========================================================
 
 Rounding
@@ -132,15 +136,27 @@ so ``m`` is 8 to 32). For every rank ``r`` the score unit keeps the largest
 maxima become the reference set of the next line, and the running maxima
 restart from zero.
 
-A pixel is flagged when its line's reference is valid and
+In release 2.0.1 a pixel is flagged when its line's reference is valid,
 
 ``16 * score > M * reference_R``
 
-where ``M`` is the threshold multiple of the frame and ``reference_R`` the
-reference for the frame's rank. The compare is exact. A line's reference is
-valid when the line it came from was scored entirely with the third or a
-later estimate since the core reset, that is, its first pixel was scored
-after at least three swaps. The first estimates start from the reset basis,
+and
+
+``score > F``
+
+where ``M`` is the threshold multiple of the frame, ``reference_R`` the
+reference for the frame's rank and ``F`` the floor of the frame (``FLOOR``).
+Both compares are exact. In release 2.0 a pixel is flagged on the first two
+conditions alone. The first compare already needs a score of at least 1, for
+any ``M`` including 0, so with ``F`` at 0 every flag is that of release 2.0.
+A score is at most ``E``, which is at most ``128 * 4095^2 = 2,146,435,200``,
+below ``2^31 - 1``, so ``F = 2^31 - 1`` flags nothing. The floor changes no
+score. Like ``M``, it is taken at each image start and travels with each
+frame.
+
+A line's reference is valid when the line it came from was scored entirely
+with the third or a later estimate since the core reset, that is, its first
+pixel was scored after at least three swaps. The first estimates start from the reset basis,
 whose vectors are far from the data, and their Gram-Schmidt leaves entries
 of the Gram matrix up to about ``2 * 10^-3`` from identity (the third and
 later ones stay under about ``10^-3``, with a median near ``10^-4``). That is enough to drive the scores of
@@ -596,7 +612,7 @@ multiplier, two stages                      2
 lane output and tree input registers        2
 tree and accumulator                        2
 norm scale, square and sum of the last q    10
-clamp and threshold compare                 2
+clamp, threshold and floor compares         2
 output register                             1
 total, against the bound of 176             167
 ==========================================  ======
