@@ -124,10 +124,14 @@ The moved bits took out about 800 cells a lane in their own groups, as the
 plan expected, but the SRAM access put about 1,200 back into the lane's
 other logic: the write-data multiplexer grew from 473 to 753 logic cells a
 lane with the centred-sum adders, the mean words and the working register's
-words, the logic shared by the other registers, mostly slot decoding, from 1,437
-to 1,804,
-the address multiplexer from 101 to 163, and the divider gained the
-restoring product of the sample count and the mean. Three attempts:
+words, the logic shared by the other registers from 1,437 to 1,804, the
+address multiplexer from 101 to 163, and the divider gained the restoring
+product of the sample count and the mean. The shared logic is the part that
+feeds more than one of those registers. It holds the multiplier's carry-save
+rows (928 cells), which feed both its sum and its carry register, and the
+rounder's shifters (about 450), which 1.1 had too
+(``runs/09_area_baseline.rst``). The decoding of the shared counters comes
+to about 430 cells a lane. Three attempts:
 
 #. The move itself, as planned: 72,327 logic cells and 15,612 flip-flops.
 #. The next-mean writes sharing the working register's word multiplexer
