@@ -8,5 +8,4 @@
 # Address 5 reads the floor in bits 30 to 0
 ^u_config\.cfg_rdata\[([0-9]|[12][0-9]|30)\]\$
 
-# The flag bit compares the score with the floor
-^u_score\.score_data\[31\]\$
+# The flag bit, score_data[31], is gated by eco_patch.py's own floor compare

@@ -14,7 +14,7 @@ set fanout_limit 8
 set start_cells {}
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_fill_} [[$inst getMaster] getName]]} continue
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 puts "eco: [dict size $start_cells] start cells"
 remove_fillers
@@ -107,7 +107,7 @@ proc distance {a b} {
 }
 
 # Pick the net of a tree with room for one more sink nearest to a place
-proc nearest_with_room {nets place} {
+proc nearest_with_room {nets place {reach 0}} {
     set best ""
     set best_distance 0
     foreach net $nets {
@@ -120,6 +120,7 @@ proc nearest_with_room {nets place} {
             set best_distance $distance
         }
     }
+    if {$reach > 0 && $best ne "" && $best_distance > $reach} { return "" }
     return $best
 }
 
@@ -221,6 +222,7 @@ proc hang {iterms tree master {leaves {}} {root ""}} {
 
 # Resolve the generated references
 set new_nets {}
+set input_buffers 0
 set new_cells {}
 proc eco_net {name} {
     set net [odb::dbNet_create $::block $name]
@@ -237,12 +239,22 @@ proc eco_cell {master name} {
 proc port_source {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} { error "eco: no port $name" }
-    if {[$bterm getNet] eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
-        $bterm connect $net
-        touch $net
-    }
-    port_net $name
+    if {[$bterm getNet] eq "NULL"} { $bterm connect [odb::dbNet_create $::block $name] }
+    set net [$bterm getNet]
+    if {[sinks $net] > 0} { return [port_net $name] }
+
+    # A port that release 2.0 left unread gets an input buffer, as the flow gives every input
+    set index [incr ::input_buffers]
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_1] "eco_input_$index"]
+    set output [odb::dbNet_create $::block "eco_input_net_$index"]
+    join_net [$buffer findITerm A] $net
+    join_net [$buffer findITerm X] $output
+    set core [$::block getCoreArea]
+    lassign [place_of $bterm] x y
+    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}] [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
+    $buffer setPlacementStatus PLACED
+    dict set ::new_cells [$buffer getName] $buffer
+    return $output
 }
 
 proc resolve {ref} {
@@ -262,8 +274,18 @@ proc resolve {ref} {
 
 # Connections wait until the new cells stand, so that old nets are joined where they have room
 set connections {}
-proc eco_connect {inst pin ref} { lappend ::connections [list data $inst $pin $ref] }
-proc eco_clock {inst pin ref} { lappend ::connections [list clock $inst $pin $ref] }
+proc eco_connect {inst pin ref} { lappend ::connections [list data $inst $pin [pin_ref $ref]] }
+proc eco_clock {inst pin ref} { lappend ::connections [list clock $inst $pin [pin_ref $ref]] }
+
+# Name the net on an old cell's pin now, before any edit moves it
+proc pin_ref {ref} {
+    if {[lindex $ref 0] ne "pin"} { return $ref }
+    set inst [$::block findInst [lindex $ref 1]]
+    if {$inst eq "NULL"} { error "eco: no cell [lindex $ref 1]" }
+    set net [[$inst findITerm [lindex $ref 2]] getNet]
+    if {$net eq "NULL"} { error "eco: [lindex $ref 1]/[lindex $ref 2] is not connected" }
+    list old [$net getName]
+}
 
 set idle [llength [dead_cells]]
 if {$idle > 0} { error "eco: $idle cells of the start database drive nothing" }
@@ -336,16 +358,36 @@ dict for {name inst} $new_cells {
     $inst setPlacementStatus PLACED
 }
 
+# Put a new cell that feeds an old register beside it, since its inputs from the old logic are the late ones
+dict for {name inst} $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+            set other [$sink getInst]
+            if {[$sink isInputSignal] && [dict exists $start_cells [$other getName]] && [regexp {^sg13g2_sdfrbpq_} [[$other getMaster] getName]]} {
+                $inst setLocation {*}[$other getLocation]
+            }
+        }
+    }
+}
+
 # Legalize the new cells alone
 proc lock_start_cells {status} {
     foreach inst [$::block getInsts] {
-        if {[dict exists $::start_cells [$inst getName]]} { $inst setPlacementStatus $status }
+        set name [$inst getName]
+        if {![dict exists $::start_cells $name]} continue
+        if {$status eq "LOCKED"} {
+            dict set ::start_status $name [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        } else {
+            $inst setPlacementStatus [dict get $::start_status $name]
+        }
     }
 }
 proc legalize {} {
     lock_start_cells LOCKED
     detailed_placement
-    lock_start_cells PLACED
+    lock_start_cells back
 }
 global_connect
 legalize
@@ -412,11 +454,11 @@ proc sink_depth {root} {
 # Hang clock pins on nets of a port's tree at a given depth, with new buffers a level up where there is no room,
 # so that the new sinks see about the latency of the old ones
 set clock_buffers 0
-proc hang_clock {iterms port depth} {
+proc hang_clock {iterms port depth {reach 0}} {
     set level [lmap net [buffer_tree [[$::block findBTerm $port] getNet]] { if {[clock_depth $net] != $depth} continue; set net }]
     set homeless {}
     foreach iterm $iterms {
-        set net [nearest_with_room $level [[$iterm getInst] getLocation]]
+        set net [nearest_with_room $level [[$iterm getInst] getLocation] $reach]
         if {$net eq ""} {
             lappend homeless $iterm
         } else {
@@ -427,7 +469,7 @@ proc hang_clock {iterms port depth} {
     if {$depth <= 1} { error "eco: no room for [llength $homeless] clock pins on $port" }
     set inputs {}
     foreach group [place_groups $homeless] {
-        set buffer [new_clock_cell sg13g2_buf_4 $group]
+        set buffer [new_clock_cell sg13g2_buf_8 $group]
         lappend inputs [$buffer findITerm A]
     }
     hang_clock $inputs $port [expr {$depth - 1}]
@@ -466,6 +508,9 @@ proc new_clock_cell {master group} {
 # that it clocks already. The copies hang three levels above the gate, about 0.45 ns early, since the floor
 # compare from the new registers into the flag ripples through 31 bits and met its 0.15 ns margin only so.
 set gate_lead 3
+
+# A clock pin joins an old net only within 150 um of its driver, to keep the clock slew under 150 ps
+set clock_reach [expr {150 * $dbu}]
 set gate_clocks {}
 dict for {root iterms} [expr {[info exists clock_sinks] ? $clock_sinks : {}}] {
     set gate ""
@@ -485,7 +530,7 @@ dict for {root iterms} [expr {[info exists clock_sinks] ? $clock_sinks : {}}] {
     set leaves [lmap net [buffer_tree $root] { if {[clock_depth $net] != $depth} continue; set net }]
     set homeless {}
     foreach iterm $iterms {
-        set net [nearest_with_room $leaves [[$iterm getInst] getLocation]]
+        set net [nearest_with_room $leaves [[$iterm getInst] getLocation] $clock_reach]
         if {$net eq ""} { lappend homeless $iterm } else { join_net $iterm $net }
     }
     lassign [net_source [[$gate findITerm CLK] getNet]] kind port
@@ -513,17 +558,28 @@ dict for {key iterms} [expr {[info exists port_sinks] ? $port_sinks : {}}] {
     if {[llength $depths] > 0} {
         set depth [lindex [lsort -integer $depths] [expr {[llength $depths] / 2}]]
     } else {
-        # A clock that has no gate yet gets its first ones a level above its flops
-        set depth [expr {[sink_depth $net] - 1}]
+        # A clock that has no gate yet gets its first ones two levels above its flops, the gate and its buffer
+        set depth [expr {[sink_depth $net] - 2}]
     }
     dict lappend gate_clocks [list $port $depth] {*}$iterms
 }
 dict for {key iterms} $gate_clocks {
     lassign $key port depth
     puts "eco: [llength $iterms] clock pins on $port at depth $depth"
-    hang_clock $iterms $port $depth
+    hang_clock $iterms $port $depth $clock_reach
 }
 puts "eco: $clock_buffers clock gates and buffers added"
+
+# Drive each new gate's flops through a clock buffer, since the gate cell alone gives their clock pins about
+# 380 ps of slew at the typical corner, over the 150 ps that sign-off allows
+foreach inst [dict values $new_cells] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    foreach iterm $sinks { leave_net $iterm }
+    set buffer [new_clock_cell sg13g2_buf_8 $sinks]
+    join_net [$buffer findITerm A] $gated
+}
 
 # Check each new gated clock against the fanout limit
 foreach inst [dict values $new_cells] {
@@ -760,7 +816,7 @@ dict for {name info} $start_cells {
         if {$name ni $removed_cells} { error "eco: start cell $name is gone" }
         continue
     }
-    if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $info} { error "eco: start cell $name moved or changed" }
+    if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]] ne $info} { error "eco: start cell $name moved or changed" }
     incr kept
 }
 puts "eco: $kept start cells kept in place, [llength $removed_cells] removed, [dict size $new_cells] cells added"

@@ -42,6 +42,7 @@ class Signature:
         self.mask = (1 << width) - 1
         self.leaves = {}
         self.table = {}
+        self.values = {}
 
     def leaf(self, key):
         if key not in self.leaves:
@@ -66,6 +67,7 @@ class Signature:
                 values[top], ids[top] = self.evaluate(netlist, top, {p: values[n] for p, n in inputs.items()},
                                                       {p: ids[n] for p, n in inputs.items()})
                 stack.pop()
+        self.values[id(netlist)] = values
         return ids
 
     def inputs(self, netlist, net):
@@ -119,6 +121,7 @@ class Patch:
         self.after = after
         self.routed = routed
         signature = Signature(functions)
+        self.signature = signature
         self.before_ids = signature.identify(before)
         self.after_ids = signature.identify(after)
         self.old_nets = {}
@@ -199,8 +202,114 @@ class Patch:
             self.connections.append((kind, inst, pin, self.ref(nets[0])))
 
 
+class FloorFlag:
+    """The flag bit as release 2.0's flag gated by the floor compare.
+
+    The patched netlist folds the floor into the flag's own compare, a ripple over 31 bits that misses setup
+    at sign-off. The flag register keeps release 2.0's data cone, and its data pin takes that cone ANDed with
+    (score > FLOOR or the limit step, which loads the register with the limit's top bit): a parallel-prefix
+    compare of the score, formed from the complement register as the RTL forms it, with the floor."""
+
+    FLAG = "u_score.score_data[31]$_DFFE_PP0P_"
+
+    def __init__(self, patch):
+        self.patch = patch
+        self.values = {}
+        self.count = 0
+
+    def register(self, prefix, bit=None):
+        name = prefix + ("" if bit is None else f"[{bit}]")
+        found = [i for i in self.patch.before.cells if i.startswith(name + "$")]
+        if len(found) != 1:
+            raise SystemExit(f"eco patch: FAIL, {name} names {len(found)} registers")
+        inst = found[0]
+        key = ("state", inst, "Q", 0)
+        return ("pin", inst + " Q"), self.patch.signature.leaf(key)
+
+    def floor(self, bit):
+        net = f"u_score.flag_floor[{bit}]"
+        inst = [i for i in self.patch.after.cells if i.startswith(net + "$")][0]
+        return ("new", net), self.patch.signature.leaf(("state", inst, "Q", 0))
+
+    def cell(self, master, inputs, output, function):
+        name = f"eco_flag_{self.count}"
+        net = f"eco_flag_net_{self.count}"
+        self.count += 1
+        self.patch.cells.append((master, name))
+        self.patch.nets.append(net)
+        for pin, (ref, _) in inputs.items():
+            self.patch.connections.append(("connect", name, pin, ref))
+        self.patch.connections.append(("connect", name, output, ("new", net)))
+        mask = self.patch.signature.mask
+        value = function({pin: value for pin, (_, value) in inputs.items()}) & mask
+        return ("new", net), value
+
+    def build(self):
+        before = self.patch.before
+        after = self.patch.after
+        mask = self.patch.signature.mask
+        nor2b = lambda a, b: self.cell("sg13g2_nor2b_1", {"A": a, "B_N": b}, "Y", lambda v: ~v["A"] & v["B_N"])
+        and2 = lambda a, b: self.cell("sg13g2_and2_1", {"A": a, "B": b}, "X", lambda v: v["A"] & v["B"])
+        or2 = lambda a, b: self.cell("sg13g2_or2_1", {"A": a, "B": b}, "X", lambda v: v["A"] | v["B"])
+
+        # Score bits from the complement register: score = residual[46:17], residual[16] and any of residual[15:0]
+        live = self.register("u_score.complement", 48)
+        score = [None] * 31
+        for bit in range(1, 31):
+            score[bit] = nor2b(self.register("u_score.complement", bit + 16), live)
+        low = [self.cell("sg13g2_nand4_1", {p: self.register("u_score.complement", 4 * group + k) for k, p in enumerate("ABCD")},
+                         "Y", lambda v: ~(v["A"] & v["B"] & v["C"] & v["D"])) for group in range(4)]
+        any_low = self.cell("sg13g2_or4_1", dict(zip("ABCD", low)), "X", lambda v: v["A"] | v["B"] | v["C"] | v["D"])
+        score[0] = and2(nor2b(self.register("u_score.complement", 16), live), any_low)
+
+        # Parallel-prefix compare, score above floor
+        items = []
+        for bit in range(31):
+            floor = self.floor(bit)
+            greater = nor2b(floor, score[bit])
+            equal = self.cell("sg13g2_xnor2_1", {"A": score[bit], "B": floor}, "Y", lambda v: ~(v["A"] ^ v["B"]))
+            items.append((greater, equal))
+        while len(items) > 1:
+            merged = []
+            for index in range(0, len(items) - 1, 2):
+                (greater_low, equal_low), (greater_high, equal_high) = items[index], items[index + 1]
+                greater = self.cell("sg13g2_a21o_1", {"A1": equal_high, "A2": greater_low, "B1": greater_high}, "X",
+                                    lambda v: (v["A1"] & v["A2"]) | v["B1"])
+                equal = and2(equal_high, equal_low) if len(items) > 2 else None
+                merged.append((greater, equal))
+            if len(items) % 2:
+                merged.append(items[-1])
+            items = merged
+        above = items[0][0]
+
+        # The limit step, setup 10, loads the flag register with the limit's top bit, which the floor leaves alone
+        setup = [self.register("u_score.setup", bit) for bit in range(4)]
+        high = and2(setup[3], setup[1])
+        low_zero = self.cell("sg13g2_nor2_1", {"A": setup[2], "B": setup[0]}, "Y", lambda v: ~(v["A"] | v["B"]))
+        limit = and2(high, low_zero)
+        keep = or2(above, limit)
+
+        # Gate release 2.0's data into the flag register
+        old_data = before.pins[self.FLAG]["D"][0]
+        old_value = self.patch.signature.values[id(before)][old_data]
+        data = self.cell("sg13g2_and2_1", {"A": (("pin", self.FLAG + " D"), old_value), "B": keep}, "X",
+                         lambda v: v["A"] & v["B"])
+        self.patch.connections.append(("connect", self.FLAG, "D", data[0]))
+
+        # Check the result against the patched netlist's flag over the random leaf values
+        new_value = self.patch.signature.values[id(after)][after.pins[self.FLAG]["D"][0]]
+        if data[1] != new_value:
+            raise SystemExit("eco patch: FAIL, the gated flag differs from the patched netlist's flag")
+        ones = bin(new_value).count("1")
+        print(f"eco patch: the gated flag equals the patched netlist's over {self.patch.signature.width} random states "
+              f"({ones} of them flagged), {self.count} cells")
+
+
 def tcl_ref(ref):
     kind, name = ref
+    if kind == "pin":
+        inst, pin = name.rsplit(" ", 1)
+        return "{pin " + tcl_name(inst) + " " + pin + "}"
     return "{" + kind + " " + (tcl_name(name) if kind in ("new", "old") else "{" + name + "}") + "}"
 
 
@@ -240,6 +349,7 @@ def main():
         patch.register(inst, True)
     for inst in sorted(changed):
         patch.register(inst, False)
+    FloorFlag(patch).build()
 
     # Write the edits
     with open(args.output, "w") as handle:

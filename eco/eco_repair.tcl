@@ -48,7 +48,14 @@ report_extracted "as edited"
 # Freeze the start cells and repair around them
 proc lock_start_cells {status} {
     foreach inst [$::block getInsts] {
-        if {[dict exists $::start_cells [$inst getName]]} { $inst setPlacementStatus $status }
+        set name [$inst getName]
+        if {![dict exists $::start_cells $name]} continue
+        if {$status eq "LOCKED"} {
+            dict set ::start_status $name [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        } else {
+            $inst setPlacementStatus [dict get $::start_status $name]
+        }
     }
 }
 foreach inst [$block getInsts] {
@@ -58,12 +65,12 @@ lock_start_cells LOCKED
 global_route -start_incremental
 repair_design -cap_margin 15
 widen_sram_hold
-# Leave a margin for sign-off's on-chip variation, which the flow does not model
-set_opt_config -area_per_period 20
-repair_timing -setup -setup_margin 0.15
+# Aim 0.4 ns past zero: sign-off's slow corner takes the extracted capacitance 12% higher, which cost the flag's cone 0.31 ns
+set_opt_config -area_per_period 20 -effort high
+repair_timing -setup -setup_margin 0.4 -remap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-lock_start_cells PLACED
+lock_start_cells back
 global_route -end_incremental
 repair_antennas $antenna_diode -ratio_margin 30
 global_connect
@@ -73,8 +80,9 @@ foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 set changed 0
 dict for {name info} $start_cells {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $info} {
-        puts "eco repair: start cell $name changed from $info to [expr {$inst eq "NULL" ? "nothing" : [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]"
+    set now [expr {$inst eq "NULL" ? "nothing" : [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]}]
+    if {$now ne $info} {
+        puts "eco repair: start cell $name changed from $info to $now"
         incr changed
     }
 }
@@ -83,10 +91,11 @@ puts "eco repair: every start cell as it was"
 
 # Route what changed, then fill
 detailed_route -output_drc $eco_dir/repair_drc.rpt -verbose 1
+save_stage 2_route
 filler_placement $fill_cells
 global_connect
 check_placement
-save_stage 2_repair
+save_stage 3_fill
 
 # Write the final database, DEF and netlist without fill
 file mkdir $eco_dir/final
