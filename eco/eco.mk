@@ -2,7 +2,7 @@
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_SYNTH := $(ECO_DIR)/synth/synth.v
 
