@@ -30,3 +30,5 @@ $(ECO_SYNTH): $(ECO_SRC)/patched tools/synth.tcl $(FUNC_SDC)
 	    $(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^worst slack" $(@D)/synth.log
 	@tclsh tools/synth_table.tcl $(@D)/cells.rpt $(@D)/synthesis.rst
+
+include eco/verify.mk
