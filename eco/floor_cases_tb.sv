@@ -17,6 +17,9 @@ module floor_cases_tb;
   // Reset values count as transferred 64 clk_cfg cycles after a register reset ends
   localparam int RESET_WINDOW = 64;
 
+  // A threshold multiple of 0.5 lets the background through, as M * reference does in a uniform scene
+  localparam int THRESHOLD_SCENE = 8'h08;
+
   // Floors against the scene's scores: background about 1,000 to 700,000, moderate anomalies 200,000 to 1,100,000
   // and bright anomalies 6,000,000 to 13,000,000
   localparam int FLOOR_NOISE = 1_000;
@@ -150,6 +153,9 @@ module floor_cases_tb;
   string segment = "warm-up";
   segment_t segments[string];
   bit release_rule[string];
+
+  // Sample pixel 127 carries a bump, which sets the next line's reference well above the background
+  bit reference_sample = 0;
 
   // Report helpers
 
@@ -291,6 +297,8 @@ module floor_cases_tb;
   endfunction
 
   function automatic had_scene_e pixel_kind(int pixel);
+    if (reference_sample && pixel == 127)
+      return SCENE_REFERENCE;
     if (pixel % 50 == 7)
       return SCENE_ANOMALY;
     if (pixel % 50 == 17)
@@ -299,6 +307,7 @@ module floor_cases_tb;
   endfunction
 
   // Beats of pixels first to first+count-1 of a line, bright anomalies at 7, 57, ..., moderate ones at 17, 67, ...
+  // and the reference bump at 127 where asked for
   function automatic void plan_pixels(ref floor_beat_t planned[$], input int first, input int count,
                                       input bit image_start);
     had_beat_t beat[BEATS];
@@ -699,12 +708,12 @@ module floor_cases_tb;
     return candidates.size() > 0 && candidates[0].model.reference_valid && images_started > 0;
   endfunction
 
-  // Warm up where needed, and bring back the threshold that the floors were chosen for
+  // Warm up where needed, and set the threshold that the floors were chosen for
   task automatic prepare();
     if (!warm())
       warm_up();
-    if (registers.threshold != 8'h18)
-      cfg_write(3, 8'h18);
+    if (registers.threshold != THRESHOLD_SCENE)
+      cfg_write(3, THRESHOLD_SCENE);
   endtask
 
   // FLOOR 0 after a higher floor gives release 2.0's flags
@@ -789,7 +798,7 @@ module floor_cases_tb;
     took_new = 0;
     for (int i = 0; i < MEETINGS; i++) begin
       note($sformatf("THRESHOLD then FLOOR, image offered %0d cycles into the FLOOR write", MEETING_STEP * i));
-      meet(3, 8'h18 + i, 5, (i % 2 == 0) ? FLOOR_TOP : FLOOR_HIGH, MEETING_STEP * i, took_old, took_new);
+      meet(3, THRESHOLD_SCENE + 1 + i, 5, (i % 2 == 0) ? FLOOR_TOP : FLOOR_HIGH, MEETING_STEP * i, took_old, took_new);
     end
     note($sformatf("images inside a FLOOR write: %0d took the old FLOOR, %0d the new one", took_old, took_new));
     if (took_old + took_new == 0)
@@ -797,6 +806,8 @@ module floor_cases_tb;
 
     // The thresholds differ by the background between FLOOR_NOISE and 1.5 times the reference
     cfg_write(5, FLOOR_NOISE);
+    push_reference_line();
+    start_segment("meeting");
     took_old = 0;
     took_new = 0;
     for (int i = 0; i < MEETINGS; i++) begin
@@ -895,20 +906,22 @@ module floor_cases_tb;
     join
     check_floor("after the register reset");
     wait_reset_window();
+    cfg_write(3, THRESHOLD_SCENE);
     wait_sent();
     start_segment("reset value");
     push_lines(1, 1);
     wait_sent();
 
-    // Held across an image start, the shadow gives the old value, the lost write or the reset value
-    cfg_write(5, FLOOR_TOP);
-    start_segment("top");
-    push_lines(1, 1);
-    wait_sent();
+    // Held across an image start, the shadow gives the old value, the lost write or the reset value. Threshold 0
+    // and FLOOR 0 flag nearly every pixel, FLOOR_TOP none and the reset values the pixels above 1.5 times the
+    // reference.
+    cfg_write(3, 8'h00);
+    cfg_write(5, 0);
+    push_reference_line();
     start_segment("register reset across an image start");
     fork
       begin
-        cfg_present(1, 5, FLOOR_HIGH);
+        cfg_present(1, 5, FLOOR_TOP);
         cfg_complete(0, edges, ignored);
       end
       begin
@@ -931,12 +944,22 @@ module floor_cases_tb;
     wait_reset_window();
   endtask
 
+  // A line whose largest sample score is well above the background
+  task automatic push_reference_line();
+    wait_sent();
+    start_segment("reference line");
+    reference_sample = 1;
+    push_lines(1, 1);
+    reference_sample = 0;
+    wait_sent();
+  endtask
+
   // A FLOOR write while the core is held in reset is acknowledged at once and applies after it
   task automatic run_core_reset_write();
     int edges;
     logic [31:0] ignored;
-    if (registers.threshold != 8'h18)
-      cfg_write(3, 8'h18);
+    if (registers.threshold != THRESHOLD_SCENE)
+      cfg_write(3, THRESHOLD_SCENE);
     if (registers.floor_value != 0)
       cfg_write(5, 0);
     core_reset_assert();

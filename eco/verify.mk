@@ -5,11 +5,31 @@ ECO_DESIGN := eco/design.json
 ECO_BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('$(ECO_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
 ECO_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(ECO_DESIGN)'))['bench']['plusargs']))")
 
-.PHONY: eco-bench eco-bench-four-state eco-model-test eco-mutants eco-coverage floor-cases floor-cases-fault
+.PHONY: eco-bench eco-bench-fault eco-bench-four-state eco-model-test eco-mutants eco-coverage floor-cases floor-cases-fault
 
 # Sign-off's lock, design and bench checks with the patched bench
 eco-bench: eco-sources
 	$(PIN) signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
+
+# Show that the patched bench's config run fails on release 2.0's RTL, where address 5 reads 0
+ECO_BENCH_FAULT_DIR := $(ECO_DIR)/bench-fault
+ECO_BENCH_FAULT := $(ECO_BENCH_FAULT_DIR)/obj/bench
+
+$(ECO_BENCH_FAULT): $(ECO_SRC)/patched $(RTL_FILES)
+	@mkdir -p $(@D)
+	@echo "eco bench fault: building the patched bench on release 2.0's RTL"
+	@$(PIN) verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
+	    --top-module colonsay_had_tb --Mdir $(@D) -o bench $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) \
+	    $(ECO_SRC)/model/had_model_pkg.sv $(ECO_SRC)/tb/had_bench_pkg.sv $(ECO_SRC)/tb/colonsay_had_tb.sv \
+	    > $(ECO_BENCH_FAULT_DIR)/build.log 2>&1 || { tail -20 $(ECO_BENCH_FAULT_DIR)/build.log; exit 1; }
+
+eco-bench-fault: $(ECO_BENCH_FAULT)
+	@log=$(ECO_BENCH_FAULT_DIR)/config.log; \
+	    $(PIN) timeout 60 $(ECO_BENCH_FAULT) +test=config > $$log 2>&1; status=$$?; \
+	    grep "ERROR" $$log | head -2; \
+	    if grep -q "ERROR register 5 read 0x00000000, expected 0x7fffffff" $$log && grep -q "^BENCH FAIL" $$log; then \
+	        echo "eco bench fault: address 5 of release 2.0 seen to fail the config run"; \
+	    else echo "eco bench fault: address 5 of release 2.0 NOT caught (exit $$status)"; exit 1; fi
 
 # The patched bench's runs in the four-state simulator
 eco-bench-four-state: eco-sources
