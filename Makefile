@@ -13,7 +13,7 @@ include eco/eco.mk
 .PHONY: help ci bench-signoff mutants coverage
 
 help:
-	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream cases, flow to placement, equivalence, early sign-off)"
+	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream cases, the ECO's bench and floor cases, flow to placement, equivalence, early sign-off)"
 	@echo "make bench-signoff  sign-off's design and bench checks on the RTL"
 	@echo "make model-test  the reference model's own tests"
 	@echo "make gds views   the layout from synthesis to GDS, and the hand-off views"
@@ -31,4 +31,5 @@ coverage:
 	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff-coverage
 
 # Everything CI runs, in order
-ci: tools-present bench-signoff bench-four-state mutants coverage model-test stream-cases stream-cases-fault flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault
+ci: tools-present bench-signoff bench-four-state mutants coverage model-test stream-cases stream-cases-fault \
+    eco-bench floor-cases floor-cases-fault flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault
