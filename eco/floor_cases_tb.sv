@@ -12,7 +12,6 @@ module floor_cases_tb;
   localparam int MAX_ERRORS = 10;
   localparam int MAX_CANDIDATES = 8;
   localparam longint WATCHDOG_CYCLES = 3_000_000;
-  localparam real CFG_PERIOD = 20.0;
 
   // Reset values count as transferred 64 clk_cfg cycles after a register reset ends
   localparam int RESET_WINDOW = 64;
