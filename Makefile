@@ -17,7 +17,8 @@ help:
 	@echo "make bench-signoff  sign-off's design and bench checks on the RTL"
 	@echo "make model-test  the reference model's own tests"
 	@echo "make gds views   the layout from synthesis to GDS, and the hand-off views"
-	@echo "make signoff     the whole sign-off on the layout, then make own-checks"
+	@echo "make signoff     the whole sign-off of release 2.0.1's ECO layout and of release 2.0's, each with the own checks"
+	@echo "make eco-signoff release 2.0.1 alone: the ECO on release 2.0's routed database, its sign-off and own checks"
 	@echo "make own-checks  scan shift and four-state simulations of the routed netlist"
 
 # Sign-off's function checks on the RTL
@@ -29,6 +30,9 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff-coverage
+
+# Sign off release 2.0.1's ECO layout first, then release 2.0's layout that it starts from
+signoff: eco-signoff
 
 # Everything CI runs, in order
 ci: tools-present bench-signoff bench-four-state mutants coverage model-test stream-cases stream-cases-fault \

@@ -504,10 +504,8 @@ proc new_clock_cell {master group} {
 }
 
 # Connect the clock pins: on a gated tree at its flops' depth, or where it is full, through copies of its gate
-# that drive their flops directly, as synthesis built them; on a port's tree at the depth of the flops or gates
-# that it clocks already. The copies hang three levels above the gate, about 0.45 ns early, since the floor
-# compare from the new registers into the flag ripples through 31 bits and met its 0.15 ns margin only so.
-set gate_lead 3
+# at the gate's own depth, each with a buffer for its flops; on a port's tree at the depth of the flops or
+# gates that it clocks already
 
 # A clock pin joins an old net only within 150 um of its driver, to keep the clock slew under 150 ps
 set clock_reach [expr {150 * $dbu}]
@@ -538,7 +536,7 @@ dict for {root iterms} [expr {[info exists clock_sinks] ? $clock_sinks : {}}] {
         set copy [new_clock_cell sg13g2_slgcp_1 $group]
         join_net [$copy findITerm GATE] [[$gate findITerm GATE] getNet]
         lappend test_mode_gates [$copy findITerm SCE]
-        dict lappend gate_clocks [list $port [expr {[clock_depth [[$gate findITerm CLK] getNet]] - $gate_lead}]] [$copy findITerm CLK]
+        dict lappend gate_clocks [list $port [clock_depth [[$gate findITerm CLK] getNet]]] [$copy findITerm CLK]
     }
 }
 dict for {key iterms} [expr {[info exists port_sinks] ? $port_sinks : {}}] {
