@@ -171,14 +171,13 @@ except = [
     "_061971_", "_062184_", "_062187_", "_062343_", "_062344_", "_062346_", "_062347_", "_062348_",
     "_062349_", "_062350_", "_062351_", "_062353_", "_062354_", "_062355_", "_062356_", "_062357_",
     "_062358_", "_062359_", "_062360_", "_062361_", "_062362_", "_062363_", "_062364_", "_062365_",
-    "_062366_", "_062367_", "_062368_", "_062369_", "_062370_", "_062657_", "_062658_", "_066600_",
-    "_073051_", "_073192_", "_085288_", "_085289_", "_096765_", "_113087_", "hold15467", "hold16275",
-    "hold16788", "rebuffer586", "remap15178", "remap15179",
+    "_062366_", "_062367_", "_062368_", "_062369_", "_062370_", "_062657_", "_062658_", "_073051_",
+    "_073192_", "_085288_", "_085289_", "hold15467", "hold16275", "hold16788", "rebuffer586",
     "u_config.floor_value*", "u_config.hold_floor*", "u_config.shadow_floor*", "u_intake.active_floor*",
     "u_intake.pix_floor*", "u_frame_control.frame_floor*", "u_score.flag_floor*",
     "eco_clockgate*", "eco_clock_gate_*", "eco_clock_buffer_*",
 ]
-reason = "the cells that the changed registers and the new scan links leave driving nothing are removed (logic of the old read, acknowledge and flag decoding, and the hold buffers of the moved scan links); the floor's 217 registers join the clock trees, the synthesized clock gates of FLOOR and its copies are added with copies of full gates that drive their flops directly, and clock buffers hang new sinks at the depth of the old ones"
+reason = "removed: the cells that the changed registers and the new scan links leave driving nothing (the old read and acknowledge decoding of the register port, and the hold buffers of the scan links that moved); added to the clock trees: the 217 registers of FLOOR and its copies, the synthesized gates of FLOOR, copies of full gates at the gate's own depth, and the clock buffers behind each new gate and under new sinks"
 
 # Outline of release 2.0's layout, which the ECO keeps
 [[goal]]
