@@ -395,10 +395,10 @@ test                                 what it does
 ``make eco-bench-four-state``        runs the same ten runs in four states
 ``make floor-cases``                 drives ``FLOOR`` in scenes where the floor decides flags
                                      and checks every score and flag against the patched
-                                     model, in the phases ``write_during_image``,
-                                     ``write_during_core_reset``, ``cfg_reset_during_write``,
-                                     ``core_reset_mid_line``, ``floor_meets_threshold``,
-                                     ``largest_floor`` and ``floor_zero``
+                                     model, in the phases ``zero``, ``image_write``,
+                                     ``meeting``, ``largest``, ``equal`` (a floor equal to a
+                                     score), ``cfg_reset``, ``core_reset_write`` and
+                                     ``core_reset_line``
 ``make floor-cases-fault``           removes the floor compare from a copy of the patched RTL
                                      and expects ``make floor-cases`` to fail on it
 ``make signoff``                     rebuilds release 2.0 and the ECO and signs off both. For
@@ -409,6 +409,8 @@ test                                 what it does
                                      the ECO layout's netlist
 ``make eco-check-floorplan``         runs the floorplan check, with its scan enable test, on
                                      the ECO layout
+``make eco-check-chains``            traces every chain of the ECO's routed database and holds
+                                     it to the stitching report, with a fault case
 ===================================  ==========================================================
 
 .. list-table::
@@ -459,10 +461,13 @@ test                                 what it does
      - The ECO ties each new gate's scan enable to ``test_mode``, buffers
        each new gated net to the fanout limit, and lists the gates and
        buffers under the clock tree's ``except``.
-     - ``make eco-own-checks`` (scan shift through every chain) and
-       ``make eco-check-floorplan`` (scan enable test) on the ECO layout.
-       The fanout of the new gated nets has no test of its own yet, since
-       ``make clock-report`` reads the layout of release 2.0 only.
+     - ``make eco-own-checks`` (scan shift through every chain),
+       ``make eco-check-floorplan`` (scan enable test, and the test that
+       every clock gate's scan enable comes from ``test_mode``) and
+       ``make eco-check-chains`` on the ECO layout. The edit stage stops on
+       a new gate of more than eight sinks, and sign-off's ``electrical``
+       and ``clocks`` checks hold every net to the fanout limit and every
+       clock pin to the slew limit.
    * - E4
      - The Liberty views of release 2.0 have no timing arc on
        ``cfg_wdata[30:11]``, which release 2.0 never reads. Building the
@@ -481,7 +486,7 @@ test                                 what it does
      - ``16 * score > M * reference_R`` already needs a score of at least 1
        for every ``M``, 0 included, so ``score > 0`` changes no flag, and
        every flag is that of release 2.0.
-     - ``make floor-cases`` phase ``floor_zero``; ``make eco-bench``, whose
+     - ``make floor-cases`` phase ``zero``; ``make eco-bench``, whose
        flag check runs through the patched model
    * - F2
      - The largest ``FLOOR``, 0x7FFFFFFF, also written as 0xFFFFFFFF.
@@ -489,7 +494,7 @@ test                                 what it does
      - Bit 31 is ignored and reads 0. A score is at most
        ``128 * 4095^2 = 2,146,435,200``, below ``2^31 - 1``, and the compare
        is exact over 31 bits, so no pixel is flagged and nothing saturates.
-     - ``make floor-cases`` phase ``largest_floor``; ``make eco-bench`` run
+     - ``make floor-cases`` phase ``largest``; ``make eco-bench`` run
        ``config`` (0xFFFFFFFF to address 5 reads back 0x7FFFFFFF)
    * - F3
      - A ``FLOOR`` write during an image, then a ``s_pix_tuser`` beat.
@@ -499,7 +504,7 @@ test                                 what it does
        pixel carries the floor of its image through the intake, frame
        control and the score unit. The running image keeps the old floor up
        to its last pixel, and the new image uses the new one from its first.
-     - ``make floor-cases`` phase ``write_during_image``
+     - ``make floor-cases`` phase ``image_write``
    * - F4
      - A ``s_pix_tuser`` beat accepted before a ``FLOOR`` write's
        acknowledge.
@@ -519,7 +524,7 @@ test                                 what it does
        sees the core in reset with the crossing idle. The core fetches every
        register, ``FLOOR`` included, after its reset and before its first
        beat.
-     - ``make floor-cases`` phase ``write_during_core_reset``
+     - ``make floor-cases`` phase ``core_reset_write``
    * - F6
      - ``rst_cfg_n`` during a ``FLOOR`` write.
      - none
@@ -528,7 +533,7 @@ test                                 what it does
        other values, the floor's has no reset, so a reset during a transfer
        cannot change what the core samples. A write that the core took before the
        reset stays in the shadow until the 0 arrives.
-     - ``make floor-cases`` phase ``cfg_reset_during_write``
+     - ``make floor-cases`` phase ``cfg_reset``
    * - F7
      - ``rst_core_n`` in mid-line with ``FLOOR`` set.
      - none
@@ -536,7 +541,7 @@ test                                 what it does
        and the register keeps its value, which the core fetches after the
        reset before its first beat. No pixel is flagged before line 5 after
        a core reset, so the copies' reset value decides no flag.
-     - ``make floor-cases`` phase ``core_reset_mid_line``
+     - ``make floor-cases`` phase ``core_reset_line``
    * - F8
      - A ``FLOOR`` write meeting a ``THRESHOLD`` write, in either order, with
        ``s_pix_tuser`` beats between them.
@@ -545,7 +550,7 @@ test                                 what it does
        only after the first one's transfer has ended. Every transfer carries
        all four registers from one load of the holding register, so no image
        uses the second write without the first.
-     - ``make floor-cases`` phase ``floor_meets_threshold``
+     - ``make floor-cases`` phase ``meeting``
    * - F9
      - Frames back to back across an image start that brings a new floor,
        with the old image's last pixel still in the score unit when the new
@@ -555,7 +560,7 @@ test                                 what it does
        it at the score step of the frame's rank, as it reads the rank, before
        the next frame start at cycle 160 at the earliest. Each pixel is
        compared with its own image's floor.
-     - ``make floor-cases`` phase ``write_during_image``; ``make eco-bench``
+     - ``make floor-cases`` phase ``image_write``; ``make eco-bench``
        run ``workload`` at full rate
    * - F10
      - Scores, 160 cycles a pixel and the latency of 167 cycles with the
@@ -586,4 +591,5 @@ test                                 what it does
        the new clock gates are open (E3), and the new flip-flops are scan
        flops on a chain.
      - ``make eco-bench-four-state``; ``make eco-own-checks`` (scan shift
-       through every chain)
+       through every chain and four states on the ECO's routed netlist);
+       ``make eco-check-chains``
