@@ -23,3 +23,5 @@ U release 2.0 from a clean checkout,make signoff (release bars),0.391,0.000,0.07
 V extra-rule DRC on the release 2.0 layout,signoff drc with the extra rules,,,,,0,2445980,11_release_2_0.rst
 W first release 2.0.1 ECO layout,signoff,-0.232,-0.232,0.031,0,0,2469744,12_release_2_0_1.rst
 X release 2.0.1 ECO layout with the gated flag,signoff,0.321,0.000,0.105,0,0,2467544,12_release_2_0_1.rst
+Y release 2.0.1 from a clean checkout,make signoff (release bars; 2.0.1 then 2.0),0.321,0.000,0.105,0,0,2467544,12_release_2_0_1.rst
+Z extra-rule DRC on the release 2.0.1 layout,signoff drc with the extra rules,,,,,0,2467544,12_release_2_0_1.rst
