@@ -36,7 +36,7 @@ set rows [list \
     [list "total area (um2)" [format %.0f [expr {$logic_area + $macro_area}]]]]
 set out [open $table w]
 puts $out "Synthesis\n=========\n"
-puts $out "Synthesis at the slow corner (1.08 V, 125 C), before scan insertion, for clk_core at 7.142 ns.\n"
+puts $out "Synthesis at the slow corner (1.08 V, 125 C), before scan insertion, for clk_core at $::env(HAD_GRADE) MHz.\n"
 set rule "==============================  =========="
 puts $out $rule
 puts $out [format "%-30s  %10s" figure value]

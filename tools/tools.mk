@@ -8,11 +8,15 @@ FLOW_DIR ?= build/flow
 PIN := taskset -c $(CPUS)
 export PDK_ROOT FLOW_HOME THREADS FLOW_DIR
 
+# The grade that synthesis and the layout are closed at, which sets the functional SDC's clk_core period
+FLOW_GRADE ?= 160
+GRADE_ENV := HAD_GRADE=$(FLOW_GRADE)
+
 # Synthesis, place and route, equivalence and pictures
-SYNTHESIS := $(PIN) gatesyn
-PNR := $(PIN) laypnr -exit
+SYNTHESIS := $(GRADE_ENV) $(PIN) gatesyn
+PNR := $(GRADE_ENV) $(PIN) laypnr -exit
 EQUIVALENCE := $(PIN) eqcheck
-VIEWER := QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit
+VIEWER := QT_QPA_PLATFORM=offscreen $(GRADE_ENV) $(PIN) openroad -no_init -exit
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_NETLIST := $(FLOW_DIR)/synth/synth.v
@@ -31,7 +35,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) design.json tools/synth.tcl $(FUNC_SDC)
 	@SYNTH_DIR=$(@D) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	    $(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^worst slack" $(@D)/synth.log
-	@tclsh tools/synth_table.tcl $(@D)/cells.rpt $(@D)/synthesis.rst
+	@$(GRADE_ENV) tclsh tools/synth_table.tcl $(@D)/cells.rpt $(@D)/synthesis.rst
 
 # Record the synthesis figures in runs/
 synth-record: $(SYNTH_NETLIST)
@@ -255,6 +259,56 @@ stream-cases-fault: $(STREAM_BENCH) $(STREAM_FAULT_BENCH)
 	        && grep -q "^stream cases: FAIL" $$log; then \
 	        echo "stream cases fault: corrupted expected score seen to fail"; \
 	    else echo "stream cases fault: corrupted expected score NOT caught (exit $$status)"; exit 1; fi
+
+# Directed threshold floor cases, on the RTL with its assertions, in build/floor-cases
+FLOOR_DIR := $(BUILD)/floor-cases
+FLOOR_FAULT_DIR := $(FLOOR_DIR)/fault
+FLOOR_BENCH := $(FLOOR_DIR)/obj/floor_cases
+FLOOR_FAULT_BENCH := $(FLOOR_FAULT_DIR)/obj/floor_cases
+FLOOR_FAULT_PATCH := tests/cases/floor_cases_fault.patch
+FLOOR_TEST := model/had_model_pkg.sv tb/had_bench_pkg.sv tests/floor_cases/floor_cases_tb.sv
+FLOOR_VERILATOR = $(PIN) verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps -DFUNCTIONAL --top-module floor_cases_tb -o floor_cases
+FLOOR_RUN = $(PIN) timeout 300
+FLOOR_FAULT_PHASES := image_write meeting largest equal cfg_reset core_reset_write core_reset_line
+
+.PHONY: floor-cases floor-cases-fault
+
+# Build the test on the RTL
+$(FLOOR_BENCH): $(RTL_FILES) design.json $(FLOOR_TEST)
+	@mkdir -p $(@D)
+	@echo "floor cases: building the RTL in Verilator"
+	@$(FLOOR_VERILATOR) --Mdir $(@D) $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(FLOOR_TEST) \
+	    > $(FLOOR_DIR)/build.log 2>&1 || { tail -20 $(FLOOR_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(FLOOR_DIR)/build.log
+
+# Build it on a copy of the RTL without the floor compare
+$(FLOOR_FAULT_BENCH): $(RTL_FILES) design.json $(FLOOR_TEST) $(FLOOR_FAULT_PATCH)
+	@rm -rf $(FLOOR_FAULT_DIR) && mkdir -p $(@D)
+	@cp -r rtl $(FLOOR_FAULT_DIR)/rtl
+	@patch -s -d $(FLOOR_FAULT_DIR) -p1 < $(FLOOR_FAULT_PATCH)
+	@echo "floor cases: building a copy of the RTL with $(FLOOR_FAULT_PATCH)"
+	@$(FLOOR_VERILATOR) --Mdir $(@D) $(addprefix $(FLOOR_FAULT_DIR)/,$(RTL_FILES)) $(SRAM_MODELS) $(CELL_MODELS) \
+	    $(FLOOR_TEST) > $(FLOOR_FAULT_DIR)/build.log 2>&1 || { tail -20 $(FLOOR_FAULT_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(FLOOR_FAULT_DIR)/build.log
+
+# Run every phase against the model
+floor-cases: $(FLOOR_BENCH)
+	@set -o pipefail; $(FLOOR_RUN) $(FLOOR_BENCH) 2>&1 | tee $(FLOOR_DIR)/run.log | grep -v "^- "; status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q "^floor cases: PASS" $(FLOOR_DIR)/run.log; then \
+	        echo "floor cases: FAIL (exit $$status)"; exit 1; fi
+
+# Show that every phase with a floor above 0 fails on a flag that the floor should have suppressed
+floor-cases-fault: $(FLOOR_FAULT_BENCH)
+	@for phase in $(FLOOR_FAULT_PHASES); do \
+	    log=$(FLOOR_FAULT_DIR)/$$phase.log; \
+	    $(FLOOR_RUN) $(FLOOR_FAULT_BENCH) +phases=$$phase > $$log 2>&1; status=$$?; \
+	    grep -E "ERROR" $$log | head -1; \
+	    if [ $$status -ne 0 ] && grep -q "ERROR score beat [0-9]*: expected score [0-9]* flag 0 .*, got score [0-9]* flag 1" $$log \
+	        && grep -q "^floor cases: FAIL" $$log; then \
+	        echo "floor cases fault: $$phase seen to fail on a flag above the floor"; \
+	    else echo "floor cases fault: $$phase NOT caught (exit $$status)"; exit 1; fi; \
+	done
 
 # The testbench's runs in the four-state simulator, as sign-off runs them in Verilator
 BENCH_FOUR_STATE_DIR := build/bench-four-state
