@@ -8,17 +8,15 @@ CONFIG := signoff/colonsay_had.toml
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
-include eco/eco.mk
 
 .PHONY: help ci bench-signoff mutants coverage
 
 help:
-	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream cases, the ECO's bench and floor cases, flow to placement, equivalence, early sign-off)"
+	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream and floor cases, flow to placement, equivalence, early sign-off)"
 	@echo "make bench-signoff  sign-off's design and bench checks on the RTL"
 	@echo "make model-test  the reference model's own tests"
 	@echo "make gds views   the layout from synthesis to GDS, and the hand-off views"
-	@echo "make signoff     the whole sign-off of release 2.0.1's ECO layout and of release 2.0's, each with the own checks"
-	@echo "make eco-signoff release 2.0.1 alone: the ECO on release 2.0's routed database, its sign-off and own checks"
+	@echo "make signoff     the whole sign-off of the layout at both grades (160 MHz and the requirements' 140 MHz), then the own checks"
 	@echo "make own-checks  scan shift and four-state simulations of the routed netlist"
 
 # Sign-off's function checks on the RTL
@@ -31,9 +29,6 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage --out $(BUILD)/signoff-coverage
 
-# Sign off release 2.0.1's ECO layout first, then release 2.0's layout that it starts from
-signoff: eco-signoff
-
 # Everything CI runs, in order
 ci: tools-present bench-signoff bench-four-state mutants coverage model-test stream-cases stream-cases-fault \
-    eco-bench floor-cases floor-cases-fault flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault
+    floor-cases floor-cases-fault flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault

@@ -38,6 +38,7 @@ module colonsay_had
   logic [10:0] shadow_line_length;
   logic [3:0]  shadow_rank;
   logic [7:0]  shadow_threshold;
+  logic [30:0] shadow_floor;
   logic [3:0]  status_event;
 
   // Beat distribution
@@ -59,6 +60,7 @@ module colonsay_had
   logic [5:0]  pix_samples;
   logic [3:0]  pix_rank;
   logic [7:0]  pix_threshold;
+  logic [30:0] pix_floor;
 
   // Frame
   logic             core_ready;
@@ -69,6 +71,7 @@ module colonsay_had
   logic             frame_start;
   logic [3:0]       frame_rank;
   logic [7:0]       frame_threshold;
+  logic [30:0]      frame_floor;
   logic             frame_sample;
   logic             frame_line_start;
   logic             frame_prev_complete;
@@ -156,6 +159,7 @@ module colonsay_had
     .shadow_line_length(shadow_line_length),
     .shadow_rank(shadow_rank),
     .shadow_threshold(shadow_threshold),
+    .shadow_floor(shadow_floor),
     .status_event(status_event)
   );
 
@@ -172,6 +176,7 @@ module colonsay_had
     .shadow_line_length(shadow_line_length),
     .shadow_rank(shadow_rank),
     .shadow_threshold(shadow_threshold),
+    .shadow_floor(shadow_floor),
     .core_ready(core_ready),
     .score_room(score_room),
     .beat_valid(beat_valid),
@@ -190,6 +195,7 @@ module colonsay_had
     .pix_samples(pix_samples),
     .pix_rank(pix_rank),
     .pix_threshold(pix_threshold),
+    .pix_floor(pix_floor),
     .status_event(status_event)
   );
 
@@ -208,6 +214,7 @@ module colonsay_had
     .pix_samples(pix_samples),
     .pix_rank(pix_rank),
     .pix_threshold(pix_threshold),
+    .pix_floor(pix_floor),
     .step_complete(step_complete),
     .lane_init_done(lane_init_done),
     .core_ready(core_ready),
@@ -217,6 +224,7 @@ module colonsay_had
     .frame_start(frame_start),
     .frame_rank(frame_rank),
     .frame_threshold(frame_threshold),
+    .frame_floor(frame_floor),
     .frame_sample(frame_sample),
     .frame_line_start(frame_line_start),
     .frame_prev_complete(frame_prev_complete),
@@ -339,6 +347,7 @@ module colonsay_had
     .frame_start(frame_start),
     .frame_rank(frame_rank),
     .frame_threshold(frame_threshold),
+    .frame_floor(frame_floor),
     .frame_sample(frame_sample),
     .frame_line_start(frame_line_start),
     .frame_prev_complete(frame_prev_complete),

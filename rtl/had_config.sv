@@ -17,6 +17,7 @@ module had_config
   output logic [10:0] shadow_line_length,
   output logic [3:0]  shadow_rank,
   output logic [7:0]  shadow_threshold,
+  output logic [30:0] shadow_floor,
   input  logic [3:0]  status_event
 );
 
@@ -25,6 +26,7 @@ module had_config
   localparam logic [3:0] ADDRESS_RANK = 4'd2;
   localparam logic [3:0] ADDRESS_THRESHOLD = 4'd3;
   localparam logic [3:0] ADDRESS_STATUS = 4'd4;
+  localparam logic [3:0] ADDRESS_FLOOR = 4'd5;
   localparam logic [10:0] LINE_LENGTH_MIN = 11'd256;
   localparam logic [10:0] LINE_LENGTH_MAX = 11'd1024;
   localparam logic [3:0] RANK_MAX = 4'd8;
@@ -36,6 +38,7 @@ module had_config
   logic [3:0]  rank;
   logic [7:0]  threshold;
   logic [4:0]  status;
+  logic [30:0] floor_value;
 
   // Register port
   logic        request;
@@ -62,6 +65,7 @@ module had_config
   logic [1:0]  release_count;
   logic        dirty;
   logic [22:0] hold;
+  logic [30:0] hold_floor;
   logic        ack_sync;
   logic        valid_sync;
   logic        up_sync;
@@ -91,7 +95,8 @@ module had_config
   // Decode the request
   assign request = cfg_req & ~cfg_ack & ~write_wait;
   assign write_request = request & cfg_we;
-  assign shadow_address = (cfg_addr == ADDRESS_LINE_LENGTH) | (cfg_addr == ADDRESS_RANK) | (cfg_addr == ADDRESS_THRESHOLD);
+  assign shadow_address = (cfg_addr == ADDRESS_LINE_LENGTH) | (cfg_addr == ADDRESS_RANK) | (cfg_addr == ADDRESS_THRESHOLD)
+                          | (cfg_addr == ADDRESS_FLOOR);
   assign length_in_range = (cfg_wdata[10:0] >= LINE_LENGTH_MIN) & (cfg_wdata[10:0] <= LINE_LENGTH_MAX);
   assign rank_in_range = (cfg_wdata[3:0] != 4'd0) & (cfg_wdata[3:0] <= RANK_MAX);
   assign value_in_range = (cfg_addr == ADDRESS_LINE_LENGTH) ? length_in_range : ((cfg_addr == ADDRESS_RANK) ? rank_in_range : 1'b1);
@@ -117,6 +122,7 @@ module had_config
       ADDRESS_RANK: read_value = {28'd0, rank};
       ADDRESS_THRESHOLD: read_value = {24'd0, threshold};
       ADDRESS_STATUS: read_value = {27'd0, status};
+      ADDRESS_FLOOR: read_value = {1'b0, floor_value};
       default: read_value = '0;
     endcase
   end
@@ -143,6 +149,7 @@ module had_config
       line_length <= RESET_LINE_LENGTH;
       rank <= RESET_RANK;
       threshold <= RESET_THRESHOLD;
+      floor_value <= '0;
     end else if (apply) begin
       if (cfg_addr == ADDRESS_LINE_LENGTH)
         line_length <= cfg_wdata[10:0];
@@ -150,6 +157,8 @@ module had_config
         rank <= cfg_wdata[3:0];
       if (cfg_addr == ADDRESS_THRESHOLD)
         threshold <= cfg_wdata[7:0];
+      if (cfg_addr == ADDRESS_FLOOR)
+        floor_value <= cfg_wdata[30:0];
     end
   end
 
@@ -224,8 +233,10 @@ module had_config
   // The holding register has no reset, so that a cfg reset in mid-transfer
   // cannot change the value the core may be sampling.
   always_ff @(posedge clk_cfg) begin
-    if (start)
+    if (start) begin
       hold <= {line_length, rank, threshold};
+      hold_floor <= floor_value;
+    end
   end
 
   // Let the synchronizers fill before status edges count
@@ -292,11 +303,13 @@ module had_config
       shadow_line_length <= RESET_LINE_LENGTH;
       shadow_rank <= RESET_RANK;
       shadow_threshold <= RESET_THRESHOLD;
+      shadow_floor <= '0;
     end else if (take & armed) begin
       shadow_valid <= 1'b1;
       shadow_line_length <= hold[22:12];
       shadow_rank <= hold[11:8];
       shadow_threshold <= hold[7:0];
+      shadow_floor <= hold_floor;
     end
   end
 
@@ -330,7 +343,7 @@ module had_config
   // Check the handshake rules
   hold_stable_while_requested: assert property (
     @(posedge clk_cfg) disable iff (!cfg_rst_n)
-    $past(send_req) |-> $stable(hold)
+    $past(send_req) |-> $stable({hold, hold_floor})
   );
 
   start_after_low_ack: assert property (
@@ -355,7 +368,7 @@ module had_config
 
   shadow_changes_on_take: assert property (
     @(posedge clk_core) disable iff (!core_rst_n)
-    !$stable({shadow_line_length, shadow_rank, shadow_threshold}) |-> $past(take && armed)
+    !$stable({shadow_line_length, shadow_rank, shadow_threshold, shadow_floor}) |-> $past(take && armed)
   );
 
   shadow_in_range: assert property (

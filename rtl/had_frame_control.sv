@@ -16,6 +16,7 @@ module had_frame_control
   input  logic [5:0]       pix_samples,
   input  logic [3:0]       pix_rank,
   input  logic [7:0]       pix_threshold,
+  input  logic [30:0]      pix_floor,
   input  logic             step_complete,
   input  logic [LANES-1:0] lane_init_done,
   output logic             core_ready,
@@ -25,6 +26,7 @@ module had_frame_control
   output logic             frame_start,
   output logic [3:0]       frame_rank,
   output logic [7:0]       frame_threshold,
+  output logic [30:0]      frame_floor,
   output logic             frame_sample,
   output logic             frame_line_start,
   output logic             frame_prev_complete,
@@ -67,6 +69,7 @@ module had_frame_control
     if (!rst_n) begin
       frame_rank <= '0;
       frame_threshold <= '0;
+      frame_floor <= '0;
       frame_sample <= 1'b0;
       frame_line_start <= 1'b0;
       frame_prev_complete <= 1'b0;
@@ -79,6 +82,7 @@ module had_frame_control
     end else if (pix_done) begin
       frame_rank <= pix_rank;
       frame_threshold <= pix_threshold;
+      frame_floor <= pix_floor;
       frame_sample <= pix_sample;
       frame_line_start <= pix_line_start;
       frame_prev_complete <= pix_prev_complete;

@@ -14,6 +14,7 @@ module had_intake
   input  logic [10:0] shadow_line_length,
   input  logic [3:0]  shadow_rank,
   input  logic [7:0]  shadow_threshold,
+  input  logic [30:0] shadow_floor,
   input  logic        core_ready,
   input  logic        score_room,
   output logic        beat_valid,
@@ -32,6 +33,7 @@ module had_intake
   output logic [5:0]  pix_samples,
   output logic [3:0]  pix_rank,
   output logic [7:0]  pix_threshold,
+  output logic [30:0] pix_floor,
   output logic [3:0]  status_event
 );
 
@@ -75,6 +77,7 @@ module had_intake
   logic [5:0] active_samples;
   logic [3:0] active_rank;
   logic [7:0] active_threshold;
+  logic [30:0] active_floor;
 
   // Events
   logic tlast_early;
@@ -172,11 +175,13 @@ module had_intake
       active_samples <= RESET_LINE_LENGTH[10:5];
       active_rank <= RESET_RANK;
       active_threshold <= RESET_THRESHOLD;
+      active_floor <= '0;
     end else if (new_image) begin
       active_last_index <= 10'(shadow_line_length - 11'd1);
       active_samples <= shadow_line_length[10:5];
       active_rank <= shadow_rank;
       active_threshold <= shadow_threshold;
+      active_floor <= shadow_floor;
     end
   end
 
@@ -213,6 +218,7 @@ module had_intake
       pix_samples <= '0;
       pix_rank <= '0;
       pix_threshold <= '0;
+      pix_floor <= '0;
     end else begin
       pix_done <= pixel_accept;
       if (pixel_accept) begin
@@ -226,6 +232,7 @@ module had_intake
         pix_samples <= active_samples;
         pix_rank <= active_rank;
         pix_threshold <= active_threshold;
+        pix_floor <= active_floor;
       end
     end
   end

@@ -6,6 +6,7 @@ module had_score (
   input  logic                frame_start,
   input  logic [3:0]          frame_rank,
   input  logic [7:0]          frame_threshold,
+  input  logic [30:0]         frame_floor,
   input  logic                frame_sample,
   input  logic                frame_line_start,
   input  logic                frame_prev_complete,
@@ -44,6 +45,7 @@ module had_score (
   // frame attributes
   logic [3:0] rank;
   logic [7:0] threshold;
+  logic [30:0] flag_floor;
   logic       sample;
   logic       line_start;
   logic       prev_complete;
@@ -104,6 +106,7 @@ module had_score (
   logic [SCORE_BITS-1:0] score_now;
   logic [SCORE_BITS-1:0] compared;
   logic                  above;
+  logic                  above_floor;
   logic                  flag_now;
 
   // maxima and reference rings
@@ -124,6 +127,7 @@ module had_score (
     if (!rst_n) begin
       rank <= 4'd0;
       threshold <= 8'd0;
+      flag_floor <= '0;
       sample <= 1'b0;
       line_start <= 1'b0;
       prev_complete <= 1'b0;
@@ -133,6 +137,7 @@ module had_score (
     end else if (frame_start) begin
       rank <= frame_rank;
       threshold <= frame_threshold;
+      flag_floor <= frame_floor;
       sample <= frame_sample;
       line_start <= frame_line_start;
       prev_complete <= frame_prev_complete;
@@ -310,7 +315,8 @@ module had_score (
   // and in bit 31 whether the limit reaches 2^31, out of any score's reach.
   assign compared = step == STEP_SCORE ? score_data[30:0] : maxima_head;
   assign above = score_now > compared;
-  assign flag_now = reference_valid && !exhausted && !score_data[31] && above;
+  assign above_floor = score_now > flag_floor;
+  assign flag_now = reference_valid && !exhausted && !score_data[31] && above && above_floor;
 
   // Send the score of the frame's rank after the last projection
   always_ff @(posedge clk or negedge rst_n) begin

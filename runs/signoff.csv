@@ -15,19 +15,3 @@ colonsay_had,setup_slack_ns,0.391041
 colonsay_had,synth_cells,73482
 colonsay_had,timed_endpoints,118806
 colonsay_had,wire_length_um,5.51095e+06
-colonsay_had_eco,bench_cycles_per_pixel,160
-colonsay_had_eco,bench_latency_cycles,167
-colonsay_had_eco,bench_latency_spread_cycles,0
-colonsay_had_eco,cell_area_um2,1.7221e+06
-colonsay_had_eco,core_area_um2,5.3621e+06
-colonsay_had_eco,die_area_um2,5.46592e+06
-colonsay_had_eco,excepted_endpoints,140
-colonsay_had_eco,exceptions,10
-colonsay_had_eco,hold_slack_ns,0.105009
-colonsay_had_eco,max_delays_ns,7.142
-colonsay_had_eco,period_ns,7.142
-colonsay_had_eco,power_mw,97.5585
-colonsay_had_eco,setup_slack_ns,0.321304
-colonsay_had_eco,synth_cells,74177
-colonsay_had_eco,timed_endpoints,120628
-colonsay_had_eco,wire_length_um,5.69641e+06

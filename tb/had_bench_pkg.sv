@@ -8,6 +8,7 @@ package had_bench_pkg;
     int line_length;
     int rank;
     int threshold;
+    int floor_value;
   } had_settings_t;
 
   typedef struct {
@@ -156,6 +157,7 @@ package had_bench_pkg;
       settings.line_length = 256;
       settings.rank = 8;
       settings.threshold = 8'h18;
+      settings.floor_value = 0;
     endfunction
   endclass
 
