@@ -1,6 +1,22 @@
 # Colonsay-HAD functional mode
 
-set core_period 7.142
+# The grade sets the clk_core period: 160 (6.25 ns), the grade that the layout
+# is closed at, and 140 (7.142 ns), the requirements' limit. Each sign-off
+# configuration names its grade among its mode variables (HAD_GRADE); the
+# flow, synthesis and the views take it from make's FLOW_GRADE. A missing or
+# unknown grade stops the read.
+set grade_periods {160 6.25 140 7.142}
+if {[info exists ::HAD_GRADE]} {
+    set grade $::HAD_GRADE
+} elseif {[info exists ::env(HAD_GRADE)]} {
+    set grade $::env(HAD_GRADE)
+} else {
+    error "colonsay_had_func.sdc: no grade given (HAD_GRADE is one of [dict keys $grade_periods])"
+}
+if {![dict exists $grade_periods $grade]} {
+    error "colonsay_had_func.sdc: unknown grade '$grade' (HAD_GRADE is one of [dict keys $grade_periods])"
+}
+set core_period [dict get $grade_periods $grade]
 set cfg_period 20.0
 
 # Clocks
@@ -63,7 +79,7 @@ set_output_delay {*}$cfg_edge -max 10.0 $cfg_outputs
 set_output_delay {*}$cfg_edge -min 0.0 $cfg_outputs
 
 # Scan ports
-# The tester side has no budget of its own, so each scan port gets 30% of the period.
+# The tester side has no budget of its own, so each scan port gets 30% of the grade's period.
 set scan_budget [expr {0.3 * $core_period}]
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_edge -max $scan_budget $scan_inputs

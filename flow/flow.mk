@@ -4,7 +4,7 @@ FLOW_DIR ?= build/flow
 FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_SETUP := flow/settings.tcl flow/load.tcl constraints/colonsay_had_func.sdc constraints/colonsay_had_shift.sdc \
     constraints/colonsay_had_capture.sdc
-SIGNOFF_CONFIG := signoff/colonsay_had.toml
+SIGNOFF_CONFIG := signoff/colonsay_had_160.toml
 PLACED := $(FLOW_DIR)/6_placed.odb
 
 .PHONY: floorplan scan-swap grid global-place scan-stitch scan-enable-tree placed cts global-route route eco final gds views \
@@ -153,12 +153,23 @@ final: $(FINAL).def
 gds: $(FINAL).gds
 views: $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib
 
-# Sign-off on the layout, from synthesis to GDS, with the release bars (SIGNOFF_BARS= for a plain run),
-# then the project's own scan and four-state checks, the model check and the wells rules on the whole GDS
+# Sign-off of the layout at both grades, from synthesis to GDS, with the release bars (SIGNOFF_BARS= for a plain run):
+# the two configurations run side by side, each with THREADS threads and its log in build/signoff-logs, then the
+# project's own scan and four-state checks, the model check and the wells rules on the whole GDS
 SIGNOFF_BARS ?= --release
+SIGNOFF_CONFIGS := signoff/colonsay_had_160.toml signoff/colonsay_had.toml
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 signoff: $(FINAL).gds views
-	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BARS); status=$$?; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; pids=""; \
+	    for config in $(SIGNOFF_CONFIGS); do \
+	        signoff run $$config -j $(THREADS) $(SIGNOFF_BARS) > $(SIGNOFF_LOGS)/$$(basename $$config .toml).log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	    for config in $(SIGNOFF_CONFIGS); do \
+	        echo "== signoff run $$config $(SIGNOFF_BARS)"; cat $(SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
+	    done; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
 	    $(MAKE) --no-print-directory model-check || status=1; \
 	    $(MAKE) --no-print-directory wells || status=1; \

@@ -1,6 +1,7 @@
-# Colonsay-HAD sign-off configuration
+# Colonsay-HAD sign-off configuration: the requirements' limits (clk_core at 140 MHz)
+# on the layout closed at 160 MHz
 
-include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.power.toml", "signoff/decks_$decks.toml"]
+include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.common.toml", "signoff/colonsay_had.power.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 patience = 3
 
@@ -9,14 +10,11 @@ layout = "build/flow/final/colonsay_had"
 # The kit's rule decks: main (every run) or extra (-D decks=extra, the main and the extra rules)
 decks = "main"
 
-[files]
-synth = "build/flow/synth/synth.v"
-def = "$layout.def"
-gds = "$layout.gds"
-
+# The functional SDC takes the clk_core period of the grade named here
 [[mode]]
 name = "func"
 sdc = ["constraints/colonsay_had_func.sdc"]
+vars = { HAD_GRADE = "140" }
 
 [[mode]]
 name = "shift"
@@ -27,146 +25,26 @@ sdc = ["constraints/colonsay_had_shift.sdc"]
 name = "capture"
 sdc = ["constraints/colonsay_had_capture.sdc"]
 
-# The tester's clocks in capture, as in shift
-[[timing.clock]]
-name = "*"
-modes = ["capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.2]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by location in the layout, after synthesis"
-
-# Port budgets of the test modes, as the SDCs give them: 30% of the period
-# for the scan ports, the functional ones as at 140 MHz
-[[timing.port]]
-name = "scan_*"
-modes = ["shift", "capture"]
-input_ns = [0.0, 12.0]
-output_ns = [0.0, 12.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "s_pix_*"
-modes = ["shift", "capture"]
-input_ns = [0.0, 3.2]
-output_ns = [0.0, 3.2]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "m_score_*"
-modes = ["shift", "capture"]
-input_ns = [0.0, 3.2]
-output_ns = [0.0, 3.2]
-driver = "sg13g2_buf_4"
-load_ff = 30
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["shift", "capture"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# Test ports in the functional mode: 30% of the clk_core period
+# Test ports in the functional mode: 30% of the grade's clk_core period
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 2.142]
-output_ns = [0.0, 2.142]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
-input_ns = [0.0, 2.142]
+input_pct = [0.0, 30.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 # Clocks and resets, which carry no data budget, and anything left
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 2.142]
-output_ns = [0.0, 2.142]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Hand-off views of the release, committed under release/, equal to the ones that make views builds
-[[rebuilt]]
-committed = "release/colonsay_had.lef"
-built = "build/flow/views/colonsay_had.lef"
-
-[[rebuilt]]
-committed = "release/colonsay_had_slow.lib"
-built = "build/flow/views/colonsay_had_slow.lib"
-
-[[rebuilt]]
-committed = "release/colonsay_had_fast.lib"
-built = "build/flow/views/colonsay_had_fast.lib"
-
-# Netlist structure
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from clk_core to clk_cfg"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "s_pix_tdata[12]", "s_pix_tdata[13]", "s_pix_tdata[14]", "s_pix_tdata[15]", "s_pix_tdata[28]", "s_pix_tdata[29]", "s_pix_tdata[30]", "s_pix_tdata[31]"]
-reason = "bits above the widest register field and the pixel stream's padding bits above each 12-bit sample carry nothing"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
-modes = ["func"]
-reason = "core reset pin, released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_cfg_n"]
-to = ["u_cfg_reset_sync.first", "u_cfg_reset_sync.second"]
-modes = ["func"]
-reason = "register reset pin, released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config.send_req", "u_config.take_ack", "u_config.shadow_valid", "u_config.core_settle", "u_config.stretch_count"]
-reason = "four-phase request and acknowledge, shadow valid, the core-up flag and the stretched STATUS events, each a level into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config.hold"]
-to = ["u_config.shadow_line_length", "u_config.shadow_rank", "u_config.shadow_threshold"]
-reason = "the holding register is stable while the request is up, and the shadow loads under the synchronized request"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-reason = "scan outputs carry no function in func mode; chain 7 ends in the clk_cfg domain after its lockup latch"
-
-# Registers that synthesis joins with equal ones from reset on
-[[retimed]]
-registers = ["g_lane*.u_lane.frame_first", "g_lane*.u_lane.frame_last"]
-reason = "synthesis joins each lane's first-sample and last-sample flags with equal registers from reset on; the equivalence proof of the placed netlist against the RTL covers them"
-
-
-# Outline of release 2.0's layout at 46% utilization, within the locked die area
-[[goal]]
-figure = "die_width_um"
-max = 2951.04
-
-[[goal]]
-figure = "die_height_um"
-max = 1852.20
