@@ -53,9 +53,11 @@ estimate_parasitics -placement
 # Delay the clk_cfg tree to clk_core's insertion, since the tester drives both clocks in phase during shift
 match_clock_latency
 
-# Report the lead of each SRAM clock over its lane's registers
+# Report the lead of each SRAM clock over its lane's registers, and stop if one leaves the bounds that the Liberty gives
+source $build/sram_lead.tcl
 proc report_leads {} {
-    global srams sram_nets
+    global srams sram_nets sram_lead_least sram_lead_most sram_hold_margin
+    set least [expr {$sram_lead_least + $sram_hold_margin}]
     dict for {inst driver} $srams {
         set registers [lmap iterm [branch_sinks [$driver getNet]] {
             if {[[$iterm getMTerm] getName] eq "A_CLK"} continue
@@ -63,8 +65,12 @@ proc report_leads {} {
         }]
         set sram [late_arrival [$inst findITerm A_CLK]]
         set lanes [mean $registers]
+        set lead [expr {$lanes - $sram}]
         puts [format "cts: %s clock at %.3f ns, lane registers %.3f ns (%d), lead %.3f ns, from %s" \
-            [$inst getName] $sram $lanes [llength $registers] [expr {$lanes - $sram}] [[dict get $sram_nets $inst] getName]]
+            [$inst getName] $sram $lanes [llength $registers] $lead [[dict get $sram_nets $inst] getName]]
+        if {$lead < $least || $lead > $sram_lead_most} {
+            error [format "cts: %s lead %.3f ns outside %.3f to %.3f ns" [$inst getName] $lead $least $sram_lead_most]
+        }
     }
 }
 report_leads

@@ -7,9 +7,9 @@ FLOW_SETUP := flow/settings.tcl flow/load.tcl constraints/colonsay_had_func.sdc 
 SIGNOFF_CONFIG := signoff/colonsay_had_160.toml
 PLACED := $(FLOW_DIR)/6_placed.odb
 
-.PHONY: floorplan scan-swap grid global-place scan-stitch scan-enable-tree placed cts global-route route eco final gds views \
+.PHONY: sram-lead sram-lead-fault floorplan scan-swap grid global-place scan-stitch scan-enable-tree placed cts global-route route eco final gds views \
         clock-report scan-enable-report release-views signoff signoff-timing wells wells-fault model-check model-check-fault power-sources flow-check flow-timing flow-picture flow-picture-routed \
-        flow-congestion flow-ci flow-check-fault check-floorplan check-floorplan-fault early flow-clean
+        flow-congestion flow-groups flow-ci flow-check-fault check-floorplan check-floorplan-fault early flow-clean
 
 # Run one stage script from the previous checkpoint and keep its log
 define run_stage
@@ -46,7 +46,30 @@ $(PLACED): $(FLOW_DIR)/5_scan_enable.odb flow/detail_place.tcl
 	$(call run_stage,detail_place)
 	@grep -E "^Design area|^worst slack|^tns" $(FLOW_LOGS)/detail_place.log
 
-$(FLOW_DIR)/7_cts.odb: $(PLACED) flow/cts.tcl flow/clock_trace.tcl
+# Bounds on the SRAM clock lead at the grade's period, from the SRAM's and the cells' Liberty
+SRAM_LEAD := $(FLOW_DIR)/sram_lead.tcl
+LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+$(SRAM_LEAD): flow/sram_lead.py $(FUNC_SDC)
+	@mkdir -p $(FLOW_DIR)
+	@python3 flow/sram_lead.py --period $$(HAD_GRADE=$(FLOW_GRADE) tclsh <(echo 'proc create_clock {args} {}; proc get_ports {args} {}'; \
+	        sed -n '1,/^set core_period/p' $(FUNC_SDC); echo 'puts $$core_period')) \
+	    --sram-slow $(LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	    --sram-fast $(LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	    --cells-slow $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib --cells-fast $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	    --output $@
+
+# Show that the bounds fail at a period too short for the SRAM's read path and input setup together
+sram-lead-fault: flow/sram_lead.py
+	@python3 flow/sram_lead.py --period 3.0 \
+	    --sram-slow $(LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	    --sram-fast $(LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	    --cells-slow $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib --cells-fast $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	    > $(FLOW_LOGS)/sram_lead_fault.log 2>&1; status=$$?; grep "FAIL" $(FLOW_LOGS)/sram_lead_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q "FAIL, no lead meets all three at 3.000 ns" $(FLOW_LOGS)/sram_lead_fault.log; then \
+	        echo "sram lead fault: caught"; else echo "sram lead fault: NOT caught"; exit 1; fi
+
+$(FLOW_DIR)/7_cts.odb: $(PLACED) flow/cts.tcl flow/clock_trace.tcl $(SRAM_LEAD)
 	$(call run_stage,cts)
 	@grep -E "^cts: .*lead|^clk_cfg|^Design area|^worst slack|^tns" $(FLOW_LOGS)/cts.log
 
@@ -207,6 +230,7 @@ global-place: $(FLOW_DIR)/4_global.odb
 scan-stitch: $(FLOW_DIR)/5_stitch.odb
 scan-enable-tree: $(FLOW_DIR)/5_scan_enable.odb
 placed: $(PLACED)
+sram-lead: $(SRAM_LEAD)
 cts: $(FLOW_DIR)/7_cts.odb
 global-route: $(FLOW_DIR)/8_global_route.odb
 route: $(FLOW_DIR)/9_route.odb
@@ -236,6 +260,11 @@ flow-timing: $(PLACED) flow/report_placed.tcl
 	        || { tail -20 $(FLOW_LOGS)/timing_$$mode.log; exit 1; }; \
 	    grep "^placed" $(FLOW_LOGS)/timing_$$mode.log; \
 	done
+
+# Count the setup endpoints within 0.3 ns of failing by unit and register group, with the worst path of each
+flow-groups: $(PLACED) flow/report_groups.tcl
+	@$(PNR) flow/report_groups.tcl > $(FLOW_LOGS)/groups.log 2>&1 || { tail -20 $(FLOW_LOGS)/groups.log; exit 1; }
+	@grep "^groups" $(FLOW_LOGS)/groups.log
 
 # Route the placed design globally to see where it crowds
 flow-congestion: $(PLACED) flow/congestion.tcl

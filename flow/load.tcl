@@ -19,8 +19,33 @@ proc read_constraints {} {
     global func_sdc rc_script dont_use
     set ::test_controls_free 1
     read_sdc $func_sdc
+    clock_gates_early [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
     source $rc_script
     set_dont_use $dont_use
+}
+
+# Clock the gates ahead of their registers by the lead that the tree will give them, and drop that once the tree is built
+proc clock_gates_early {built} {
+    global unit_gate_lead unit_gate_pattern gate_lead
+    set units {}
+    set others {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        set name [$inst getName]
+        set unit 0
+        foreach pattern $unit_gate_pattern { if {[string match $pattern $name]} { set unit 1 } }
+        if {$unit} { lappend units $name/CLK } else { lappend others $name/CLK }
+    }
+    # Hold the registers' clock pins at zero, since an ideal latency on a gate reaches everything behind it
+    set registers [all_registers -clock_pins]
+    if {$built} {
+        if {[llength $units] + [llength $others]} { unset_clock_latency [concat [get_pins $units] [get_pins $others] $registers] }
+        return
+    }
+    if {[llength $units]} { set_clock_latency [expr {-$unit_gate_lead}] [get_pins $units] }
+    if {[llength $others]} { set_clock_latency [expr {-$gate_lead}] [get_pins $others] }
+    set_clock_latency 0.0 $registers
+    puts "clock gates: [llength $units] unit gates $unit_gate_lead ns and [llength $others] others $gate_lead ns ahead of their registers"
 }
 
 # Open the checkpoint of an earlier stage

@@ -65,6 +65,12 @@ set clock_skew 0.2
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_match 0.1
 set clock_match_buffer sg13g2_buf_4
+# Clock gates stand ahead of their registers in the tree: on the first 160 MHz layout the lane and update engine gates led their
+# 1,119 to 1,582 registers by 1.22 to 1.44 ns, and the synthesized gates theirs by 0.31 to 0.35 ns. Until the tree is built,
+# each gate's clock pin takes that lead as a negative latency, so that its enable is timed at the gate's earlier clock.
+set unit_gate_lead 1.2
+set unit_gate_pattern {*u_clock_gate.u_cell *u_engine_clock_gate.u_cell}
+set gate_lead 0.3
 set hold_margin 0.05
 # The SRAM's input hold reaches 1 ns at the slow corner, so its inputs keep a wider margin than the registers'.
 set sram_hold_margin 0.1
