@@ -3,12 +3,13 @@
 source flow/load.tcl
 set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "6_placed"}]
 read_db $build/$stage.odb
-read_sdc $func_sdc
-source $rc_script
 if {[info exists ::env(REPORT_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
     read_spef $::env(REPORT_SPEF)
-    set_propagated_clock [all_clocks]
 } else {
+    read_sdc $func_sdc
+    source $rc_script
     estimate_parasitics -placement
 }
 set near [expr {[info exists ::env(REPORT_NEAR)] ? $::env(REPORT_NEAR) : 0.3}]
@@ -21,6 +22,7 @@ proc endpoint_group {pin} {
     if {[regexp {^g_lane\[\d+\]\.u_lane\.u_sram\.u_macro/(A_[A-Z]+)} $name -> port]} { return [list lane "SRAM $port"] }
     if {[regexp {^g_lane\[\d+\]\.u_lane\.([A-Za-z_]+)} $name -> register]} { return [list lane $register] }
     if {[regexp {^u_([a-z_]+)\.([A-Za-z_]+)} $name -> unit register]} { return [list $unit $register] }
+    if {[regexp {^clockgate} $name]} { return [list top "clock gate enables"] }
     if {[regexp {^([A-Za-z_]+)} $name -> port]} { return [list port $port] }
     return [list other $name]
 }
