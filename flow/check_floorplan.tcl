@@ -2,7 +2,12 @@
 
 source flow/load.tcl
 source flow/scan_trace.tcl
-read_db $build/6_placed.odb
+
+# Read the placed database, or the later stage that FLOORPLAN_STAGE names (9_route, 10_eco, final/colonsay_had)
+set stage 6_placed
+if {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) ne ""} { set stage $::env(FLOORPLAN_STAGE) }
+puts "check floorplan: $build/$stage.odb"
+read_db $build/$stage.odb
 if {[info exists ::env(FLOORPLAN_CASE)] && $::env(FLOORPLAN_CASE) ne ""} {
     puts "check floorplan: applying $::env(FLOORPLAN_CASE)"
     source $::env(FLOORPLAN_CASE)
@@ -46,14 +51,15 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } else {
+    } elseif {[$master getName] ni $fill_cells} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set placed_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set room [expr {$stage eq "6_placed" ? "leaves room for the tree and repair under 46%" : "lies within a point of 46% with the tree and repair"}]
 judge [expr {$placed_utilization <= $utilization + 0.01 && $placed_utilization >= $utilization - 0.08}] \
-    [format "placed utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2) leaves room for the tree and repair under 46%%" \
-        [expr {100 * $placed_utilization}] $cell_area $macro_area]
+    [format "utilization %.1f%% without fill (cells %.0f um2, SRAMs %.0f um2) %s" \
+        [expr {100 * $placed_utilization}] $cell_area $macro_area $room]
 
 # SRAM columns, orientation and flush edges
 puts "check floorplan: SRAMs"
@@ -165,47 +171,47 @@ set plain [llength [lmap inst [$block getInsts] { if {![regexp {^sg13g2_dfrbpq?_
 judge [expr {$plain == 0}] "every flop is a scan flop ($plain plain ones left)"
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set net [port_net "scan_in\[$chain\]"]
+    set trace [trace_chain $chain]
+    set cells [dict get $trace cells]
+    set problems [dict get $trace faults]
+
+    # Count the flops and the clock changes that no lockup latch covers
     set count 0
     set clock ""
     set mixed 0
     set last ""
-    set steps 0
-    while {$steps < 100000} {
-        incr steps
-        set next ""
-        set reached [list $net]
-        while {[llength $reached]} {
-            set reached [lassign $reached here]
-            foreach iterm [$here getITerms] {
-                set pin [[$iterm getMTerm] getName]
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {($pin eq "SCD" && [dict exists $scan_flops $inst]) || ($pin eq "D" && $master eq $lockup_master)} {
-                    set next $inst
-                } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
-                    lappend reached [[$inst findITerm X] getNet]
-                }
-            }
-        }
-        if {$next eq ""} break
-        if {[dict exists $scan_flops $next]} {
-            dict incr scan_flops $next
-            incr count
-            set this [clock_of $next]
-            if {$clock ne "" && $this ne $clock && $last ne "latch"} { incr mixed }
-            set clock $this
-            set last flop
-            set tail $next
-        } else {
+    set tail ""
+    foreach inst $cells {
+        if {![dict exists $scan_flops $inst]} {
             set last latch
+            continue
         }
-        set net [[$next findITerm Q] getNet]
+        dict incr scan_flops $inst
+        incr count
+        set this [clock_of $inst]
+        if {$clock ne "" && $this ne $clock && $last ne "latch"} { incr mixed }
+        set clock $this
+        set last flop
+        set tail $inst
     }
-    set reaches [expr {[lindex [net_source [[$block findBTerm "scan_out\[$chain\]"] getNet]] 1] eq [$tail getName]}]
+    if {$tail eq ""} {
+        lappend problems "no scan flop"
+    } elseif {[first_stage $tail]} {
+        lappend problems "ends on a synchronizer's first stage"
+    }
+    if {[llength $problems] == 0 && [dict get $trace end] ne "scan_out\[$chain\]"} {
+        lappend problems "reaches [dict get $trace end]"
+    }
     lappend lengths $count
-    judge [expr {$count > 0 && $reaches && !$mixed && ![first_stage $tail]}] \
-        "chain $chain: $count flops from scan_in\[$chain\] to scan_out\[$chain\], ends on [$tail getName], $mixed clock changes without a lockup latch"
+    set passed [dict get $trace passed]
+    set latches [expr {[llength $cells] - $count}]
+    set text [format "chain %d: %d flops and %d lockup latch(es) from scan_in\[%d\] to %s, through %d buffers, %d delay cells and %d inverters" \
+        $chain $count $latches $chain [expr {[dict get $trace end] eq "" ? "no port" : [dict get $trace end]}] \
+        [dict get $passed buf] [dict get $passed dlygate] [dict get $passed inv]]
+    if {$tail ne ""} { append text ", ends on [$tail getName]" }
+    append text ", $mixed clock changes without a lockup latch"
+    if {[llength $problems]} { append text ", [join $problems {, }]" }
+    judge [expr {$count > 0 && ![llength $problems] && !$mixed}] $text
 }
 set stitched [llength [lmap {inst uses} $scan_flops { if {$uses != 1} continue; set inst }]]
 judge [expr {$stitched == [dict size $scan_flops]}] "each of [dict size $scan_flops] scan flops on exactly one chain ($stitched)"

@@ -292,17 +292,28 @@ runs/layout_routed.png: $(FINAL).def flow/picture_routed.py
 # Synthesis through detailed placement with its checks, as run on every landing
 flow-ci: $(PLACED) flow-check flow-timing
 
-# Hold the placed design and the flow's settings to the floorplan and scan targets
-check-floorplan: $(PLACED)
-	@$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log | grep -E "^check floorplan|^  (pass|FAIL|note)"; \
-	    exit $${PIPESTATUS[0]}
+# Hold the placed design and the flow's settings to the floorplan and scan targets, or a later stage named by
+# FLOORPLAN_STAGE (9_route, 10_eco or final/colonsay_had)
+FLOORPLAN_STAGE ?= 6_placed
+FLOORPLAN_DB := $(if $(filter final/colonsay_had,$(FLOORPLAN_STAGE)),$(FINAL).def,$(FLOW_DIR)/$(FLOORPLAN_STAGE).odb)
+FLOORPLAN_LOG := $(FLOW_LOGS)/check_floorplan_$(subst /,_,$(FLOORPLAN_STAGE))
 
-# Show that the floorplan check catches a flipped SRAM, a misplaced pin and a scan enable buffer over its fanout
-check-floorplan-fault: $(PLACED)
-	@FLOORPLAN_CASE=tests/cases/floorplan_fault.tcl $(PNR) flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_fault.log 2>&1; \
-	    status=$$?; grep "FAIL" $(FLOW_LOGS)/check_floorplan_fault.log; \
-	    if [ $$status -ne 0 ] && grep -q "lane 1 SRAM R0" $(FLOW_LOGS)/check_floorplan_fault.log \
-	        && grep -Eq "FAIL  scan_en reaches .* fanout (9|[1-9][0-9]) at most" $(FLOW_LOGS)/check_floorplan_fault.log; then \
+check-floorplan: $(FLOORPLAN_DB)
+	@mkdir -p $(FLOW_LOGS)
+	@FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(FLOORPLAN_LOG).log \
+	    | grep -E "^check floorplan|^  (pass|FAIL|note)"; exit $${PIPESTATUS[0]}
+
+# Show that the floorplan check catches a flipped SRAM, a misplaced pin, a scan enable buffer over its fanout and a
+# scan chain cut in the middle
+check-floorplan-fault: $(FLOORPLAN_DB)
+	@mkdir -p $(FLOW_LOGS)
+	@FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOORPLAN_CASE=tests/cases/floorplan_fault.tcl $(PNR) flow/check_floorplan.tcl \
+	    > $(FLOORPLAN_LOG)_fault.log 2>&1; \
+	    status=$$?; grep -E "FAIL|fault" $(FLOORPLAN_LOG)_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q "lane 1 SRAM R0" $(FLOORPLAN_LOG)_fault.log \
+	        && grep -Eq "FAIL  scan_en reaches .* fanout (9|[1-9][0-9]) at most" $(FLOORPLAN_LOG)_fault.log \
+	        && grep -Eq "FAIL  chain 2: .*the link after .* reaches no scan input or port" $(FLOORPLAN_LOG)_fault.log \
+	        && grep -q "FAIL  each of .* scan flops on exactly one chain" $(FLOORPLAN_LOG)_fault.log; then \
 	        echo "check floorplan fault: caught"; else echo "check floorplan fault: NOT caught"; exit 1; fi
 
 # Sign-off's early checks on the placed design

@@ -1,4 +1,4 @@
-# Floorplan fault: a flipped SRAM, a pixel pin behind a macro and a scan enable buffer over its fanout
+# Floorplan fault: a flipped SRAM, a pixel pin behind a macro, a scan enable buffer over its fanout and a cut chain
 
 # Turn lane 1's SRAM so that its pins face away from its channel
 set sram [[ord::get_db_block] findInst {g_lane\[1\].u_lane.u_sram.u_macro}]
@@ -27,3 +27,9 @@ foreach iterm [$moved getITerms] {
     $iterm disconnect
     $iterm connect $kept
 }
+
+# Cut chain 2 at the scan input of its middle cell
+set cells [dict get [trace_chain 2] cells]
+set cut [lindex $cells [expr {[llength $cells] / 2}]]
+puts "floorplan fault: cutting chain 2 at [$cut getName]"
+[$cut findITerm SCD] disconnect
