@@ -2,6 +2,7 @@
 
 set stage_corners {slow fast}
 source flow/load.tcl
+source flow/electrical.tcl
 source flow/clock_trace.tcl
 read_db $build/9_route.odb
 # Name the flow's mode, so that the capture mode can stand beside it
@@ -33,7 +34,7 @@ proc report_routed {when} {
     puts "capture mode, fast corner:"
     report_checks -path_delay min -scenes capture_fast -format end -group_path_count 1
     report_tns
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_electrical
     check_antennas
 }
 report_routed "as routed"

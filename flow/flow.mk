@@ -9,7 +9,7 @@ PLACED := $(FLOW_DIR)/6_placed.odb
 
 .PHONY: sram-lead sram-lead-fault floorplan scan-swap grid global-place scan-stitch scan-enable-tree placed cts global-route route eco final gds views \
         clock-report scan-enable-report release-views signoff signoff-timing wells wells-fault model-check model-check-fault power-sources flow-check flow-timing flow-picture flow-picture-routed \
-        flow-congestion flow-groups flow-ci flow-check-fault check-floorplan check-floorplan-fault early flow-clean
+        flow-congestion flow-groups flow-ci flow-check-fault check-floorplan check-floorplan-fault electrical-fault early flow-clean
 
 # Run one stage script from the previous checkpoint and keep its log
 define run_stage
@@ -69,11 +69,11 @@ sram-lead-fault: flow/sram_lead.py
 	    if [ $$status -ne 0 ] && grep -q "FAIL, no lead meets all three at 3.000 ns" $(FLOW_LOGS)/sram_lead_fault.log; then \
 	        echo "sram lead fault: caught"; else echo "sram lead fault: NOT caught"; exit 1; fi
 
-$(FLOW_DIR)/7_cts.odb: $(PLACED) flow/cts.tcl flow/clock_trace.tcl $(SRAM_LEAD)
+$(FLOW_DIR)/7_cts.odb: $(PLACED) flow/cts.tcl flow/clock_trace.tcl flow/electrical.tcl $(SRAM_LEAD)
 	$(call run_stage,cts)
 	@grep -E "^cts: .*lead|^clk_cfg|^Design area|^worst slack|^tns" $(FLOW_LOGS)/cts.log
 
-$(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl flow/clock_trace.tcl
+$(FLOW_DIR)/8_global_route.odb: $(FLOW_DIR)/7_cts.odb flow/global_route.tcl flow/clock_trace.tcl flow/electrical.tcl
 	$(call run_stage,global_route)
 	@grep -E "^global route|^clk_cfg|GRT-9010|^Design area|^worst slack|^tns" $(FLOW_LOGS)/global_route.log
 
@@ -81,7 +81,7 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/8_global_route.odb flow/detail_route.tcl
 	$(call run_stage,detail_route)
 	@grep -E "^detail route|violations|^Design area" $(FLOW_LOGS)/detail_route.log | tail -5
 
-$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_route.odb flow/eco.tcl flow/clock_trace.tcl
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/9_route.odb flow/eco.tcl flow/clock_trace.tcl flow/electrical.tcl
 	$(call run_stage,eco)
 	@grep -E "^eco|^clk_cfg|^worst slack|^tns|violations|^Design area" $(FLOW_LOGS)/eco.log
 
@@ -254,7 +254,7 @@ flow-check-fault: $(PLACED)
 	        echo "flow check fault: caught"; else echo "flow check fault: NOT caught"; exit 1; fi
 
 # Report placed timing at the slow corner in both modes
-flow-timing: $(PLACED) flow/report_placed.tcl
+flow-timing: $(PLACED) flow/report_placed.tcl flow/electrical.tcl
 	@for mode in func shift; do \
 	    REPORT_MODE=$$mode $(PNR) flow/report_placed.tcl > $(FLOW_LOGS)/timing_$$mode.log 2>&1 \
 	        || { tail -20 $(FLOW_LOGS)/timing_$$mode.log; exit 1; }; \
@@ -315,6 +315,22 @@ check-floorplan-fault: $(FLOORPLAN_DB)
 	        && grep -Eq "FAIL  chain 2: .*the link after .* reaches no scan input or port" $(FLOORPLAN_LOG)_fault.log \
 	        && grep -q "FAIL  each of .* scan flops on exactly one chain" $(FLOORPLAN_LOG)_fault.log; then \
 	        echo "check floorplan fault: caught"; else echo "check floorplan fault: NOT caught"; exit 1; fi
+
+# Show that the electrical report prints an SRAM read data pin loaded past 64 fF and an inverter loaded past its own
+# limit as violations
+ELECTRICAL_LOG := $(FLOW_LOGS)/electrical_fault.log
+
+electrical-fault: $(PLACED) flow/electrical.tcl tests/cases/electrical_fault.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@$(PNR) tests/cases/electrical_fault.tcl > $(ELECTRICAL_LOG) 2>&1 || { tail -20 $(ELECTRICAL_LOG); exit 1; }
+	@grep -E "^electrical fault|^SRAM read data|^max capacitance:|^[^ ]+ +[0-9.]+\.[0-9]{4} .*VIOLATED" $(ELECTRICAL_LOG)
+	@sram='^g_lane\[0\]\.u_lane\.u_sram\.u_macro/A_DOUT\[0\] +0\.0640 +0\.[0-9]+ +-0\.[0-9]+ \(VIOLATED\)$$'; \
+	    inverter="^$$(sed -n 's|^electrical fault: inverter \(.*\) loaded$$|\1|p' $(ELECTRICAL_LOG)) .*(VIOLATED)$$"; \
+	    sed -n '/^electrical fault: as placed/,/^electrical fault: with/p' $(ELECTRICAL_LOG) > $(ELECTRICAL_LOG).before; \
+	    sed -n '/^electrical fault: with/,$$p' $(ELECTRICAL_LOG) > $(ELECTRICAL_LOG).after; \
+	    if grep -Eq "$$sram" $(ELECTRICAL_LOG).after && ! grep -Eq "$$sram" $(ELECTRICAL_LOG).before \
+	        && grep -q "$$inverter" $(ELECTRICAL_LOG).after && ! grep -q "$$inverter" $(ELECTRICAL_LOG).before; then \
+	        echo "electrical fault: caught"; else echo "electrical fault: NOT caught"; exit 1; fi
 
 # Sign-off's early checks on the placed design
 early: $(PLACED)

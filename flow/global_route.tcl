@@ -2,6 +2,7 @@
 
 set stage_corners {slow fast}
 source flow/load.tcl
+source flow/electrical.tcl
 source flow/clock_trace.tcl
 open_stage 7_cts
 set ::clock_tree_built 1
@@ -75,6 +76,6 @@ report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout
+report_electrical
 
 save_stage 8_global_route

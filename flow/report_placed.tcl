@@ -1,6 +1,7 @@
 # Placed timing at the slow corner
 
 source flow/load.tcl
+source flow/electrical.tcl
 read_db $build/6_placed.odb
 set mode $::env(REPORT_MODE)
 read_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
@@ -28,5 +29,7 @@ close $worst
 report_checks -path_delay max -group_path_count 20 -format end > $out
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $out
 report_checks -path_delay min -group_path_count 5 -format end >> $out
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out
-puts "placed $mode: paths in $out"
+set file [open $out a]
+set violators [report_electrical $file]
+close $file
+puts "placed $mode: paths and $violators capacitance violators in $out"
