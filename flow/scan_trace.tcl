@@ -1,6 +1,6 @@
 # Scan tracing
 
-# Follow a net back through buffers, inverters and clock gates to a port, a constant or a cell
+# Follow a net back through buffers, inverters and clock gates to a port, a constant, a cell or an open input
 proc net_source {net} {
     global source_of
     if {[info exists source_of($net)]} { return $source_of($net) }
@@ -13,9 +13,13 @@ proc net_source {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master -> kind]} {
-            set input [expr {$kind in {slgcp lgcp} ? "CLK" : "A"}]
-            set found [net_source [[$inst findITerm $input] getNet]]
-            if {$kind eq "inv"} { lset found end [expr {![lindex $found end]}] }
+            set input [[$inst findITerm [expr {$kind in {slgcp lgcp} ? "CLK" : "A"}]] getNet]
+            if {$input eq "NULL"} {
+                set found [list open [$inst getName] 0]
+            } else {
+                set found [net_source $input]
+                if {$kind eq "inv"} { lset found end [expr {![lindex $found end]}] }
+            }
         } elseif {![regexp {^sg13g2_tie} $master]} {
             set found [list cell [$inst getName] 0]
         }

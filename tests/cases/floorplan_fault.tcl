@@ -28,8 +28,16 @@ foreach iterm [$moved getITerms] {
     $iterm connect $kept
 }
 
-# Cut chain 2 at the scan input of its middle cell
+# Cut chain 2 inside its first inverter pair, or at its middle cell's scan input where it has none
 set cells [dict get [trace_chain 2] cells]
-set cut [lindex $cells [expr {[llength $cells] / 2}]]
-puts "floorplan fault: cutting chain 2 at [$cut getName]"
-[$cut findITerm SCD] disconnect
+set cut [[lindex $cells [expr {[llength $cells] / 2}]] findITerm SCD]
+foreach inst $cells {
+    set path [lindex [scan_link [[$inst findITerm Q] getNet]] 0 2]
+    set inverters [lmap cell $path { if {![string match sg13g2_inv* [[$cell getMaster] getName]]} continue; set cell }]
+    if {[llength $inverters] >= 2} {
+        set cut [[lindex $inverters 1] findITerm A]
+        break
+    }
+}
+puts "floorplan fault: cutting chain 2 at [[$cut getInst] getName]/[[$cut getMTerm] getName]"
+$cut disconnect
