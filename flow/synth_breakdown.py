@@ -270,6 +270,8 @@ def attribute(cells, aliases, library, options):
     # Give each walked cell the one unit its loads belong to, else the one its drivers belong to
     ways = collections.Counter()
     for index in walked:
+        cells[index]["reaches"] = fan_out[index]
+        cells[index]["sources"] = fan_in[index]
         for way, owners in (("by loads", fan_out[index]), ("by drivers", fan_in[index])):
             units = {unit for unit, _ in owners}
             if len(units) == 1:
@@ -308,6 +310,34 @@ def topological(cells, walked, outputs, loads):
         looped = [cells[index]["name"] for index in walked if pending[index] > 0][:5]
         raise BreakdownError("combinational loop through %s" % ", ".join(looped))
     return order
+
+
+# Source of a lane cell, from the registers in its fan-in and the registers that it reaches
+DECODING = "decoding of the shared counters"
+MULTIPLIER = "multiplier's carry-save rows"
+SHIFTERS = "rounder's shifters"
+DIVIDER = "divider"
+REST = "rest"
+SOURCES = (DECODING, MULTIPLIER, SHIFTERS, DIVIDER, REST)
+
+
+def lane_names(owners, lane):
+    """Name each owner by its register in the lane, or by its unit outside it."""
+    return {name if unit == lane and isinstance(name, str) else "%s %s" % (unit, name) for unit, name in owners}
+
+
+def source_of(cell, lane, options):
+    inputs = lane_names(cell["sources"], lane)
+    outputs = lane_names(cell["reaches"], lane)
+    if inputs & options.counters and inputs <= options.counters | options.broadcast:
+        return DECODING
+    if outputs and outputs <= options.multiplier:
+        return MULTIPLIER
+    if inputs & options.shift:
+        return SHIFTERS
+    if outputs and outputs <= options.divider:
+        return DIVIDER
+    return REST
 
 
 # Sum the figures of a set of cells
@@ -379,11 +409,18 @@ def main():
     parser.add_argument("--apart", required=True, help="instance whose cells are counted apart, the SRAM wrapper")
     parser.add_argument("--lane", required=True, help="instance whose registers are split into groups")
     parser.add_argument("--groups", required=True, help="register groups of the lane, comma separated")
+    parser.add_argument("--counters", required=True, help="the lane's copies of the shared counters, comma separated")
+    parser.add_argument("--broadcast", required=True, help="lane registers that hold the broadcast, comma separated")
+    parser.add_argument("--multiplier", required=True, help="registers that the multiplier's rows load, comma separated")
+    parser.add_argument("--shift", required=True, help="registers that hold the shifters' amounts, comma separated")
+    parser.add_argument("--divider", required=True, help="registers of the divider, comma separated")
     parser.add_argument("--largest", type=int, default=10, help="other registers listed by name")
     parser.add_argument("--source", required=True, help="what the netlist was made from, for the header")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
     options.groups = [group for group in options.groups.split(",") if group]
+    for name in ("counters", "broadcast", "multiplier", "shift", "divider"):
+        setattr(options, name, {register for register in getattr(options, name).split(",") if register})
 
     try:
         # Read the inputs
@@ -404,11 +441,20 @@ def main():
                                              ("by name", "by loads", "by drivers", "by ports", "between units")))
         if not lanes:
             raise BreakdownError("no register of an instance %s found" % options.lane)
+        lane_registers = {cell["owner"][1] for cell in cells
+                          if cell["owner"][0] in lanes and cell["model"]["kind"] == "register"}
+        for name in ("counters", "broadcast", "multiplier", "shift", "divider"):
+            unknown = sorted(getattr(options, name) - lane_registers)
+            if unknown:
+                raise BreakdownError("--%s names no lane register: %s" % (name, ", ".join(unknown)))
 
         # Sum by unit, by lane group and by lane register
         units = collections.defaultdict(new_figures)
         groups = collections.defaultdict(new_figures)
         registers = collections.defaultdict(new_figures)
+        sources = collections.defaultdict(new_figures)
+        rest_loads = collections.defaultdict(new_figures)
+        decoding = new_figures()
         lane_flops = collections.Counter()
         total = new_figures()
         for cell in cells:
@@ -421,8 +467,15 @@ def main():
             kinds = {name if name in options.groups else OTHER for name in names}
             group = kinds.pop() if len(kinds) == 1 else SHARED
             add(groups[group], cell)
+            if "sources" in cell and source_of(cell, unit, options) == DECODING:
+                add(decoding, cell)
             if group == OTHER:
                 add(registers[name if len(names) == 1 else SHARED], cell)
+            if group == OTHER and len(names) > 1:
+                source = source_of(cell, unit, options)
+                add(sources[source], cell)
+                if source == REST:
+                    add(rest_loads[tuple(sorted(lane_names(cell["reaches"], unit)))], cell)
             if FLIP_FLOP.match(cell["type"]):
                 lane_flops[(unit, group)] += 1
 
@@ -498,6 +551,25 @@ def main():
     register_rows.append(group_row("%d more registers" % (len(largest) - len(shown)), rest))
     register_rows.append(group_row("shared by them", registers[SHARED]))
 
+    # Split the logic shared by the other registers by source, and the rest by the registers it reaches
+    rule_rows = [
+        [DECODING, "fan-in holds a shared counter", ", ".join(sorted(options.counters))],
+        ["", "and otherwise broadcast registers alone", ", ".join(sorted(options.broadcast))],
+        [MULTIPLIER, "loads these registers alone", ", ".join(sorted(options.multiplier))],
+        [SHIFTERS, "fan-in holds a shift amount", ", ".join(sorted(options.shift))],
+        [DIVIDER, "loads these registers alone", ", ".join(sorted(options.divider))],
+        [REST, "any other", ""],
+    ]
+    source_rows = [group_row(source, sources[source]) for source in SOURCES]
+    source_rows.append(group_row("shared by them", registers[SHARED]))
+    rest_order = sorted(rest_loads, key=lambda names: -rest_loads[names]["cells"])
+    rest_rows = [group_row(", ".join(names), rest_loads[names]) for names in rest_order[:5]]
+    others = new_figures()
+    for names in rest_order[5:]:
+        for figure in FIGURES:
+            others[figure] += rest_loads[names][figure]
+    rest_rows.append(group_row("%d more sets of registers" % max(len(rest_order) - 5, 0), others))
+
     check_rows = [[name, found, wanted, "equal" if found == wanted else "DIFFERS"] for name, found, wanted in checks]
     group_header = ["group", "flip-flops", "clock gates", "cells", "logic cells", "area (um2)", "flip-flops",
                     "cells", "area (um2)"]
@@ -535,6 +607,23 @@ def main():
         "The largest other registers, by the same rule:",
         "",
         table(["register"] + group_header[1:], register_rows),
+        "",
+        "Shared logic by source",
+        "----------------------",
+        "",
+        "The logic shared by the other registers is split by the registers in its fan-in and the registers",
+        "that it loads. The first rule that fits decides, in the order below. The broadcast registers hold the",
+        "same value in every lane. Across the whole lane, %d cells a lane have nothing but the shared counters"
+        % round(decoding["cells"] / count),
+        "and the broadcast registers in their fan-in.",
+        "",
+        table(["source", "rule", "registers"], rule_rows),
+        "",
+        table(["source"] + group_header[1:], source_rows),
+        "",
+        "The rest, by the registers it loads:",
+        "",
+        table(["registers"] + group_header[1:], rest_rows),
         "",
         "Totals",
         "------",
