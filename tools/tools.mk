@@ -47,31 +47,38 @@ BREAKDOWN_DIR := $(FLOW_DIR)/synth/breakdown-fault
 SYNTH_SOURCES := rtl constraints tools/synth.tcl design.json
 SYNTH_COMMIT = $(shell git log -1 --format=%h --abbrev=12 -- $(SYNTH_SOURCES))$(if $(shell git status --porcelain -- $(SYNTH_SOURCES)), with uncommitted changes)
 LANE_GROUPS := assembly,centred,sample_centred,mean_hold,work
+LANE_COUNTERS := frame_cycle,update_cycle,update_pass,update_vector,update_other,update_first,update_last
+LANE_BROADCAST := frame_load_q,frame_swap_q,frame_line_last_q,frame_pass,frame_vector,frame_other,frame_sample_slot,frame_first,frame_last,frame_samples
+LANE_SOURCES = --counters $(LANE_COUNTERS) --broadcast $(LANE_BROADCAST) --multiplier product_sum_q,product_carry_q \
+    --shift operand_shift --divider divide_quotient,divide_remainder
 BREAKDOWN = $(PIN) python3 flow/synth_breakdown.py $(addprefix --liberty ,$(KIT_LIBS)) --rtl $(RTL_FILES) \
     --apart u_sram --lane u_lane --groups $(LANE_GROUPS) --source "the sources of commit $(SYNTH_COMMIT)"
 
 .PHONY: synth-breakdown synth-breakdown-fault
 
 synth-breakdown: $(SYNTH_NETLIST) flow/synth_breakdown.py
-	@$(BREAKDOWN) --netlist $(SYNTH_NETLIST) --figures $(FLOW_DIR)/synth/synthesis.rst \
+	@$(BREAKDOWN) $(LANE_SOURCES) --netlist $(SYNTH_NETLIST) --figures $(FLOW_DIR)/synth/synthesis.rst \
 	    --output $(FLOW_DIR)/synth/breakdown.rst
 
-# Show that the breakdown fails on a pin line cut short, a missing synthesis table and a total that differs
+# Show that the breakdown fails on a pin line cut short, a missing synthesis table, a total that differs and a
+# source register that the lane does not have
 synth-breakdown-fault: $(SYNTH_NETLIST) flow/synth_breakdown.py
 	@mkdir -p $(BREAKDOWN_DIR)
 	@sed '0,/^    \.Y(\(.*\)),$$/s//    .Y(\1,/' $(SYNTH_NETLIST) > $(BREAKDOWN_DIR)/cut.v
 	@sed 's/^\(flip-flops  *\)\([0-9]*\)$$/\1\21/' $(FLOW_DIR)/synth/synthesis.rst > $(BREAKDOWN_DIR)/changed.rst
-	@for fault in cut missing changed; do \
-	    netlist=$(SYNTH_NETLIST); figures=$(FLOW_DIR)/synth/synthesis.rst; \
+	@for fault in cut missing changed renamed; do \
+	    netlist=$(SYNTH_NETLIST); figures=$(FLOW_DIR)/synth/synthesis.rst; sources="$(LANE_SOURCES)"; \
 	    case $$fault in \
 	        cut) netlist=$(BREAKDOWN_DIR)/cut.v; expect="cannot parse line";; \
 	        missing) figures=$(BREAKDOWN_DIR)/missing.rst; expect="missing synthesis table";; \
 	        changed) figures=$(BREAKDOWN_DIR)/changed.rst; expect="totals differ .*flip-flops";; \
+	        renamed) sources="$(subst operand_shift,operand_shift_amount,$(LANE_SOURCES))"; \
+	            expect="--shift names no lane register: operand_shift_amount";; \
 	    esac; \
 	    log=$(BREAKDOWN_DIR)/$$fault.log; \
-	    $(BREAKDOWN) --netlist $$netlist --figures $$figures --output $(BREAKDOWN_DIR)/$$fault.rst > $$log 2>&1; \
+	    $(BREAKDOWN) $$sources --netlist $$netlist --figures $$figures --output $(BREAKDOWN_DIR)/$$fault.rst > $$log 2>&1; \
 	    status=$$?; grep "FAIL" $$log; \
-	    if [ $$status -ne 0 ] && grep -q "^breakdown: FAIL.*$$expect" $$log; then \
+	    if [ $$status -ne 0 ] && grep -q -- "^breakdown: FAIL.*$$expect" $$log; then \
 	        echo "breakdown fault: $$fault seen to fail"; \
 	    else echo "breakdown fault: $$fault NOT caught (exit $$status)"; exit 1; fi; \
 	done
