@@ -8,8 +8,10 @@ rising edge of ``clk_core``. The register port is a request/acknowledge port
 on ``clk_cfg``. This document gives what you see at the ports, and the outcome
 wherever two requests can meet.
 The integration notes give the pins' places, the port budgets and the hand-off views.
-It describes release 2.0.1, which adds the ``FLOOR`` register to release 2.0.
-Where the two releases differ, the text says so.
+It describes release 3.0. Its ports, its register map and everything seen
+at them are those of release 2.0.1, unchanged. Release 2.0.1 added the
+``FLOOR`` register to release 2.0, and where release 2.0 differs, the text
+says so.
 
 Ports
 -----
@@ -17,7 +19,7 @@ Ports
 ====================  ===  =====  ========  ===========================================
 port                  dir  width  clock     function
 ====================  ===  =====  ========  ===========================================
-``clk_core``          in   1                core clock, 140 MHz
+``clk_core``          in   1                core clock, 160 MHz or 140 MHz
 ``clk_cfg``           in   1                register clock, 50 MHz, asynchronous to
                                             ``clk_core``
 ``rst_core_n``        in   1                core reset, active low, asynchronous assert
@@ -50,6 +52,18 @@ port                  dir  width  clock     function
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0, and
 ``scan_out`` carries no meaning.
+
+One layout of the block serves two ``clk_core`` grades. It is closed at
+160 MHz, and 140 MHz is the grade of the requirements. Every rule in this
+document is given in ``clk_core`` cycles and holds at both grades. The table
+gives the main counts in time.
+
+=========  ==========  ====================  ======================  =======================
+grade      period      a pixel (160 cycles)  latency (167 cycles)    pixels a second
+=========  ==========  ====================  ======================  =======================
+160 MHz    6.25 ns     1,000 ns              1,043.75 ns             1,000,000
+140 MHz    7.142 ns    1,142.7 ns            1,192.7 ns              875,000
+=========  ==========  ====================  ======================  =======================
 
 Pixel stream
 ------------
@@ -110,8 +124,8 @@ Every accepted complete pixel gives exactly one score beat, in order.
 ``m_score_tuser`` is high on the score of pixel 0 of line 0 of an image, and
 ``m_score_tlast`` on the score of pixel ``LINE_LENGTH - 1`` of a line. The
 latency from a pixel's last beat to its score is 167 cycles while
-``m_score_tready`` is high, the same for every pixel. A beat held with
-``m_score_tready`` low keeps its data and side bands stable until taken. The
+``m_score_tready`` is high, the same for every pixel and at either grade. A
+beat held with ``m_score_tready`` low keeps its data and side bands stable until taken. The
 four-entry FIFO absorbs backpressure, and the intake stops at a pixel's last
 beat before the FIFO could overflow, so no score is lost.
 
@@ -135,7 +149,7 @@ address   register         type  reset       contents
 2         ``RANK``         RW    8           background rank, 1 to 8, in 3:0
 3         ``THRESHOLD``    RW    0x18        threshold multiple, Q4.4, in 7:0
 4         ``STATUS``       W1C   0           sticky events, see below
-5         ``FLOOR``        RW    0           flag floor, in 30:0 (release 2.0.1)
+5         ``FLOOR``        RW    0           flag floor, in 30:0 (from release 2.0.1)
 6 to 15                    RO    0           reads give 0, writes are ignored
 ========  ===============  ====  ==========  ==========================================
 
@@ -150,11 +164,14 @@ is ignored, so a write of 0xFFFFFFFF reads back as 0x7FFFFFFF. At 0, which
 is the reset value, every flag is that of release 2.0. At 0x7FFFFFFF no pixel
 is flagged, since every score is below it.
 
-``FLOOR`` belongs to release 2.0.1. In release 2.0, address 5 behaves as
-addresses 6 to 15: it reads 0, and a write to it is ignored and acknowledged
-in the cycle after the request. ``ID`` reads 0x48414401 in both releases, so
-you tell them apart by writing a value other than 0 to address 5, reading it
-back, and then writing the floor you want.
+The register map is that of release 2.0.1, which added ``FLOOR``. In
+release 2.0, address 5 behaves as addresses 6 to 15: it reads 0, and a write
+to it is ignored and acknowledged in the cycle after the request. ``ID``
+reads 0x48414401 in releases 2.0, 2.0.1 and 3.0. You tell release 2.0 from
+the later ones by writing a value other than 0 to address 5, reading it
+back, and then writing the floor you want. Releases 2.0.1 and 3.0 behave
+alike at every port and register, so software needs no test to tell them
+apart.
 
 =====  ======================================================================
 bit    STATUS event
