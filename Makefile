@@ -31,4 +31,4 @@ coverage:
 
 # Everything CI runs, in order
 ci: tools-present bench-signoff bench-four-state mutants coverage model-test stream-cases stream-cases-fault \
-    floor-cases floor-cases-fault sram-lead-fault flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault
+    floor-cases floor-cases-fault sram-lead-fault electrical-fault flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault

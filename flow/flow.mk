@@ -18,8 +18,19 @@ define run_stage
 	@$(PNR) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(1).log; exit 1; }
 endef
 
+# Run-time copies of the SRAM's slow and fast Liberty, with A_DOUT's capacitance limit in the library's unit
+LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBS := $(FLOW_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(FLOW_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+$(FLOW_DIR)/lib/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@sed 's/max_capacitance *: *"6.4e-14" *;/max_capacitance : 0.064 ;/' $< > $@
+	@[ "$$(grep -c 'max_capacitance : 0.064 ;' $@)" = 1 ] || { echo "sram liberty: A_DOUT's limit not found once in $<"; exit 1; }
+	@echo "sram liberty: $@ with A_DOUT's max_capacitance at 0.064 pF"
+
 # Stages
-$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETUP)
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETUP) $(SRAM_LIBS)
 	$(call run_stage,floorplan)
 	@grep -E "^outline|^macro" $(FLOW_LOGS)/floorplan.log
 
@@ -48,7 +59,6 @@ $(PLACED): $(FLOW_DIR)/5_scan_enable.odb flow/detail_place.tcl
 
 # Bounds on the SRAM clock lead at the grade's period, from the SRAM's and the cells' Liberty
 SRAM_LEAD := $(FLOW_DIR)/sram_lead.tcl
-LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 $(SRAM_LEAD): flow/sram_lead.py $(FUNC_SDC)
 	@mkdir -p $(FLOW_DIR)

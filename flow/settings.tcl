@@ -5,8 +5,11 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram_master.lef]
-set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/${sram_master}_slow_1p08V_125C.lib]
-set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
+# The SRAM's Liberty gives A_DOUT's max_capacitance as 6.4e-14 in picofarads, which repair takes as a limit that every load breaks, so
+# it buffered all 512 read data pins. Its delay tables end at 0.064 pF, the limit meant: the flow reads run-time copies with that figure.
+set sram_lib_dir $::env(FLOW_DIR)/lib
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script $platform/setRC.tcl
 set rcx_rules $platform/rcx_patterns.rules
 set site CoreSite
