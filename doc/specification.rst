@@ -13,14 +13,16 @@ after the samples were taken.
 It is one flat macro, ``colonsay_had``, on IHP SG13G2, with eight lanes of
 sixteen bands each, one 256 x 64 single-port SRAM per lane, a central
 reduction tree, a score unit and an update engine. The core clock
-``clk_core`` runs at 140 MHz (7.142 ns), and the register port has its own
-clock ``clk_cfg`` at 50 MHz. The ports and registers are specified in the
-interface document. This document gives the algorithm exactly, with every
-number format and rounding, the frame schedule, the memory map, the update
-schedule and what each reset does. The reference model in ``model/`` follows
-it bit for bit, and the RTL is checked against the model. Release 2.0.1
-adds the floor as an ECO on release 2.0, and its RTL, model and testbench are
-those of release 2.0 with the patches in ``eco/``.
+``clk_core`` has two grades: 160 MHz (6.25 ns), at which the layout is
+closed, and the requirements' 140 MHz (7.142 ns), at which the same layout is
+signed off as well. The register port has its own clock ``clk_cfg`` at
+50 MHz. The ports and registers are specified in the interface document.
+This document gives the algorithm exactly, with every number format and
+rounding, the frame schedule, the memory map, the update schedule and what
+each reset does. The reference model in ``model/`` follows it bit for bit,
+and the RTL is checked against the model. Release 2.0.1 added the floor as
+an ECO on release 2.0; from release 3.0 it is part of the RTL, model and
+testbench.
 
 The reference documents (the FPGA detector of this kind) describe a
 line-by-line subspace detector whose fixed-point sizing and threshold rule
@@ -617,6 +619,10 @@ output register                             1
 total, against the bound of 176             167
 ==========================================  ======
 
+The 167 cycles take 1,043.75 ns at 160 MHz and 1,192.7 ns at 140 MHz, and a
+pixel every 160 cycles gives one million pixels a second at 160 MHz and
+875,000 at 140 MHz.
+
 Resets
 ------
 
@@ -660,11 +666,45 @@ Clocking
 ``clk_core`` drives every unit except the register file. It enters at the
 north centre of the spine, runs down the spine and branches into the four
 lane channels. Each SRAM's clock pin hangs on an early point of its lane's
-tree, about 1 ns ahead of the lane's registers, because the SRAM's input
-hold time reaches 1 ns at the slow corner, and the read path gains that time
-too. Each lane and the update engine have a clock gate on ``sg13g2_slgcp_1``
+tree, ahead of the lane's registers, because the SRAM's input hold time
+reaches 1 ns at the slow corner, and the read path gains that time too.
+Each lane and the update engine have a clock gate on ``sg13g2_slgcp_1``
 that stops them while they have nothing to do, and ``test_mode`` holds every
 gate open.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lead of each SRAM's clock over its lane's registers is bounded from the
+SRAM's and the cells' Liberty at the grade's period (``flow/sram_lead.py``,
+at 0.15 ns slews, a 10 fF load, 0.1 ns of wire, 5% OCV and the clock
+uncertainties). At 6.25 ns:
+
+===================================  =========  ====================================
+bound                                lead (ns)  from
+===================================  =========  ====================================
+input hold without hold buffers      >= 0.647   hold 0.965 ns (``A_DIN``, slow),
+                                                clock to Q 0.387 ns
+read path into a register            >= -0.113  clock to output 5.229 ns, setup
+                                                0.341 ns
+input setup from a register at the   <= 5.085   setup 0.447 ns (``A_MEN``, slow)
+pins
+===================================  =========  ====================================
+
+Input hold and input setup balance at 2.87 ns, which only a clock taken
+ahead of the lane's clock gate could give, and an SRAM clocked there would
+run while its lane is stopped. The SRAM clock therefore hangs on the first
+net behind its lane's gate, and the clock tree stage stops unless every lead
+lies between the hold bound plus the 0.1 ns SRAM hold margin (0.747 ns) and
+the setup bound. The leads came out at 1.06 to 1.31 ns at the slow corner
+on the first 160 MHz layout, which leaves the input hold 0.41 ns or more
+before any hold buffer and the read path about 1.2 ns of slack.
+
+Clock gates stand ahead of their registers in the tree, the lane and update
+engine gates by 1.2 to 1.4 ns and the synthesized gates by about 0.3 ns.
+Until the tree is built, the flow gives each gate's clock pin that lead as a
+negative ideal latency, so that the gate's enable is timed at the gate's
+earlier clock from placement on.
 
 ``clk_cfg`` drives the register file and its half of the crossing. The
 crossing carries the register values to the core as a four-phase handshake
