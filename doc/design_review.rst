@@ -381,10 +381,15 @@ register, the shadow, the active set and the frame attributes to the score
 unit's compare. It found no fault. F1 to F12 are the cases that the patch
 survives, with the reason.
 
-The tests in the first table below run on the patched sources, which make
-copies into the build folder. The last column of the second table names the
-tests that cover each row. Their results go into the run record of release
-2.0.1, not into this table.
+The tests in the first table below ran on the patched sources, which make
+copied into the build folder. The last column of the second table names the
+tests that cover each row. Their results went into the run record of release
+2.0.1, not into this table. The ``eco-`` targets, ``eco/`` and
+``signoff/colonsay_had_eco.toml`` exist in release 2.0.1's commit
+(3494a93). From release 3.0 the patches are part of ``rtl/``, the model and
+the locked testbench: ``make bench-signoff`` runs the ten runs,
+``make bench-four-state`` runs them in four states, and ``make floor-cases``
+and ``make floor-cases-fault`` run from ``tests/``.
 
 ===================================  ==========================================================
 test                                 what it does
