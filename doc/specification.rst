@@ -474,8 +474,9 @@ Slot table
 ~~~~~~~~~~
 
 The port does one access a cycle. The lane registers a request in lane cycle
-``t``, the frame cycle, which counts on past 159 into the next frame's cycles
-0, 1 and so on when frames are back to back. A read leaves its word in one of
+``t``. This is the frame cycle as the lanes see it, which the slot decoder
+counts for them (see the control word below). It counts on past 159 into the
+next frame's cycles 0, 1 and so on when frames are back to back. A read leaves its word in one of
 two registers at the SRAM's pins from cycle ``t + 2`` until the next read to
 that register lands. The read register (64 bits) takes basis, sum and sample
 words and mean word 1. The mean register (48 bits) takes the low 12 bits of
@@ -536,10 +537,11 @@ sample energy frame uses its next means until 158, so it prefetches the next
 frame's mean word 0 at 157. With frames back to back, that word lands in the
 next frame's load cycle, which uses it at once.
 
-The prefetch comes before the next pixel's swap is decided, so the lane
-predicts the swap. The next pixel swaps exactly when this frame is its
+The prefetch comes before the next pixel's swap is decided, so the slot
+decoder predicts the swap. The next pixel swaps exactly when this frame is its
 line's last pixel and the running step is complete, and the prefetch then
-reads the other buffer. Both are settled by cycle 140. The line's last pixel
+reads the other buffer. The decoder reads both in lane cycle 138 (154 in a
+sample energy frame), two cycles ahead, and both are settled by then. The line's last pixel
 is marked when its frame is loaded, and the step is complete once the frame
 at step index ``17m + 104`` has started and the stored-vector norm of
 vector 7 has come back, which in RTL simulation is cycle 57 of that frame
@@ -579,6 +581,155 @@ sample pixel, so no frame uses more than 71 of its 160 cycles. The model
 test ``sram_port`` places every access of this table cycle by cycle, checks
 each read's register and data, and prints the update's frames per line, and
 the RTL asserts that no two requesters meet on a port (``one_requester``).
+
+Control word
+~~~~~~~~~~~~
+
+Every lane runs the slot table in the same cycle, so its fixed slots are
+decoded once, in the spine, by ``had_slot_decoder`` beside frame control.
+The decoder holds the lanes' frame cycle counter ``frame_cycle``, their
+update cycle counter ``update_cycle`` and the update pass, its vector, other
+vector and first-sample and last-sample flags, which it takes from the
+broadcast at frame cycle 135. From these it forms, for every lane cycle, a
+61-bit control word: the port request of the fixed slots and the enables and
+selects of the lane's registers that the table fixes. The word is
+registered in the decoder and again in every lane, so one decoder register
+drives the eight lane registers. It is timed like the broadcast, with no
+timing exception.
+
+Each lane keeps its data paths, its divider, the queue of its sample slice
+and the slice's own address, and its reset sequence. The sample write takes
+the port in a cycle in which the word requests no access, as before. The
+reset sequence writes the reset basis and zero means while the word is
+idle, since no frame starts before every lane has finished it.
+
+The decoder runs two cycles ahead of the lanes. Frame control gives it the
+frame load two cycles before a lane's load cycle (cycle -1). The decoder
+decodes the word of lane cycle ``c`` in cycle ``c - 2`` and holds it in its
+own register in cycle ``c - 1``, and the lane's register holds it in cycle
+``c``, the cycle in which the lane uses it. Every field is decoded in this
+way, so the table below gives only the lane cycles of use. The request
+fields in lane cycle ``t - 1`` make the access of lane cycle ``t`` in the
+slot table. Frame cycles are written ``f``, with -1 for the load cycle, and
+update cycles ``u``, which run from 136 to 191, into the next frame's cycles
+0 to 31 when frames are back to back. A field is 0 outside its cycles, and
+the whole word is 0 while a lane has neither a frame nor an update pass in
+progress, which lets the lane's clock gate close.
+
+====================  ====  ====================================================  ========================================
+field                 bits  meaning                                               lane cycles of use
+====================  ====  ====================================================  ========================================
+``busy``              1     a frame or an update pass is in progress               ``f`` = -1 up to 254, ``u`` = 136 to 191
+``request``           1     a fixed access in the next cycle                       ``t - 1`` for the access of lane cycle
+                                                                                   ``t``
+``write``             1     the access is a write                                  as ``request``
+``to_read``           1     the read lands in the read register                    as ``request``
+``to_hold``           1     the read lands in the mean register                    as ``request``
+``address``           8     the word of the access                                 as ``request``
+``from_result``       1     the write data are the two newest results (a V word)   ``u`` = 148 to 162, even
+``from_work``         1     the write data are a word of the working register      ``f`` = 9 to 12 after a scale pass,
+                                                                                   147 to 150 at step index 1
+``work_word``         2     that word of the working register                      with ``from_work``
+``from_sums``         1     the write data are the new centred sums                ``f`` = 30, 46, 50, 66, 70, 86, 90, 106
+                                                                                   of a sample pixel
+``sums_odd``          1     the sums take bands at places 3 and 4, not 1 and 2     with ``from_sums``, odd words
+``sums_restart``      1     the old sums are ignored (the line's first sample)     with ``from_sums``
+``load``              1     the centred register loads the slice                   ``f`` = -1
+``centre``            1     the band at the head is centred                        ``f`` = -1 to 14
+``detect``            1     the centred register rotates and feeds operand A       ``f`` = -1 to 142
+``centre_from_read``  1     the band's mean comes from the read register           ``f`` = 3 to 6
+``centre_field``      2     the band's field in its mean word                      ``f`` = -1 to 14
+``sample_load``       1     the centred sample register loads a word               ``f`` = 8 to 10 of a sample energy frame
+``sample_word``       2     that word of the sample                                with ``sample_load``
+``sample_rotate``     1     the centred sample register rotates                    ``u`` = 143 to 158 of sample energy, dot
+                                                                                   and accumulation passes
+``sample_field``      2     the mean field that centres the band at its head       with ``sample_rotate``
+``divide_load``       1     the divider loads a centred sum                        ``f`` = 19 + 16i, i = 0 to 7, at step
+                                                                                   index 0 and 1
+``divide_add``        1     the divider adds m times the band's mean               ``f`` = 21 + 16i, as ``divide_load``
+``divide_iterate``    1     the divider forms one quotient bit                     ``f`` = 22 + 16i to 33 + 16i, as
+                                                                                   ``divide_load``
+``divide_round``      1     the rounded quotient enters the working register       ``f`` = 34 + 16i, as ``divide_load``
+``divide_band``       2     the band's field in the mean register                  ``f`` = 16 to 146, as ``divide_load``
+``pass_energy``       1     the update pass is a sample energy pass                ``u`` = 136 to 191
+``pass_dot``          1     the update pass is a sample dot pass                   ``u`` = 136 to 191
+``pass_narrow``       1     the update pass is a narrowing pass                    ``u`` = 136 to 191
+``pass_renormalise``  1     the update pass is a Gram-Schmidt dot or norm pass     ``u`` = 136 to 191
+``pass_subtract``     1     the update pass is a Gram-Schmidt subtraction          ``u`` = 136 to 191
+``first``             1     the pass is of the line's first sample                 ``u`` = 136 to 191
+``last``              1     the pass is of the line's last sample                  ``u`` = 136 to 191
+``a_from_sample``     1     operand A takes the centred sample                     ``u`` = 143 to 158 of sample energy, dot
+                                                                                   and accumulation passes
+``a_from_prestage``   1     operand A takes the working entry at the head          ``u`` = 143 to 158 of Gram-Schmidt dot,
+                                                                                   norm and stored-vector norm passes
+``a_from_scalar``     1     operand A takes the broadcast scalar                   ``u`` = 143 to 158 of subtraction and
+                                                                                   scale passes
+``b_from_scalar``     1     operand B takes the broadcast scalar                   ``u`` = 143 to 158 of accumulation
+``b_from_prestage``   1     operand B takes the working entry at the head          ``u`` = 143 to 158 of norm, scale and
+                                                                                   stored-vector norm passes
+``b_from_a``          1     the multiplier squares operand A                       ``f`` = 0 to 15, and 144 to 159 of a
+                                                                                   sample energy pass
+``b_from_read``       1     the multiplier takes an entry of the read register     ``f`` = 16 to 143, and 144 to 159 of
+                                                                                   sample dot, Gram-Schmidt dot and
+                                                                                   subtraction passes
+``read_lane``         2     that entry, ``f`` mod 4                                with ``b_from_read``
+``work_rotate``       1     the working register rotates                           ``u`` = 144 to 159 (dot), 145 to 160
+                                                                                   (accumulation), 141 to 157, 143 to 158
+                                                                                   or 143 to 162 (prestage), with
+                                                                                   ``round_result`` and ``divide_round``
+``sum_high``          1     the sum word's band is in its upper field              odd ``u`` from 146 to 161 of
+                                                                                   accumulation and narrowing passes
+``sum_window``        1     the result takes the accumulated sum                   ``u`` = 146 to 161 of accumulation
+``round_result``      1     a rounded value enters the working register            ``u`` = 147 to 162 of narrowing,
+                                                                                   subtraction and scale passes, 142 to 157
+                                                                                   of Gram-Schmidt dot and norm passes
+``length_clear``      1     the largest new magnitude restarts                     ``u`` = 143
+``report_load``       1     the report register takes the largest magnitude        ``u`` = 165
+``report_valid``      1     the report goes to the update engine                   ``u`` = 165 of accumulation, narrowing
+                                                                                   and subtraction passes
+====================  ====  ====================================================  ========================================
+
+The operand selects of each operand, and the three write data sources, are
+never active together, and the lane merges them without priority. The
+decoder asserts this (``one_operand_source``) beside ``one_requester``, and
+the lane asserts that its reset sequence never meets a request of the word
+(``init_alone``).
+
+The registers below have left the lanes. Each lane now holds the 61-bit
+word in their place, 2 bits more than the 59 it held before.
+
+================  ====  ========================================================  ======================================
+group             bits  lane registers                                            now
+================  ====  ========================================================  ======================================
+counters          16    ``frame_cycle``, ``update_cycle``                         the decoder's counters
+update pass       12    ``update_pass``, ``update_vector``, ``update_other``,     the decoder's copy
+                        ``update_first``, ``update_last``
+broadcast         17    ``frame_pass``, ``frame_vector``, ``frame_other``,        the update engine's first copy, which
+                        ``frame_sample_slot``, ``frame_first``, ``frame_last``    the decoder reads directly
+frame load        3     ``frame_load_q``, ``frame_swap_q``,                       the decoder's load and frame control's
+                        ``frame_line_last_q``                                     attributes
+frame state       6     ``active_buffer``, ``sum_buffer``, ``sums_running``,      the decoder, from frame control's
+                        ``sums_restarting``, ``slice_sample``, ``mean_deferred``  ``frame_sample`` and
+                                                                                  ``frame_first_sample``
+operand selects   5     ``select_energy``, ``select_read``, ``read_lane``,        the fields ``b_from_a``,
+                        ``round_valid_q``                                         ``b_from_read``, ``read_lane`` and
+                                                                                  ``round_result``
+================  ====  ========================================================  ======================================
+
+The decoder reads three inputs two cycles earlier than a lane read them.
+Frame control's frame attributes change only when a pixel is accepted,
+at least 160 cycles apart. The broadcast pass, vector and sample change at
+lane cycle 2 of a frame, and the first field that reads them, the sample read
+of lane cycle 5, is decoded in lane cycle 3. The decoder asserts that they do not change in the cycles it
+reads them (``broadcast_settled``), except where the update engine copies an
+idle or finished pass late, which no field tells apart from the pass before.
+``step_complete`` is read for the prefetch (see above).
+
+After a scan test the word registers, the decoder's counters and its pass
+registers hold whatever the last capture or shift left, and a word can
+request any access. Assert ``rst_core_n`` before functional use. It returns
+every word register to 0 and every counter to idle, and the reset sequence
+then rewrites the reset basis and means, as after any core reset.
 
 Timing
 ------
