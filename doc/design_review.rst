@@ -593,3 +593,143 @@ test                                 what it does
      - ``make eco-bench-four-state``; ``make eco-own-checks`` (scan shift
        through every chain and four states on the ECO's routed netlist);
        ``make eco-check-chains``
+
+Release 3.0: the lane control word
+----------------------------------
+
+Release 3.0 decodes the lane memory's fixed slots once, in the spine, and
+sends every lane a registered control word (architecture, "Later: the lane
+memory's control decoded once", and the specification's control word). The
+plan's review found C1 and C2, which were fixed in the plan. The word was
+then worked through at limits and mode changes by following the decoder and
+the lane RTL cycle by cycle. It found W6, a rule that the documents lacked,
+and no fault in the RTL. W1 to W5 are the cases that the word survives, with
+the reason. The memory map and slot table are those of release 2.0, whose
+rows above still stand.
+
+===================================  ==========================================================
+test                                 what it does
+===================================  ==========================================================
+``make control-cases``               runs four phases on the RTL with its assertions and checks
+                                     every score against the model: ``reset_frame``,
+                                     ``reset_update``, ``load_in_update`` and ``scan_garbage``
+``make control-cases-fault``         puts the decoder on the register reset and places the
+                                     scale writes by the update counter in a copy of the RTL,
+                                     and passes only if each phase fails on its own assertion,
+                                     ``init_alone`` for the resets and the random state and
+                                     ``one_requester`` for the frame loads
+``make stream-cases``                runs the slot table cases of release 2.0, whose probes
+                                     and fault patch now read the decoder
+``make bench-signoff``               runs the testbench's ten runs, with the decoder's and
+                                     the lane's assertions
+``make synth-breakdown``             synthesizes the design as ``make synth`` does and breaks
+                                     it down by unit and lane register group
+===================================  ==========================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - C1
+     - The 1,804-cell group of release 2.0 that its record calls mostly slot
+       decoding is the logic that feeds several of a lane's register groups.
+       The multiplier's carry-save rows and the rounder's shifters are in it,
+       so decoding once saves about 570 cells a lane less about 590 in the
+       spine, not enough for 62,000 logic cells.
+     - blocks acceptance
+     - The acceptance follows the measured saving: at most 72,000 logic cells
+       at synthesis in release 3.0. The breakdown is to split the shared
+       group by source.
+     - ``make synth`` before and after: 72,213 to 70,227 logic cells, met.
+       The shared group fell from 722 to 606 cells a lane. The split by
+       source was not run here.
+   * - C2
+     - A 62-bit word registered once for each lane in the spine and again in
+       the lane costs 16 flip-flops a bit, over the flip-flop acceptance.
+     - blocks acceptance
+     - One decoder register drives the eight lane registers.
+     - ``make synth``: 15,829 to 15,931 flip-flops against 16,600, met. The
+       word has 61 bits and replaces 59 bits of lane registers. Setup slack
+       of the placed design was not measured here.
+   * - W1
+     - ``rst_core_n`` while the lanes are at cycle 66 of the line's first
+       sample pixel, whose word carries a centred-sum write, with the next
+       word in the decoder's register.
+     - none
+     - The decoder's and the lanes' word registers reset to 0 with
+       ``rst_core_n``, and the counters to idle. The lanes' reset sequence
+       then owns the port for 36 cycles, and no frame loads before it ends.
+       Every other word is written after the reset before it is read (B2).
+     - ``make control-cases`` phase ``reset_frame``; it fails on
+       ``init_alone`` with the decoder on the register reset
+   * - W2
+     - ``rst_core_n`` at update cycle 160 of an accumulation pass, past its
+       frame's end, whose word carries a V write.
+     - none
+     - As W1. The update counter and pass registers are the decoder's and
+       reset with it, and the next step's first accumulation ignores the old
+       V.
+     - ``make control-cases`` phase ``reset_update``; it fails on
+       ``init_alone`` with the decoder on the register reset
+   * - W3
+     - A frame load at each cycle of the last frame's update pass, 159 to
+       191, with frames 160 to 192 cycles apart, across an image start, and
+       after accumulation and scale passes.
+     - none
+     - The update's fields come from the update counter and the pass
+       registers, which are taken at cycle 135 and which a load does not
+       touch. The frame's fields come from the frame counter, which the load
+       restarts. The scale writes are placed by the new frame's counter at
+       10 to 13, since the update counter would place them on the mean reads
+       of a frame that starts 161 to 173 cycles after the scale pass. Mean
+       word 1 waits behind a sum write (B5).
+     - ``make control-cases`` phase ``load_in_update`` (every update cycle
+       from 159 to 191 met by a load, 18 loads during an accumulation's last
+       sum writes); it fails on ``one_requester`` with the scale writes
+       placed by the update counter
+   * - W4
+     - The first frame after a core reset, and the first frame of a new
+       image, each with the lanes idle before it.
+     - none
+     - The word is 0 until the decoder sees the load, and a lane's clock
+       gate opens on the incoming word's ``busy``, so the lane takes the
+       load cycle's word. After a reset the active buffer is 0 and the mean
+       register's 0 serves as mean word 0. An image start changes only the
+       frame attributes, which the decoder takes at the load.
+     - ``make control-cases``: the first image after each reset, every score
+       against the model; bench ``resets``, ``lengths`` and ``framing``
+   * - W5
+     - The decoder reads the frame attributes, the broadcast and
+       ``step_complete`` two cycles earlier than a lane read them. A pass
+       read before it settles, or a step completing between the decoder's
+       and the lane's prefetch cycle, would give the lanes a word that their
+       own decode would not have given.
+     - none
+     - The attributes change only when a pixel is accepted, at least 160
+       cycles apart. The broadcast changes at lane cycle 2 and is first read
+       in lane cycle 3. A step completes by cycle 57 of its frame, and the
+       prefetch reads it in lane cycle 138 or 154.
+     - ``broadcast_settled`` and ``prefetch_from_active_buffer`` in every
+       bench run and in ``make stream-cases`` (``step_last_frame``);
+       ``make stream-cases-fault`` fails ``step_last_frame`` on
+       ``prefetch_from_active_buffer``
+   * - W6
+     - Scan capture leaves random state in the word registers, the decoder's
+       counters and its pass registers. If the core then runs on, a word can
+       request any access and select several operands at once, and the
+       decoder runs a frame that never loaded, so any SRAM word can be
+       written. No document required a core reset after a scan test.
+     - wrong results
+     - The specification requires ``rst_core_n`` before functional use after
+       a scan test. The reset returns every word register to 0 and every
+       counter to idle, and the reset sequence rewrites the reset basis and
+       means (B6).
+     - ``make control-cases`` phase ``scan_garbage``: random state in every
+       word register, counter and pass register, one clock edge, then the
+       reset, and the next image against the model; it fails on
+       ``init_alone`` with the decoder on the register reset
