@@ -2,6 +2,7 @@
   "top": "colonsay_had",
   "files": [
     "rtl/had_pkg.sv",
+    "rtl/had_control_pkg.sv",
     "rtl/had_reset_sync.sv",
     "rtl/had_sync.sv",
     "rtl/had_clock_gate.sv",
@@ -9,6 +10,7 @@
     "rtl/had_config.sv",
     "rtl/had_intake.sv",
     "rtl/had_frame_control.sv",
+    "rtl/had_slot_decoder.sv",
     "rtl/had_lane.sv",
     "rtl/had_reduction_tree.sv",
     "rtl/had_rsqrt.sv",

@@ -2,6 +2,7 @@
 
 module colonsay_had
   import had_pkg::*;
+  import had_control_pkg::*;
 (
   input  logic        clk_core,
   input  logic        clk_cfg,
@@ -65,14 +66,14 @@ module colonsay_had
   // Frame
   logic             core_ready;
   logic             score_room;
-  logic [LANES-1:0] lane_frame_load;
-  logic [LANES-1:0] lane_frame_swap;
+  logic             frame_load;
   logic             tree_frame_start;
   logic             frame_start;
   logic [3:0]       frame_rank;
   logic [7:0]       frame_threshold;
   logic [30:0]      frame_floor;
   logic             frame_sample;
+  logic             frame_first_sample;
   logic             frame_line_start;
   logic             frame_prev_complete;
   logic             frame_image_start;
@@ -81,6 +82,9 @@ module colonsay_had
   logic             frame_estimated;
   logic             frame_step_start;
   logic [5:0]       frame_step_samples;
+
+  // Lane memory control word
+  had_control_t control_word;
 
   // Lanes
   logic [LANES-1:0]              lane_clock_enable;
@@ -218,14 +222,14 @@ module colonsay_had
     .step_complete(step_complete),
     .lane_init_done(lane_init_done),
     .core_ready(core_ready),
-    .lane_frame_load(lane_frame_load),
-    .lane_frame_swap(lane_frame_swap),
+    .frame_load(frame_load),
     .tree_frame_start(tree_frame_start),
     .frame_start(frame_start),
     .frame_rank(frame_rank),
     .frame_threshold(frame_threshold),
     .frame_floor(frame_floor),
     .frame_sample(frame_sample),
+    .frame_first_sample(frame_first_sample),
     .frame_line_start(frame_line_start),
     .frame_prev_complete(frame_prev_complete),
     .frame_image_start(frame_image_start),
@@ -234,6 +238,25 @@ module colonsay_had
     .frame_estimated(frame_estimated),
     .frame_step_start(frame_step_start),
     .frame_step_samples(frame_step_samples)
+  );
+
+  // Lane memory control, decoded once for every lane from the first copy of the broadcast
+  had_slot_decoder u_slot_decoder (
+    .clk(clk_core),
+    .rst_n(core_rst_n),
+    .frame_load(frame_load),
+    .frame_swap(frame_swap),
+    .frame_line_last(frame_line_last),
+    .frame_sample(frame_sample),
+    .frame_first_sample(frame_first_sample),
+    .step_complete(step_complete),
+    .broadcast_pass(lane_pass[3:0]),
+    .broadcast_vector(lane_vector[2:0]),
+    .broadcast_other(lane_other[2:0]),
+    .broadcast_sample(lane_sample[4:0]),
+    .broadcast_first(lane_first[0]),
+    .broadcast_last(lane_last[0]),
+    .control_word(control_word)
   );
 
   // Band lanes, each on its own gated clock
@@ -256,16 +279,7 @@ module colonsay_had
       .beat_data(beat_data),
       .beat_sample(beat_sample),
       .beat_slot(beat_slot),
-      .frame_load(lane_frame_load[lane]),
-      .frame_swap(lane_frame_swap[lane]),
-      .frame_line_last(frame_line_last),
-      .step_complete(step_complete),
-      .broadcast_pass(lane_pass[4*lane +: 4]),
-      .broadcast_vector(lane_vector[3*lane +: 3]),
-      .broadcast_other(lane_other[3*lane +: 3]),
-      .broadcast_sample(lane_sample[5*lane +: 5]),
-      .broadcast_first(lane_first[lane]),
-      .broadcast_last(lane_last[lane]),
+      .control_word(control_word),
       .broadcast_samples(lane_samples[6*lane +: 6]),
       .broadcast_scalar(lane_scalar[16*lane +: 16]),
       .broadcast_shift(lane_shift[5*lane +: 5]),

@@ -20,14 +20,14 @@ module had_frame_control
   input  logic             step_complete,
   input  logic [LANES-1:0] lane_init_done,
   output logic             core_ready,
-  output logic [LANES-1:0] lane_frame_load,
-  output logic [LANES-1:0] lane_frame_swap,
+  output logic             frame_load,
   output logic             tree_frame_start,
   output logic             frame_start,
   output logic [3:0]       frame_rank,
   output logic [7:0]       frame_threshold,
   output logic [30:0]      frame_floor,
   output logic             frame_sample,
+  output logic             frame_first_sample,
   output logic             frame_line_start,
   output logic             frame_prev_complete,
   output logic             frame_image_start,
@@ -54,9 +54,7 @@ module had_frame_control
   logic start_t3;
   logic start_t4;
 
-  // Per-lane and per-unit copies, kept apart so that each drives one destination
-  (* keep = "true" *) logic [LANES-1:0] lane_load_copy;
-  (* keep = "true" *) logic [LANES-1:0] lane_swap_copy;
+  // Per-unit copies, kept apart so that each drives one destination
   (* keep = "true" *) logic             tree_start_copy;
   (* keep = "true" *) logic             frame_start_copy;
 
@@ -71,6 +69,7 @@ module had_frame_control
       frame_threshold <= '0;
       frame_floor <= '0;
       frame_sample <= 1'b0;
+      frame_first_sample <= 1'b0;
       frame_line_start <= 1'b0;
       frame_prev_complete <= 1'b0;
       frame_image_start <= 1'b0;
@@ -84,6 +83,7 @@ module had_frame_control
       frame_threshold <= pix_threshold;
       frame_floor <= pix_floor;
       frame_sample <= pix_sample;
+      frame_first_sample <= pix_sample & (pix_slot == 5'd0);
       frame_line_start <= pix_line_start;
       frame_prev_complete <= pix_prev_complete;
       frame_image_start <= pix_image_start;
@@ -119,23 +119,19 @@ module had_frame_control
       load_pulse <= 1'b0;
       start_t3 <= 1'b0;
       start_t4 <= 1'b0;
-      lane_load_copy <= '0;
-      lane_swap_copy <= '0;
       tree_start_copy <= 1'b0;
       frame_start_copy <= 1'b0;
     end else begin
       load_pulse <= pix_done;
       start_t3 <= load_pulse;
       start_t4 <= start_t3;
-      lane_load_copy <= {LANES{load_pulse}};
-      lane_swap_copy <= {LANES{load_pulse & frame_swap}};
       tree_start_copy <= start_t4;
       frame_start_copy <= start_t4;
     end
   end
 
-  assign lane_frame_load = lane_load_copy;
-  assign lane_frame_swap = lane_swap_copy;
+  // The slot decoder takes the load two cycles before the lanes' load cycle
+  assign frame_load = load_pulse;
   assign tree_frame_start = tree_start_copy;
   assign frame_start = frame_start_copy;
 

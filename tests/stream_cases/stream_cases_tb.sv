@@ -247,19 +247,19 @@ module stream_cases_tb;
     end
   end
 
-  // Count the slot table cases in lane 0 between the edges
+  // Count the slot table cases in the lanes' decoder between the edges. The decoder runs two cycles ahead of the lanes.
   always @(negedge clk_core) begin
-    if (dut.g_lane[0].u_lane.mean_deferred)
+    if (dut.u_slot_decoder.mean_deferred)
       deferrals++;
-    if (dut.g_lane[0].u_lane.scale_write && dut.g_lane[0].u_lane.frame_divide
-        && dut.g_lane[0].u_lane.scale_write_word == 2'd0)
+    if (dut.u_slot_decoder.scale_write && dut.u_slot_decoder.frame_divide
+        && dut.u_slot_decoder.scale_write_word == 2'd0)
       scale_in_divide++;
-    if (dut.g_lane[0].u_lane.prefetch_read && dut.g_lane[0].u_lane.prefetch_other)
+    if (dut.u_slot_decoder.prefetch_read && dut.u_slot_decoder.prefetch_other)
       prefetch_other++;
-    if (dut.step_complete && !step_complete_q && dut.g_lane[0].u_lane.frame_line_last_q
-        && dut.g_lane[0].u_lane.frame_cycle != 8'd255) begin
+    if (dut.step_complete && !step_complete_q && dut.u_slot_decoder.line_last
+        && dut.u_slot_decoder.frame_cycle != 8'd255) begin
       complete_in_last_frame++;
-      complete_cycle = int'(dut.g_lane[0].u_lane.frame_cycle);
+      complete_cycle = int'(dut.u_slot_decoder.frame_cycle) - 2;
     end
     step_complete_q = dut.step_complete;
   end
