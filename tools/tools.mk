@@ -260,6 +260,57 @@ stream-cases-fault: $(STREAM_BENCH) $(STREAM_FAULT_BENCH)
 	        echo "stream cases fault: corrupted expected score seen to fail"; \
 	    else echo "stream cases fault: corrupted expected score NOT caught (exit $$status)"; exit 1; fi
 
+# Directed cases of the lanes' control word at resets, frame loads and scan state, on the RTL with its assertions,
+# in build/control-cases
+CONTROL_DIR := $(BUILD)/control-cases
+CONTROL_FAULT_DIR := $(CONTROL_DIR)/fault
+CONTROL_BENCH := $(CONTROL_DIR)/obj/control_cases
+CONTROL_FAULT_BENCH := $(CONTROL_FAULT_DIR)/obj/control_cases
+CONTROL_FAULT_PATCH := tests/cases/control_cases_fault.patch
+CONTROL_TEST := model/had_model_pkg.sv tb/had_bench_pkg.sv tests/control_cases/control_cases_tb.sv
+CONTROL_VERILATOR = $(PIN) verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps -DFUNCTIONAL --top-module control_cases_tb -o control_cases
+CONTROL_RUN = $(PIN) timeout 300
+CONTROL_FAULTS := reset_frame:init_alone reset_update:init_alone scan_garbage:init_alone load_in_update:one_requester
+
+.PHONY: control-cases control-cases-fault
+
+# Build the test on the RTL
+$(CONTROL_BENCH): $(RTL_FILES) design.json $(CONTROL_TEST)
+	@mkdir -p $(@D)
+	@echo "control cases: building the RTL in Verilator"
+	@$(CONTROL_VERILATOR) --Mdir $(@D) $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(CONTROL_TEST) \
+	    > $(CONTROL_DIR)/build.log 2>&1 || { tail -20 $(CONTROL_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(CONTROL_DIR)/build.log
+
+# Build it on a copy of the RTL with the decoder on the register reset and the scale writes placed by the update count
+$(CONTROL_FAULT_BENCH): $(RTL_FILES) design.json $(CONTROL_TEST) $(CONTROL_FAULT_PATCH)
+	@rm -rf $(CONTROL_FAULT_DIR) && mkdir -p $(@D)
+	@cp -r rtl $(CONTROL_FAULT_DIR)/rtl
+	@patch -s -d $(CONTROL_FAULT_DIR) -p1 < $(CONTROL_FAULT_PATCH)
+	@echo "control cases: building a copy of the RTL with $(CONTROL_FAULT_PATCH)"
+	@$(CONTROL_VERILATOR) --Mdir $(@D) $(addprefix $(CONTROL_FAULT_DIR)/,$(RTL_FILES)) $(SRAM_MODELS) $(CELL_MODELS) \
+	    $(CONTROL_TEST) > $(CONTROL_FAULT_DIR)/build.log 2>&1 || { tail -20 $(CONTROL_FAULT_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(CONTROL_FAULT_DIR)/build.log
+
+# Run the four phases against the model
+control-cases: $(CONTROL_BENCH)
+	@set -o pipefail; $(CONTROL_RUN) $(CONTROL_BENCH) 2>&1 | tee $(CONTROL_DIR)/run.log | grep -v "^- "; status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q "^control cases: PASS" $(CONTROL_DIR)/run.log; then \
+	        echo "control cases: FAIL (exit $$status)"; exit 1; fi
+
+# Show that each phase fails on the patched copy with its own assertion
+control-cases-fault: $(CONTROL_FAULT_BENCH)
+	@for fault in $(CONTROL_FAULTS); do \
+	    phase=$${fault%%:*}; check=$${fault##*:}; log=$(CONTROL_FAULT_DIR)/$$phase.log; \
+	    $(CONTROL_RUN) $(CONTROL_FAULT_BENCH) +phases=$$phase > $$log 2>&1; status=$$?; \
+	    grep -E "ERROR|Assertion failed" $$log | head -2; \
+	    if [ $$status -ne 0 ] && grep -q "Assertion failed in .*\.$$check:" $$log \
+	        && ! grep -q "^control cases: PASS" $$log; then \
+	        echo "control cases fault: $$phase seen to fail on $$check"; \
+	    else echo "control cases fault: $$phase NOT caught (exit $$status)"; exit 1; fi; \
+	done
+
 # Directed threshold floor cases, on the RTL with its assertions, in build/floor-cases
 FLOOR_DIR := $(BUILD)/floor-cases
 FLOOR_FAULT_DIR := $(FLOOR_DIR)/fault
