@@ -113,12 +113,6 @@ from = ["*"]
 to = ["scan_out*"]
 reason = "scan outputs carry no function in func mode; chain 7 ends in the clk_cfg domain after its lockup latch"
 
-# Registers that synthesis joins with equal ones from reset on
-[[retimed]]
-registers = ["g_lane*.u_lane.frame_first", "g_lane*.u_lane.frame_last"]
-reason = "synthesis joins each lane's first-sample and last-sample flags with equal registers from reset on; the equivalence proof of the placed netlist against the RTL covers them"
-
-
 # Outline of release 2.0's layout at 46% utilization, within the locked die area
 [[goal]]
 figure = "die_width_um"
