@@ -9,6 +9,7 @@ if {[info exists ::env(REPORT_SPEF)]} {
     read_spef $::env(REPORT_SPEF)
 } else {
     read_sdc $func_sdc
+    clock_gates_early 0
     source $rc_script
     estimate_parasitics -placement
 }
