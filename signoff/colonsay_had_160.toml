@@ -55,3 +55,7 @@ load_ff = 10
 [[goal]]
 figure = "power_mw"
 max = 117
+
+# The sustained workload runs clk_core at the grade's period
+[power]
+workload = "test=workload +period_ns=6.25"
