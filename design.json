@@ -7,6 +7,7 @@
     "rtl/had_sync.sv",
     "rtl/had_clock_gate.sv",
     "rtl/had_sram.sv",
+    "rtl/had_prefix_adder.sv",
     "rtl/had_config.sv",
     "rtl/had_intake.sv",
     "rtl/had_frame_control.sv",
