@@ -215,6 +215,7 @@ module had_lane
   logic [PRODUCT_BITS-1:0]        level4 [2];
   logic [PRODUCT_BITS-1:0]        product_sum_q;
   logic [PRODUCT_BITS-1:0]        product_carry_q;
+  logic [PRODUCT_BITS-1:0]        product_total;
   logic signed [PRODUCT_BITS-1:0] product_q;
 
   // Accumulation of the power-step sums
@@ -623,8 +624,18 @@ module had_lane
   end
 
   // Add the two rows
+  had_prefix_adder #(
+    .WIDTH(PRODUCT_BITS)
+  ) u_product_adder (
+    .a(product_sum_q),
+    .b(product_carry_q),
+    .carry_in(1'b0),
+    .sum(product_total),
+    .carry_out()
+  );
+
   always_ff @(posedge clk) begin
-    product_q <= signed'(product_sum_q + product_carry_q);
+    product_q <= signed'(product_total);
   end
 
   // Lane output register
