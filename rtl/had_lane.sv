@@ -221,7 +221,11 @@ module had_lane
   // Accumulation of the power-step sums
   logic signed [27:0] unit_term_q;
   logic signed [31:0] sum_old;
-  logic signed [31:0] sum_new;
+  logic [31:0]        sum_base;
+  logic [31:0]        unit_term_wide;
+  logic [31:0]        sum_row;
+  logic [31:0]        carry_row;
+  logic [31:0]        sum_new;
   logic signed [31:0] result_q;
   logic               sum_window;
   logic               result_valid_q;
@@ -237,7 +241,8 @@ module had_lane
   logic signed [20:0]          round_clamped;
   logic signed [20:0]          round_floor_q;
   logic                        round_up_q;
-  logic signed [21:0]          round_base;
+  logic [21:0]                 round_base;
+  logic [21:0]                 round_addend;
   logic signed [21:0]          round_sum;
   logic signed [WORK_BITS-1:0] round_entry;
 
@@ -650,7 +655,25 @@ module had_lane
 
   // A sum word arrives in the read register just as its two bands reach the adder
   assign sum_old = control.sum_high ? signed'(read_q[63:32]) : signed'(read_q[31:0]);
-  assign sum_new = (update_first ? 32'sd0 : sum_old) + 32'(product_q) + 32'(unit_term_q);
+
+  // Reduce the old sum, the product and the unit term to two rows, taking the half and the first sample's zero from
+  // the registered control word
+  assign sum_base = ({32{control.sum_high & ~update_first}} & read_q[63:32])
+                  | ({32{~control.sum_high & ~update_first}} & read_q[31:0]);
+  assign unit_term_wide = 32'(unit_term_q);
+  assign sum_row = sum_base ^ product_q ^ unit_term_wide;
+  assign carry_row = ((sum_base & product_q) | (sum_base & unit_term_wide) | (product_q & unit_term_wide)) << 1;
+
+  // Add the two rows
+  had_prefix_adder #(
+    .WIDTH(32)
+  ) u_sum_adder (
+    .a(sum_row),
+    .b(carry_row),
+    .carry_in(1'b0),
+    .sum(sum_new),
+    .carry_out()
+  );
 
   // Round a sum, a subtraction term, a scaled entry or a working entry on its way down
   always_comb begin
@@ -699,8 +722,19 @@ module had_lane
 
   // Subtract from the working head, or take the rounded value. The difference adds the inverted floor and the inverted
   // round-up bit, since -f - u = ~f + ~u for a single bit u.
-  assign round_base = pass_gs_sub ? 22'(work_head) : 22'sd0;
-  assign round_sum = round_base + (22'(round_floor_q) ^ {22{pass_gs_sub}}) + 22'(round_up_q ^ pass_gs_sub);
+  assign round_base = pass_gs_sub ? 22'(work_head) : 22'd0;
+  assign round_addend = 22'(round_floor_q) ^ {22{pass_gs_sub}};
+
+  had_prefix_adder #(
+    .WIDTH(22)
+  ) u_round_adder (
+    .a(round_base),
+    .b(round_addend),
+    .carry_in(round_up_q ^ pass_gs_sub),
+    .sum(round_sum),
+    .carry_out()
+  );
+
   assign round_entry = pass_gs_sub ? saturate_work(round_sum) : WORK_BITS'(saturate16(round_sum));
 
   // Hold the newest result for the port and the report
@@ -715,7 +749,7 @@ module had_lane
   end
 
   always_ff @(posedge clk) begin
-    result_q <= sum_window ? sum_new : 32'(round_entry);
+    result_q <= sum_window ? signed'(sum_new) : 32'(round_entry);
     low_result_q <= result_q;
   end
 
