@@ -13,6 +13,8 @@ module had_reduction_tree
 );
 
   localparam int SUM_BITS = CYCLE_SUM_BITS;
+  localparam int PAIRS = LANES / 2;
+  localparam int PAIR_BITS = PRODUCT_BITS + 1;
   localparam logic [7:0] LAST_POSITION = 8'(FRAME_CYCLES - 1);
   localparam logic [3:0] LAST_BAND = 4'(PASS_CYCLES - 1);
 
@@ -25,16 +27,21 @@ module had_reduction_tree
     return {carry, sum};
   endfunction
 
-  // Input registers
-  logic signed [PRODUCT_BITS-1:0] product_q [LANES];
-  logic [SUM_BITS-1:0]            term [LANES];
+  // Pair sums and their input registers
+  logic [PAIR_BITS-1:0] pair_sum [PAIRS];
+  logic [PAIR_BITS-1:0] pair_q [PAIRS];
+  logic [SUM_BITS-1:0]  term [PAIRS];
 
   // Carry-save levels
-  logic [SUM_BITS-1:0] level1 [6];
-  logic [SUM_BITS-1:0] level2 [4];
-  logic [SUM_BITS-1:0] level3 [3];
-  logic [SUM_BITS-1:0] level4 [2];
+  logic [SUM_BITS-1:0] level1 [2];
+  logic [SUM_BITS-1:0] level2 [2];
+  logic [SUM_BITS-1:0] cycle_total;
   logic signed [SUM_BITS-1:0] cycle_sum;
+
+  // Pass accumulator
+  logic                     first_band;
+  logic [PASS_SUM_BITS-1:0] pass_base;
+  logic [PASS_SUM_BITS-1:0] pass_total;
 
   // Pass position
   logic [3:0] start_delay;
@@ -42,32 +49,49 @@ module had_reduction_tree
   logic       running;
   logic [3:0] band;
 
-  // Register the lane products at the tree
+  // Add each pair of neighbouring lanes' products ahead of the tree's input register. The cycle from the lanes' output
+  // registers held only the wire to the spine, so the tree's first level fits there and the latency stays.
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    had_prefix_adder #(
+      .WIDTH(PAIR_BITS)
+    ) u_pair_adder (
+      .a(PAIR_BITS'(signed'(lane_product[PRODUCT_BITS*(2*pair) +: PRODUCT_BITS]))),
+      .b(PAIR_BITS'(signed'(lane_product[PRODUCT_BITS*(2*pair+1) +: PRODUCT_BITS]))),
+      .carry_in(1'b0),
+      .sum(pair_sum[pair]),
+      .carry_out()
+    );
+  end
+
+  // Register the pair sums at the tree
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      product_q[lane] <= signed'(lane_product[PRODUCT_BITS*lane +: PRODUCT_BITS]);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_q[pair] <= pair_sum[pair];
     end
   end
 
-  // Reduce the eight products to two vectors
+  // Reduce the four pair sums to two vectors
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      term[lane] = SUM_BITS'(product_q[lane]);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      term[pair] = SUM_BITS'(signed'(pair_q[pair]));
     end
     {level1[1], level1[0]} = carry_save(term[0], term[1], term[2]);
-    {level1[3], level1[2]} = carry_save(term[3], term[4], term[5]);
-    level1[4] = term[6];
-    level1[5] = term[7];
-    {level2[1], level2[0]} = carry_save(level1[0], level1[1], level1[2]);
-    {level2[3], level2[2]} = carry_save(level1[3], level1[4], level1[5]);
-    {level3[1], level3[0]} = carry_save(level2[0], level2[1], level2[2]);
-    level3[2] = level2[3];
-    {level4[1], level4[0]} = carry_save(level3[0], level3[1], level3[2]);
+    {level2[1], level2[0]} = carry_save(level1[0], level1[1], term[3]);
   end
 
   // Add the cycle's sum
+  had_prefix_adder #(
+    .WIDTH(SUM_BITS)
+  ) u_cycle_adder (
+    .a(level2[0]),
+    .b(level2[1]),
+    .carry_in(1'b0),
+    .sum(cycle_total),
+    .carry_out()
+  );
+
   always_ff @(posedge clk) begin
-    cycle_sum <= signed'(level4[0] + level4[1]);
+    cycle_sum <= signed'(cycle_total);
   end
 
   // Follow the frame five cycles behind, when band 0 of pass 0 reaches the cycle sum
@@ -92,10 +116,31 @@ module had_reduction_tree
 
   assign band = position[3:0];
 
+  // Note a pass's first band a cycle ahead, as the position register will hold it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_band <= 1'b1;
+    end else begin
+      first_band <= start_delay[3] | (running ? (band == LAST_BAND) : (band == 4'd0));
+    end
+  end
+
   // Accumulate the sixteen cycles of a pass
+  assign pass_base = tree_sum & {PASS_SUM_BITS{~first_band}};
+
+  had_prefix_adder #(
+    .WIDTH(PASS_SUM_BITS)
+  ) u_pass_adder (
+    .a(pass_base),
+    .b(PASS_SUM_BITS'(cycle_sum)),
+    .carry_in(1'b0),
+    .sum(pass_total),
+    .carry_out()
+  );
+
   always_ff @(posedge clk) begin
     if (running) begin
-      tree_sum <= ((band == 4'd0) ? '0 : tree_sum) + PASS_SUM_BITS'(cycle_sum);
+      tree_sum <= signed'(pass_total);
     end
   end
 

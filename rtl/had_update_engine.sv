@@ -81,16 +81,20 @@ module had_update_engine
   // Sample weight
   logic signed [20:0] tree_floor17;
   logic               tree_up17;
+  logic [15:0]        w_rounded;
   logic signed [15:0] w_value;
 
   // Sample energy T and the shift exponent
   logic [36:0] energy_sum;
+  logic [36:0] energy_base;
+  logic [36:0] energy_total;
   logic [5:0]  energy_length;
   logic [3:0]  shift_e;
 
   // Gram-Schmidt coefficient, normalised one bit a cycle
   logic        coefficient_negative;
   logic [37:0] coefficient_magnitude;
+  logic [37:0] tree_magnitude;
   logic [4:0]  coefficient_exponent;
   logic        coefficient_guard;
   logic        coefficient_sticky;
@@ -281,18 +285,40 @@ module had_update_engine
   assign tree_floor17 = 21'(tree_sum >>> 17);
   assign tree_up17 = tree_sum[16] & ((|tree_sum[15:0]) | tree_floor17[0]);
 
+  had_prefix_adder #(
+    .WIDTH(16)
+  ) u_weight_adder (
+    .a(tree_floor17[15:0]),
+    .b(16'd0),
+    .carry_in(tree_up17),
+    .sum(w_rounded),
+    .carry_out()
+  );
+
   always_ff @(posedge clk) begin
     if (update_result && result_phase == STEP_SAMPLE_DOT) begin
-      w_value <= 16'(tree_floor17 + 21'(tree_up17));
+      w_value <= signed'(w_rounded);
     end
   end
 
   // Add up the sample energy passes of the line into T
+  assign energy_base = energy_sum & {37{~result_first}};
+
+  had_prefix_adder #(
+    .WIDTH(37)
+  ) u_energy_adder (
+    .a(energy_base),
+    .b(37'(tree_sum[30:0])),
+    .carry_in(1'b0),
+    .sum(energy_total),
+    .carry_out()
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       energy_sum <= '0;
     end else if (update_result && result_phase == STEP_SAMPLE_ENERGY) begin
-      energy_sum <= (result_first ? 37'd0 : energy_sum) + 37'(tree_sum[30:0]);
+      energy_sum <= energy_total;
     end
   end
 
@@ -312,6 +338,17 @@ module had_update_engine
   // half to even is symmetric, so the sign is put back afterwards.
   assign coefficient_wide = |coefficient_magnitude[37:15];
 
+  // Take the dot's magnitude as its ones' complement plus the sign
+  had_prefix_adder #(
+    .WIDTH(38)
+  ) u_magnitude_adder (
+    .a(tree_sum[37:0] ^ {38{tree_sum[PASS_SUM_BITS-1]}}),
+    .b(38'd0),
+    .carry_in(tree_sum[PASS_SUM_BITS-1]),
+    .sum(tree_magnitude),
+    .carry_out()
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coefficient_negative <= 1'b0;
@@ -321,7 +358,7 @@ module had_update_engine
       coefficient_sticky <= 1'b0;
     end else if (update_result && result_phase == STEP_GS_DOT) begin
       coefficient_negative <= tree_sum[PASS_SUM_BITS-1];
-      coefficient_magnitude <= tree_sum[PASS_SUM_BITS-1] ? 38'(-tree_sum) : 38'(tree_sum);
+      coefficient_magnitude <= tree_magnitude;
       coefficient_exponent <= '0;
       coefficient_guard <= 1'b0;
       coefficient_sticky <= 1'b0;
