@@ -95,12 +95,12 @@ module colonsay_had
   logic [LANES-1:0]              lane_init_done;
 
   // Broadcast
-  logic [LANES*4-1:0]  lane_pass;
-  logic [LANES*3-1:0]  lane_vector;
-  logic [LANES*3-1:0]  lane_other;
-  logic [LANES*5-1:0]  lane_sample;
-  logic [LANES-1:0]    lane_first;
-  logic [LANES-1:0]    lane_last;
+  logic [3:0]          decoder_pass;
+  logic [2:0]          decoder_vector;
+  logic [2:0]          decoder_other;
+  logic [4:0]          decoder_sample;
+  logic                decoder_first;
+  logic                decoder_last;
   logic [LANES*6-1:0]  lane_samples;
   logic [LANES*16-1:0] lane_scalar;
   logic [LANES*5-1:0]  lane_shift;
@@ -250,12 +250,12 @@ module colonsay_had
     .frame_sample(frame_sample),
     .frame_first_sample(frame_first_sample),
     .step_complete(step_complete),
-    .broadcast_pass(lane_pass[3:0]),
-    .broadcast_vector(lane_vector[2:0]),
-    .broadcast_other(lane_other[2:0]),
-    .broadcast_sample(lane_sample[4:0]),
-    .broadcast_first(lane_first[0]),
-    .broadcast_last(lane_last[0]),
+    .broadcast_pass(decoder_pass),
+    .broadcast_vector(decoder_vector),
+    .broadcast_other(decoder_other),
+    .broadcast_sample(decoder_sample),
+    .broadcast_first(decoder_first),
+    .broadcast_last(decoder_last),
     .control_word(control_word)
   );
 
@@ -332,12 +332,12 @@ module colonsay_had
     .step_complete(step_complete),
     .next_scale_y(next_scale_y),
     .next_scale_h(next_scale_h),
-    .lane_pass(lane_pass),
-    .lane_vector(lane_vector),
-    .lane_other(lane_other),
-    .lane_sample(lane_sample),
-    .lane_first(lane_first),
-    .lane_last(lane_last),
+    .decoder_pass(decoder_pass),
+    .decoder_vector(decoder_vector),
+    .decoder_other(decoder_other),
+    .decoder_sample(decoder_sample),
+    .decoder_first(decoder_first),
+    .decoder_last(decoder_last),
     .lane_samples(lane_samples),
     .lane_scalar(lane_scalar),
     .lane_shift(lane_shift)

@@ -25,12 +25,12 @@ module had_update_engine
   output logic                           step_complete,
   output logic [8*SCALE_BITS-1:0]        next_scale_y,
   output logic [8*SCALE_EXP_BITS-1:0]    next_scale_h,
-  output logic [LANES*4-1:0]             lane_pass,
-  output logic [LANES*3-1:0]             lane_vector,
-  output logic [LANES*3-1:0]             lane_other,
-  output logic [LANES*5-1:0]             lane_sample,
-  output logic [LANES-1:0]               lane_first,
-  output logic [LANES-1:0]               lane_last,
+  output logic [3:0]                     decoder_pass,
+  output logic [2:0]                     decoder_vector,
+  output logic [2:0]                     decoder_other,
+  output logic [4:0]                     decoder_sample,
+  output logic                           decoder_first,
+  output logic                           decoder_last,
   output logic [LANES*6-1:0]             lane_samples,
   output logic [LANES*16-1:0]            lane_scalar,
   output logic [LANES*5-1:0]             lane_shift
@@ -136,13 +136,13 @@ module had_update_engine
   logic [15:0] scalar_value;
   logic [4:0]  shift_value;
 
-  // Broadcast copies, one per lane and kept apart so that each drives one lane
-  (* keep = "true" *) logic [3:0]  copy_pass [LANES];
-  (* keep = "true" *) logic [2:0]  copy_vector [LANES];
-  (* keep = "true" *) logic [2:0]  copy_other [LANES];
-  (* keep = "true" *) logic [4:0]  copy_sample [LANES];
-  (* keep = "true" *) logic        copy_first [LANES];
-  (* keep = "true" *) logic        copy_last [LANES];
+  // Broadcast copies, one per lane and kept apart so that each drives one lane; the pass goes to the slot decoder alone
+  logic [3:0]                      copy_pass;
+  logic [2:0]                      copy_vector;
+  logic [2:0]                      copy_other;
+  logic [4:0]                      copy_sample;
+  logic                            copy_first;
+  logic                            copy_last;
   (* keep = "true" *) logic [5:0]  copy_samples [LANES];
   (* keep = "true" *) logic [15:0] copy_scalar [LANES];
   (* keep = "true" *) logic [4:0]  copy_shift [LANES];
@@ -258,7 +258,7 @@ module had_update_engine
     end
   end
 
-  assign step_running = ((phase != STEP_IDLE) & (phase != STEP_DONE)) | ((result_phase != STEP_IDLE) & (result_phase != STEP_DONE)) | ((copy_pass[0] != STEP_IDLE) & (copy_pass[0] != STEP_DONE));
+  assign step_running = ((phase != STEP_IDLE) & (phase != STEP_DONE)) | ((result_phase != STEP_IDLE) & (result_phase != STEP_DONE)) | ((copy_pass != STEP_IDLE) & (copy_pass != STEP_DONE));
 
   // Keep the pass of this frame for its results, which a new line disowns
   always_ff @(posedge clk or negedge rst_n) begin
@@ -508,26 +508,26 @@ module had_update_engine
   // Broadcast the pass early in the frame, and its operands before the update slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      copy_pass <= STEP_IDLE;
+      copy_vector <= '0;
+      copy_other <= '0;
+      copy_sample <= '0;
+      copy_first <= 1'b0;
+      copy_last <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        copy_pass[lane] <= STEP_IDLE;
-        copy_vector[lane] <= '0;
-        copy_other[lane] <= '0;
-        copy_sample[lane] <= '0;
-        copy_first[lane] <= 1'b0;
-        copy_last[lane] <= 1'b0;
         copy_samples[lane] <= '0;
         copy_scalar[lane] <= '0;
         copy_shift[lane] <= '0;
       end
     end else begin
       if (frame_cycle == BROADCAST_PASS_CYCLE) begin
+        copy_pass <= phase;
+        copy_vector <= vector_index;
+        copy_other <= other_index;
+        copy_sample <= sample_index;
+        copy_first <= sample_index == 5'd0;
+        copy_last <= sample_last;
         for (int lane = 0; lane < LANES; lane++) begin
-          copy_pass[lane] <= phase;
-          copy_vector[lane] <= vector_index;
-          copy_other[lane] <= other_index;
-          copy_sample[lane] <= sample_index;
-          copy_first[lane] <= sample_index == 5'd0;
-          copy_last[lane] <= sample_last;
           copy_samples[lane] <= samples;
         end
       end
@@ -540,14 +540,15 @@ module had_update_engine
     end
   end
 
+  assign decoder_pass = copy_pass;
+  assign decoder_vector = copy_vector;
+  assign decoder_other = copy_other;
+  assign decoder_sample = copy_sample;
+  assign decoder_first = copy_first;
+  assign decoder_last = copy_last;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_pass[4*lane +: 4] = copy_pass[lane];
-      lane_vector[3*lane +: 3] = copy_vector[lane];
-      lane_other[3*lane +: 3] = copy_other[lane];
-      lane_sample[5*lane +: 5] = copy_sample[lane];
-      lane_first[lane] = copy_first[lane];
-      lane_last[lane] = copy_last[lane];
       lane_samples[6*lane +: 6] = copy_samples[lane];
       lane_scalar[16*lane +: 16] = copy_scalar[lane];
       lane_shift[5*lane +: 5] = copy_shift[lane];
