@@ -34,6 +34,10 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -max_bits 16
 set ::reset_bound 0
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Aim the lanes' multiplier first stage 0.3 ns inside the period, since once the control is decoded in the spine its
+# carry-save rows from the SRAM read register are the block's longest paths at 160 MHz (+0.10 ns routed, the next group +0.16)
+set_path_margin 0.3 -to [get_cells -hierarchical {*product_sum_q* *product_carry_q*}]
+
 # Build
 synthesize -stages $out/stages
 write_hints $out/hints
