@@ -738,3 +738,73 @@ test                                 what it does
        word register, counter and pass register, one clock edge, then the
        reset, and the next image against the model; it fails on
        ``init_alone`` with the decoder on the register reset
+
+Release 3.0: the 160 MHz grade
+------------------------------
+
+The 160 MHz plan was reviewed once against the budgets (architecture,
+"Release 3.0: a 160 MHz grade"). The review found B1 and B2, which were
+fixed in the plan before the RTL changed. Two further findings, L14 and
+L15, came from a reading of release 2.0.1's flow and reports. Their runs
+are recorded in ``runs/13_grade_160.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - B1
+     - The lanes' accumulation add into ``result_q`` misses setup at
+       6.25 ns, and a register between two carry chains has no free cycle:
+       word w is read at 144+2w, band 2w+1's product arrives in 147+2w, the
+       write is at 149+2w, and 150+2w is the slot table's read of word w+3.
+     - blocks sign-off
+     - The add stays in one cycle. Its half select and first-sample zero
+       come from registered bits of the control word, and the old sum, the
+       product and the unit term go through one carry-save row and one
+       parallel-prefix adder (``rtl/had_prefix_adder.sv``).
+     - Placed and signed-off setup at 6.25 ns on every lane's ``result_q``
+       (``make flow-groups``, sign-off's ``slack``); the bench's ten runs and
+       ``make stream-cases``, whose accumulation passes are checked against
+       the model and the port assertion
+   * - B2
+     - The multiplier's second stage is a bare 32-bit carry-propagate add
+       that misses setup at 6.25 ns, and a third stage cannot fit, since the
+       accumulation needs band 2w+1's product in 147+2w.
+     - blocks sign-off
+     - The multiplier keeps two stages, and its second stage's add is the
+       parallel-prefix adder. The first stage's operand selects come from
+       the control word.
+     - Placed and signed-off setup at 6.25 ns on ``product_q`` and
+       ``product_sum_q`` in every lane (``make flow-groups``, sign-off's
+       ``slack``); the bench's accumulation runs against the model
+   * - L14
+     - The floorplan check's chain items stopped at the inverter pairs that
+       routed repair puts into scan links, so on a routed database they
+       could not trace the chains, and release 2.0.1 waived them there.
+     - hides a fault
+     - One tracer (``flow/scan_trace.tcl``) follows each scan link through
+       buffers, delay cells, inverter pairs and the lockup latch, and serves
+       the floorplan check on the placed and on the routed database
+       (``FLOORPLAN_STAGE``). No chain item is waived.
+     - ``make check-floorplan`` on the placed database and with
+       ``FLOORPLAN_STAGE=final/colonsay_had``; ``make
+       check-floorplan-fault`` cuts a chain and must see its item fail
+   * - L15
+     - The SRAM's Liberty gives ``max_capacitance`` on ``A_DOUT`` as 6.4e-14
+       in a library whose unit is the picofarad. The flow's reports printed
+       1,024 violations on those pins, and its repair put a buffer on every
+       one of the 512 read data pins, between the SRAM and the register that
+       should sit at its pins.
+     - degrades margin
+     - The delay tables end at 0.064 pF, so 64 fF is the limit meant. The
+       flow reads run-time copies of the SRAM's slow and fast Liberty with
+       that figure, and ``flow/electrical.tcl`` reports the pins against
+       64 fF with that reason, while every other violation still prints.
+     - ``make electrical-fault`` (an ``A_DOUT`` load over 64 fF and an
+       inverter over its own limit must both be listed); no buffer on any
+       ``A_DOUT`` pin in the routed database
