@@ -46,7 +46,7 @@ match_clock_latency extracted
 # Leave 15% of each capacitance limit: sign-off's extraction read 313 fF on a beat bus net that this one put at 280 fF
 repair_design -cap_margin 15
 widen_sram_hold
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
