@@ -488,6 +488,13 @@ and its reset synchronizer, 174 in release 2.0.1 after 1,804 on
    registers (1,979 in release 2.0.1) to load or unload every chain. For a
    capture, set it to 0 after the last shift edge, give one clock edge, and
    set it to 1 again after that edge.
+#. After the test, assert and release ``rst_core_n`` before any functional
+   use. The lanes' control word registers and the slot decoder's counters
+   and pass registers hold whatever the last shift or capture left, and such
+   a word can request any SRAM access, so a core that runs on from it can
+   write any SRAM word (design review, W6). The reset returns every word
+   register to 0 and every counter to idle, and the core then rewrites the
+   reset basis and means, as after any core reset.
 
 ``scan_en`` reaches the scan multiplexers through a buffer tree that a flow
 stage of its own builds once the chains are stitched
