@@ -71,6 +71,7 @@ $(SRAM_LEAD): flow/sram_lead.py $(FUNC_SDC)
 
 # Show that the bounds fail at a period too short for the SRAM's read path and input setup together
 sram-lead-fault: flow/sram_lead.py
+	@mkdir -p $(FLOW_LOGS)
 	@python3 flow/sram_lead.py --period 3.0 \
 	    --sram-slow $(LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
 	    --sram-fast $(LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \

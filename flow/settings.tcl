@@ -79,9 +79,10 @@ set hold_margin 0.05
 set sram_hold_margin 0.1
 
 # Routing
-# The routed repair extracts nominal wires, while sign-off's slow corner takes their capacitance 1.12 times: on the first
-# 160 MHz layouts sign-off read 0.06 to 0.22 ns less setup slack than the repair on the same routes, so it repairs to 0.25 ns.
-set eco_setup_margin 0.25
+# The routed repair extracts nominal wires, while sign-off's slow corner takes their capacitance 1.12 times. On the 160 MHz
+# layouts sign-off read up to 0.29 ns less setup slack than the repair on the same routes, where a weak cell drives a long
+# wire at a 1 ns slew, so the repair aims at 0.4 ns.
+set eco_setup_margin 0.4
 set global_adjustment {Metal2 0.55 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
