@@ -384,3 +384,57 @@ bench-four-state:
 	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log; then echo "bench in four states: $$run passed"; \
 	    else echo "bench in four states: $$run FAILED (exit $$status, $$log)"; failed=1; fi; \
 	done; exit $$failed
+
+# Directed cases of the reset release, the crossing's settle and a FLOOR write inside an image, on the RTL with its
+# assertions, in build/survivor-cases
+SURVIVOR_DIR := $(BUILD)/survivor-cases
+SURVIVOR_FAULT_DIR := $(SURVIVOR_DIR)/fault
+SURVIVOR_BENCH := $(SURVIVOR_DIR)/obj/survivor_cases
+SURVIVOR_FAULT_BENCH := $(SURVIVOR_FAULT_DIR)/obj/survivor_cases
+SURVIVOR_FAULT_PATCH := tests/cases/survivor_cases_fault.patch
+SURVIVOR_TEST := model/had_model_pkg.sv tb/had_bench_pkg.sv tests/survivor_cases/survivor_cases_tb.sv
+SURVIVOR_VERILATOR = $(PIN) verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps -DFUNCTIONAL --top-module survivor_cases_tb -o survivor_cases
+SURVIVOR_RUN = $(PIN) timeout 300
+SURVIVOR_FAULTS := "core_release:release [0-9]*: s_pix_tready first sampled high at edge 40 after the core reset ended, before edge 41" \
+                   "ack_spacing:pair [0-9]*: second THRESHOLD write acknowledged after [0-9]* clk_cfg edges, before edge 9" \
+                   "floor_in_image:score beat [0-9]* (high, after the write): expected score [0-9]* flag 1 .*, got score [0-9]* flag 0"
+
+.PHONY: survivor-cases survivor-cases-fault
+
+# Build the test on the RTL
+$(SURVIVOR_BENCH): $(RTL_FILES) design.json $(SURVIVOR_TEST)
+	@mkdir -p $(@D)
+	@echo "survivor cases: building the RTL in Verilator"
+	@$(SURVIVOR_VERILATOR) --Mdir $(@D) $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(SURVIVOR_TEST) \
+	    > $(SURVIVOR_DIR)/build.log 2>&1 || { tail -20 $(SURVIVOR_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(SURVIVOR_DIR)/build.log
+
+# Build it on a copy of the RTL whose core synchronizer releases on the first edge, whose crossing settles for one
+# cycle and whose intake takes FLOOR from the shadow in every cycle but an image start
+$(SURVIVOR_FAULT_BENCH): $(RTL_FILES) design.json $(SURVIVOR_TEST) $(SURVIVOR_FAULT_PATCH)
+	@rm -rf $(SURVIVOR_FAULT_DIR) && mkdir -p $(@D)
+	@cp -r rtl $(SURVIVOR_FAULT_DIR)/rtl
+	@patch -s -d $(SURVIVOR_FAULT_DIR) -p1 < $(SURVIVOR_FAULT_PATCH)
+	@echo "survivor cases: building a copy of the RTL with $(SURVIVOR_FAULT_PATCH)"
+	@$(SURVIVOR_VERILATOR) --Mdir $(@D) $(addprefix $(SURVIVOR_FAULT_DIR)/,$(RTL_FILES)) $(SRAM_MODELS) \
+	    $(CELL_MODELS) $(SURVIVOR_TEST) > $(SURVIVOR_FAULT_DIR)/build.log 2>&1 \
+	    || { tail -20 $(SURVIVOR_FAULT_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(SURVIVOR_FAULT_DIR)/build.log
+
+# Run the three phases against the model
+survivor-cases: $(SURVIVOR_BENCH)
+	@set -o pipefail; $(SURVIVOR_RUN) $(SURVIVOR_BENCH) 2>&1 | tee $(SURVIVOR_DIR)/run.log | grep -v "^- "; status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q "^survivor cases: PASS" $(SURVIVOR_DIR)/run.log; then \
+	        echo "survivor cases: FAIL (exit $$status)"; exit 1; fi
+
+# Show that each phase fails on the patched copy with its own error
+survivor-cases-fault: $(SURVIVOR_FAULT_BENCH)
+	@for fault in $(SURVIVOR_FAULTS); do \
+	    phase=$${fault%%:*}; expect=$${fault#*:}; log=$(SURVIVOR_FAULT_DIR)/$$phase.log; \
+	    $(SURVIVOR_RUN) $(SURVIVOR_FAULT_BENCH) +phases=$$phase > $$log 2>&1; status=$$?; \
+	    grep -E "ERROR|Assertion failed" $$log | head -2; \
+	    if [ $$status -ne 0 ] && grep -q "ERROR $$expect" $$log && ! grep -q "^survivor cases: PASS" $$log; then \
+	        echo "survivor cases fault: $$phase seen to fail"; \
+	    else echo "survivor cases fault: $$phase NOT caught (exit $$status)"; exit 1; fi; \
+	done
