@@ -12,7 +12,7 @@ include model/model.mk
 .PHONY: help ci bench-signoff mutants coverage
 
 help:
-	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream, floor and control cases, flow to placement, equivalence, early sign-off)"
+	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream, floor, control and survivor cases, flow to placement, equivalence, early sign-off)"
 	@echo "make bench-signoff  sign-off's design and bench checks on the RTL"
 	@echo "make model-test  the reference model's own tests"
 	@echo "make gds views   the layout from synthesis to GDS, and the hand-off views"
@@ -31,5 +31,5 @@ coverage:
 
 # Everything CI runs, in order
 ci: tools-present bench-signoff bench-four-state mutants coverage model-test stream-cases stream-cases-fault \
-    floor-cases floor-cases-fault control-cases control-cases-fault sram-lead-fault electrical-fault flow-ci \
-    flow-check-fault equivalence early check-floorplan check-floorplan-fault
+    floor-cases floor-cases-fault control-cases control-cases-fault survivor-cases survivor-cases-fault \
+    sram-lead-fault electrical-fault flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault
