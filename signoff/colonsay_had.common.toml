@@ -113,11 +113,16 @@ from = ["*"]
 to = ["scan_out*"]
 reason = "scan outputs carry no function in func mode; chain 7 ends in the clk_cfg domain after its lockup latch"
 
-# Outline of release 2.0's layout at 46% utilization, within the locked die area
+# Registers that synthesis joins with equal ones from reset on
+[[retimed]]
+registers = ["u_slot_decoder.update_first", "u_slot_decoder.update_last"]
+reason = "synthesis joins the decoder's first-sample and last-sample flags of the update with equal registers from reset on; the equivalence proof of the placed netlist against the RTL covers them"
+
+# Outline of release 3.0's layout at 46% utilization, within the locked die area
 [[goal]]
 figure = "die_width_um"
-max = 2951.04
+max = 2955.84
 
 [[goal]]
 figure = "die_height_um"
-max = 1852.20
+max = 1859.76
