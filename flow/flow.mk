@@ -189,7 +189,8 @@ views: $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib
 
 # Sign-off of the layout at both grades, from synthesis to GDS, with the release bars (SIGNOFF_BARS= for a plain run):
 # the two configurations run side by side, each with THREADS threads and its log in build/signoff-logs, then the
-# project's own scan and four-state checks, the model check and the wells rules on the whole GDS
+# project's own scan and four-state checks, the floorplan check on the final database, the model check and the wells
+# rules on the whole GDS
 SIGNOFF_BARS ?= --release
 SIGNOFF_CONFIGS := signoff/colonsay_had_160.toml signoff/colonsay_had.toml
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
@@ -205,6 +206,7 @@ signoff: $(FINAL).gds views
 	        echo "== signoff run $$config $(SIGNOFF_BARS)"; cat $(SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
 	    done; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
+	    $(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final/colonsay_had || status=1; \
 	    $(MAKE) --no-print-directory model-check || status=1; \
 	    $(MAKE) --no-print-directory wells || status=1; \
 	    exit $$status
