@@ -14,10 +14,10 @@ Commit 0ceb3a0 holds release 2.0.1's RTL with its patches applied and the
 functional SDC at the 160 MHz grade. Synthesis, scan insertion, placement
 and the whole flow ran on it unchanged, with scan flops, clock gates, 5% OCV
 and 0.2 ns setup uncertainty in, and ``make flow-groups`` sorted the setup
-endpoints within 0.3 ns of failing by unit and register group (run A).
+endpoints within 0.3 ns of failing by unit and register group (run AA).
 
 =================================  =============================
-figure (run A)                     value
+figure (run AA)                     value
 =================================  =============================
 cells after synthesis              74,605
 logic cells (without buffers,      72,213
@@ -87,7 +87,7 @@ which ``make flow-groups`` writes for the placed database and which the
 same script writes for a routed one (``REPORT_STAGE``, ``REPORT_SPEF``).
 Hold at the fast corner passes (+0.069 ns), and every other timing check of
 sign-off (``clocks``, ``electrical``, ``sdc``, ``constrained``,
-``exceptions``) passes on run A.
+``exceptions``) passes on run AA.
 
 The plan's estimate from 2.0.1's routed slack at 140 MHz (about -0.42 ns at
 ``result_q``, -0.40 ns at ``product_q``, -0.17 ns at the tree) is more
@@ -105,34 +105,35 @@ hold slack at the fast corner. Every run kept the other timing checks
 (``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``)
 passing.
 
-===  ==============================================  ========  ========  =======================================
-run  change                                          setup     hold      limiting group after routing
-===  ==============================================  ========  ========  =======================================
-A    2.0.1's function and flow at 6.25 ns            -0.065    +0.069    lane ``result_q`` (18 endpoints fail)
-B    clock gates timed at their earlier clock,       +0.040    +0.081    lane ``result_q``
-     SRAM lead bounds from the Liberty
-C    SRAM read data no longer buffered (L15)         -0.068    +0.079    lane ``result_q`` (4 fail)
-D    control decoded once in the spine               +0.184    +0.077    tree ``cycle_sum`` (+0.183)
-E    prefix adders in the multiplier and the         +0.104    +0.084    lane ``product_sum_q`` (+0.102)
-     accumulation, tree's first level ahead of its
-     input register
-F    one pass copy in the update engine, synthesis   -0.013    +0.079    lane ``ram_write_data`` from
-     aimed at the multiplier's first stage                                ``init_done`` (1 fails)
-G    routed repair aimed at 0.25 ns                  -0.013    +0.079    as F
-H    routed repair aimed at 0.4 ns                   +0.175    +0.079    recovery at the update engine's
-                                                                          ``copy_samples``; data +0.226
-===  ==============================================  ========  ========  =======================================
+====  ============================================  =======  =======  ======================================
+run   change                                        setup    hold     limiting group after routing
+====  ============================================  =======  =======  ======================================
+AA    2.0.1's function and flow at 6.25 ns          -0.065   +0.069   lane ``result_q`` (18 endpoints fail)
+AB    clock gates timed at their earlier clock,     +0.040   +0.081   lane ``result_q``
+      SRAM lead bounds from the Liberty
+AC    SRAM read data no longer buffered (L15)       -0.068   +0.079   lane ``result_q`` (4 fail)
+AD    control decoded once in the spine             +0.184   +0.077   tree ``cycle_sum`` (+0.183)
+AE    prefix adders in the multiplier and the       +0.104   +0.084   lane ``product_sum_q`` (+0.102)
+      accumulation, tree's first level ahead of
+      its input register
+AF    one pass copy in the update engine,           -0.013   +0.079   lane ``ram_write_data`` from
+      synthesis aimed at the multiplier's first                       ``init_done`` (1 fails)
+      stage
+AG    routed repair aimed at 0.25 ns                -0.013   +0.079   as AF
+AH    routed repair aimed at 0.4 ns                 +0.175   +0.079   recovery at the update engine's
+                                                                      ``copy_samples``; data +0.226
+====  ============================================  =======  =======  ======================================
 
-Run B is run A's RTL with two flow changes. Until the clock tree is built,
+Run AB is run AA's RTL with two flow changes. Until the clock tree is built,
 each clock gate's clock pin takes the lead that the tree gives it over its
 registers as a negative ideal latency (1.2 ns for the lane and update engine
-gates, 0.3 ns for the synthesized ones, measured on run A: 1.22 to 1.44 ns
+gates, 0.3 ns for the synthesized ones, measured on run AA: 1.22 to 1.44 ns
 and 0.31 to 0.35 ns). The clock tree stage checks each SRAM's clock lead
-against bounds from the Liberty (``flow/sram_lead.py``). The gain of run B
-over run A is within the run-to-run spread, which runs B and C show to be
+against bounds from the Liberty (``flow/sram_lead.py``). The gain of run AB
+over run AA is within the run-to-run spread, which runs AB and AC show to be
 about 0.1 ns on the same RTL.
 
-Run C takes run-time copies of the SRAM's Liberty with ``A_DOUT``'s
+Run AC takes run-time copies of the SRAM's Liberty with ``A_DOUT``'s
 capacitance limit at 0.064 pF (finding L15). Before it, repair put a buffer
 on every one of the 512 read data pins. The read paths' placed slack, before
 the tree's lead, went from -0.069 to +0.177 ns.
@@ -147,28 +148,28 @@ with the worst path of each group before and after:
 =========================  ==============================  ==============================
 group                      before                          after
 =========================  ==============================  ==============================
-decode once (A to D)
+decode once (AA to AD)
 lane ``operand_a``         -0.279 ns, 3 fail               out of the 0.3 ns list
 lane ``result_q``          -0.078 ns                       -0.012 ns
 lane ``ram_write_data``    within 0.3 ns after routing     out of the 0.3 ns list
-prefix adders (D to E)
+prefix adders (AD to AE)
 lane ``result_q``          -0.012 ns                       out of the 0.3 ns list
 lane ``product_q``         +0.283 ns                       out of the 0.3 ns list
 tree ``cycle_sum``         +0.039 ns                       out of the 0.3 ns list
 lane ``product_sum_q``     out of the 0.3 ns list          -0.097 ns
-synthesis aim (E to F)
+synthesis aim (AE to AF)
 lane ``product_sum_q``     -0.097 ns                       +0.259 ns
 lane ``product_carry_q``   -0.095 ns                       +0.239 ns
 =========================  ==============================  ==============================
 
-After run D the routed layout had one group within 0.3 ns, the tree
-(+0.183 ns). The prefix adders of run E took the tree, ``result_q`` and
+After run AD the routed layout had one group within 0.3 ns, the tree
+(+0.183 ns). The prefix adders of run AE took the tree, ``result_q`` and
 ``product_q`` out of that list, but the multiplier's first stage, from the
 SRAM read register through the operand select into the carry-save rows,
 became the limit (+0.102 ns routed). Synthesis then aims that group alone
 0.3 ns inside the period (``tools/synth.tcl``), which cost 119 logic cells.
 
-Runs F and G show the gap between the routed repair's nominal extraction
+Runs AF and AG show the gap between the routed repair's nominal extraction
 and sign-off's slow corner, which takes the wires' capacitance 1.12 times.
 The failing path runs from ``g_lane[1].u_lane.init_done``, a flip-flop of
 the smallest size driving 210 fF at a 1.08 ns slew, through an
@@ -183,11 +184,11 @@ The score unit's compares, the output queue and the reciprocal square root
 were also rewritten (a parallel-prefix compare with a registered select, a
 queue of three slots whose data no longer waits for ``m_score_tready``, and
 prefix adders in the reciprocal square root). Their paths do not demand it
-after decoding once: on run H, sign-off's routed slack is +0.367 ns at
+after decoding once: on run AH, sign-off's routed slack is +0.367 ns at
 ``score_data``, +0.374 ns at the score accumulator, +0.420 ns at the
 reciprocal square root and more than 0.5 ns at the queue and
 ``m_score_tready``, so these three stay as they were. With them in, on the
-RTL before run E, sign-off's mutant check also caught 25 of 30, below its bar
+RTL before run AE, sign-off's mutant check also caught 25 of 30, below its bar
 of 26: one survivor sat in a bit of the new compare that the locked bench
 never reaches, and no bench that sign-off counts at a release could be
 added for it.
@@ -196,7 +197,7 @@ Synthesis
 ~~~~~~~~~
 
 =================================  ===========  ===========  ===========
-figure                             run A        run D        run H
+figure                             run AA        run AD        run AH
 =================================  ===========  ===========  ===========
 cells                              74,605       73,041       74,255
 logic cells (without buffers,      72,213       70,227       71,420
@@ -205,7 +206,7 @@ flip-flops                         15,829       15,931       15,689
 clock gates                        1,267        1,247        1,250
 =================================  ===========  ===========  ===========
 
-Run H's 71,420 logic cells and 15,689 flip-flops are within the release's
+Run AH's 71,420 logic cells and 15,689 flip-flops are within the release's
 acceptance of 72,000 and 16,600. Decoding once saved 1,986 logic cells
 against the plan's estimate of about 4,000: ``make synth-breakdown`` counts
 166 cells a lane of decoding in the lane's shared group (579 a lane with

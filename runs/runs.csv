@@ -25,3 +25,11 @@ W first release 2.0.1 ECO layout,signoff,-0.232,-0.232,0.031,0,0,2469744,12_rele
 X release 2.0.1 ECO layout with the gated flag,signoff,0.321,0.000,0.105,0,0,2467544,12_release_2_0_1.rst
 Y release 2.0.1 from a clean checkout,make signoff (release bars; 2.0.1 then 2.0),0.321,0.000,0.105,0,0,2467544,12_release_2_0_1.rst
 Z extra-rule DRC on the release 2.0.1 layout,signoff drc with the extra rules,,,,,0,2467544,12_release_2_0_1.rst
+AA 2.0.1's function and flow at 6.25 ns,signoff timing (160 MHz),-0.065,-0.480,0.069,0,,2491639,13_grade_160.rst
+AB clock gates at their earlier clock and SRAM lead bounds,signoff timing (160 MHz),0.040,0.000,0.081,0,,2485566,13_grade_160.rst
+AC SRAM read data unbuffered,signoff timing (160 MHz),-0.068,-0.180,0.079,0,,2483494,13_grade_160.rst
+AD control decoded once in the spine,signoff timing (160 MHz),0.184,0.000,0.077,0,,2464231,13_grade_160.rst
+AE prefix adders and the tree's first level ahead of its register,signoff timing (160 MHz),0.104,0.000,0.084,0,,2498169,13_grade_160.rst
+AF one pass copy and synthesis aimed at the multiplier's first stage,signoff timing (160 MHz),-0.013,-0.013,0.079,0,,2472425,13_grade_160.rst
+AG routed repair aimed at 0.25 ns,signoff timing (160 MHz),-0.013,-0.013,0.079,0,,2472456,13_grade_160.rst
+AH routed repair aimed at 0.4 ns,signoff (160 and 140 MHz),0.175,0.000,0.079,0,0,2472686,13_grade_160.rst
