@@ -762,7 +762,7 @@ intake register and distribution to lanes   3
 centring                                    1
 energy and projection to the last product   144
 multiplier, two stages                      2
-lane output and tree input registers        2
+lane output and tree input (pair sums)      2
 tree and accumulator                        2
 norm scale, square and sum of the last q    10
 clamp, threshold and floor compares         2
@@ -902,14 +902,14 @@ layout ended at 43.6% after routing. The outline limit is a die of at most
 ==========================================  ==========================================
 size                                        value
 ==========================================  ==========================================
-cell area after the scan swap               1,564,621 um2
-with 10% for tree and repair                1,721,083 um2
+cell area after the scan swap               1,577,418 um2
+with 10% for tree and repair                1,735,159 um2
 SRAMs (8 x 784.48 x 118.78 um)              745,444 um2
-core                                        2,930.88 x 1,829.52 um (5.36 mm2)
-die                                         2,951.04 x 1,852.20 um (5,465,916 um2)
+core                                        2,935.68 x 1,837.08 um (5.39 mm2)
+die                                         2,955.84 x 1,859.76 um (5,497,153 um2)
 die margin around the core (x, y)           10.08 um, 11.34 um
-lane channel between two SRAMs              784.48 x 674.20 um
-spine between the SRAM columns              1,361.92 um wide
+lane channel between two SRAMs              784.48 x 677.98 um
+spine between the SRAM columns              1,366.72 um wide
 gap between the middle SRAMs                6.0 um
 SRAM halo for placement (x, y)              6 um, 12 um
 Metal1 rails                                0.44 um, every row (3.78 um)
