@@ -104,13 +104,16 @@ The check reads the LEF and the model into a wrapper of one instance,
 applies the functional SDC with the block's external arrival and required
 times at every data port, and compares each port's setup and hold slack
 with the block's (``tests/README.rst``). Every difference must lie within
-0.05 ns. On release 2.0.1's layout the largest was 0.049 ns at the slow
-corner and 0.037 ns at the fast one, both at ``cfg_wdata[12]``. There the
-model was 0.049 ns pessimistic on setup at the slow corner and read the
-hold 0.045 ns better than the block, on a hold slack of 1.65 ns. At the
-pixel inputs it read the hold at most 0.009 ns better than the block, and
-the outputs agreed within 6 ps. Keep at least that much hold margin at the
-pixel inputs.
+0.05 ns. On release 3.0's layout, with the models of the 160 MHz grade,
+the largest was 0.034 ns at the slow corner and 0.026 ns at the fast one,
+both on the setup of ``s_pix_tvalid``, where the model was pessimistic.
+The same input had the largest hold difference, read 0.033 ns better than
+the block at the slow corner and 0.022 ns better at the fast one, on hold
+slacks of 0.567 and 0.258 ns. The model read the hold of ``s_pix_tlast``
+up to 0.030 ns better and that of ``s_pix_tuser`` up to 0.012 ns better,
+and that of every other input at most 0.002 ns better. The outputs agreed
+within 4 ps. Keep at least that much hold margin at ``s_pix_tvalid`` and
+``s_pix_tlast``.
 
 All SDCs source the SDC procedures of the sign-off installation
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which places each port
@@ -177,47 +180,46 @@ Outline and pins
 
 The macro is a rectangle of class ``BLOCK``, with its origin at the lower
 left corner, its long side along the data flow from west to east, and its
-core sized at 46% utilization near 1.6:1. Release 2.0.1's macro is
-2,951.04 x 1,852.20 um (5.47 mm2). The core sits 10.08 um inside the west
+core sized at 46% utilization near 1.6:1. Release 3.0's macro is
+2,955.84 x 1,859.76 um (5.50 mm2). The core sits 10.08 um inside the west
 and east edges and 11.34 um inside the north and south edges. Signal pins
 are 0.20 x 0.72 um rectangles on the boundary, on Metal3 on the west and
 east edges and on Metal4 on the north and south edges. The positions below
-are the pins' lower left corners, read from release 2.0.1's LEF. Release
-3.0 keeps every pin on its side and layer.
+are the pins' lower left corners, read from release 3.0's LEF.
 
 =====  ======  =========================================================  ========================
 side   layer   pins                                                       position (um)
 =====  ======  =========================================================  ========================
-north  Metal4  ``clk_core``                                               x 1,475.42
-north  Metal4  ``clk_cfg``                                                x 1,451.90
-north  Metal4  ``rst_cfg_n``                                              x 1,415.42
-north  Metal4  ``rst_core_n``                                             x 1,977.98
-north  Metal4  ``cfg_req``, ``cfg_we``, ``cfg_addr[3:0]``,                x 1,419.26 to 1,500.86
+north  Metal4  ``clk_core``                                               x 1,477.82
+north  Metal4  ``clk_cfg``                                                x 1,492.22
+north  Metal4  ``rst_cfg_n``                                              x 1,439.42
+north  Metal4  ``rst_core_n``                                             x 854.78
+north  Metal4  ``cfg_req``, ``cfg_we``, ``cfg_addr[3:0]``,                x 1,460.54 to 1,576.70
                ``cfg_wdata[10:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
 north  Metal4  ``cfg_wdata[31]``, not read                                x 801.02
-north  Metal4  ``cfg_wdata[30]``, not read in release 2.0                 x 801.98
-north  Metal4  ``cfg_wdata[29:11]``, not read in release 2.0              x 2,123.90 to 2,149.82
-west   Metal3  ``s_pix_tdata[27:16]``, ``s_pix_tdata[11:0]``,             y 454.76 to 1,482.92
+north  Metal4  ``cfg_wdata[30:11]``, not read in release 2.0              x 1,510.46 to 1,552.70
+west   Metal3  ``s_pix_tdata[27:16]``, ``s_pix_tdata[11:0]``,             y 477.44 to 1,529.12
                ``s_pix_tvalid``, ``s_pix_tlast``, ``s_pix_tuser``,
                ``s_pix_tready``
 west   Metal3  ``s_pix_tdata[31:28]``, not read                           y 142.28 to 144.80
-west   Metal3  ``s_pix_tdata[15:12]``, not read                           y 1,703.84 to 1,706.36
-east   Metal3  ``m_score_tdata[31:0]``, ``m_score_tvalid``,               y 1,272.92 to 1,347.68
+west   Metal3  ``s_pix_tdata[15:12]``, not read                           y 1,714.76 to 1,717.28
+east   Metal3  ``m_score_tdata[31:0]``, ``m_score_tvalid``,               y 1,475.36 to 1,577.00
                ``m_score_tlast``, ``m_score_tuser``, ``m_score_tready``
-south  Metal4  ``test_mode``                                              x 1,505.66
-south  Metal4  ``scan_out[7:0]``                                          x 1,471.10 to 1,480.70
+south  Metal4  ``test_mode``                                              x 1,424.06
+south  Metal4  ``scan_out[7:0]``                                          x 1,473.98 to 1,482.62
 south  Metal4  ``scan_en``, ``scan_in[0]``                                x 801.02, 801.98
-south  Metal4  ``scan_in[7:1]``                                           x 2,139.26 to 2,149.82
+south  Metal4  ``scan_in[3:1]``                                           x 802.94 to 804.86
+south  Metal4  ``scan_in[7:4]``                                           x 2,149.82 to 2,154.62
 =====  ======  =========================================================  ========================
 
 The inputs marked as not read are the bits that the interface document
 declares ignored: 9 from release 2.0.1 on, and 29 in release 2.0, which
 reads none of ``cfg_wdata[30:11]`` either. They have no timing arcs in the
 models, and you can either drive them from the bus or tie them. In release
-2.0.1 the bits that release 2.0 does not read lie apart from the rest of
-the register port, bit 30 about 620 um west of it and bits 29:11 about
-620 um east of it, so the register bus reaches the north edge in three
-places.
+3.0 the bits that release 2.0 does not read lie among the rest of the
+register port, so the register bus reaches the north edge in one place.
+Only ``cfg_wdata[31]``, which no release reads, lies about 660 um west of
+the port.
 
 The block's signals use Metal1 to Metal5 and its supply straps TopMetal1.
 TopMetal2 is left to the chip. The abstract's obstructions on Metal2 to
@@ -235,13 +237,14 @@ One supply pair, ``VDD`` and ``VSS``, feeds the whole macro. Each SRAM's
 inside the block. The supply pins are the vertical TopMetal1 straps of the
 block's grid, and every strap is part of the pin. The grid script draws
 them at the width and pitch below across the whole outline, so their count
-and length follow the outline. The table gives release 2.0.1's straps.
+and length follow the outline. The table gives release 3.0's straps, read
+from its LEF.
 
 =====  =======  =====  ==============  =================  ==================
 net    straps   width  pitch per net   centre x (um)      y (um)
 =====  =======  =====  ==============  =================  ==================
-VSS    37       5 um   80 um           30.08 + 80k        10.71 to 1,841.49
-VDD    36       5 um   80 um           70.08 + 80k        11.12 to 1,841.08
+VSS    37       5 um   80 um           30.08 + 80k        10.71 to 1,849.05
+VDD    36       5 um   80 um           70.08 + 80k        11.12 to 1,848.64
 =====  =======  =====  ==============  =================  ==================
 
 Below the straps, horizontal Metal5 straps (2.0 um wide, 30.24 um pitch)
@@ -249,21 +252,22 @@ run over the cells and the SRAMs and join every SRAM's Metal4 supply
 stripes, and Metal1 rails run along every row.
 
 On the sustained workload of the testbench (run ``workload``, a pixel every
-160 ``clk_core`` cycles), sign-off's power check read 97.6 mW on release
-2.0.1 at 140 MHz and the typical corner (1.20 V, 25 C), of which 29.5 mW in
-the clock network. The 160 MHz configuration holds release 3.0 to at most
-117 mW on the same workload at 160 MHz. Size your supply for the slow and
-fast corners on your own: no power was computed there.
+160 ``clk_core`` cycles), sign-off's power check read 109.8 mW on release
+3.0 at 160 MHz and 96.0 mW at 140 MHz, at the typical corner (1.20 V,
+25 C). The clock network takes 32.4 and 28.4 mW of these. The 160 MHz
+configuration holds the block to at most 117 mW on this workload at
+160 MHz. Size your supply for the slow and fast corners on your own, since
+no power was computed there.
 
 Connect the straps from your TopMetal2 grid. The block's static IR drop is
 judged against a limit of 3% with the block fed where horizontal TopMetal2
 straps at a 100 um pitch cross every TopMetal1 strap, at y = 50, 150 and so
 on up the outline. ``make power-sources`` writes these feed points into
 ``signoff/colonsay_had.power.toml``, which both configurations read. On
-release 2.0.1's outline they were 648 on ``VDD`` and 666 on ``VSS``, up to
-y = 1,750 um, and sign-off read at most 0.046% on the sustained workload at
-the typical corner. That result holds only if your grid feeds the block at
-least this densely. With sparser or differently placed straps, the IR drop
+release 3.0's outline they are 648 on ``VDD`` and 666 on ``VSS``, up to
+y = 1,750 um. On the sustained workload at the typical corner, sign-off
+read an IR drop of at most 0.088% at 160 MHz and 0.077% at 140 MHz. That
+result holds only if your grid feeds the block at least this densely. With sparser or differently placed straps, the IR drop
 must be judged again with your own feed points.
 
 Fill and density
@@ -307,8 +311,8 @@ clock          frequency    functional    shift and     uncertainty, setup
 =============  ===========  ============  ============  ===================
 
 The committed models carry a ``minimum_period`` arc on each clock pin. In
-release 2.0.1's models it was 6.788 ns at the slow corner and 2.908 ns at
-the fast one on ``clk_core``, and 5.571 and 2.614 ns on ``clk_cfg``.
+release 3.0's models it is 5.844 ns at the slow corner and 2.530 ns at the
+fast one on ``clk_core``, and 4.030 and 2.022 ns on ``clk_cfg``.
 
 In the functional mode the two clocks are asynchronous. Every path between
 them ends in a synchronizer or in a register loaded under a synchronized
@@ -328,26 +332,27 @@ bounds that lead from the SRAM's Liberty at the 160 MHz period, between its
 input hold on one side and its input setup and read path on the other, and
 checks it once the tree is built. ``make clock-report`` measures the
 insertion delays on the routed database with the SPEF of its views. On
-release 2.0.1's layout it gave the following.
+release 3.0's layout it gave the following.
 
 =============  ======  =========  ==================================  ========
 clock          corner  registers  insertion delay, mean (range) (ns)  skew (ns)
 =============  ======  =========  ==================================  ========
-``clk_core``   slow    15,655     2.639 (2.427 to 2.827)              0.400
-``clk_core``   fast    15,655     1.140 (1.040 to 1.206)              0.166
-``clk_cfg``    slow    174        2.749 (2.682 to 3.067)              0.385
-``clk_cfg``    fast    174        1.157 (1.130 to 1.298)              0.168
+``clk_core``   slow    15,515     2.575 (2.266 to 2.820)              0.555
+``clk_core``   fast    15,515     1.125 (0.985 to 1.276)              0.291
+``clk_cfg``    slow    174        2.611 (2.598 to 2.642)              0.043
+``clk_cfg``    fast    174        1.102 (1.098 to 1.114)              0.017
 =============  ======  =========  ==================================  ========
 
-In release 2.0.1 the SRAM clock pins saw the clock at 1.444 to 1.744 ns at
-the slow corner, 0.965 to 1.122 ns ahead of their lanes' registers, and at
-0.625 to 0.773 ns at the fast corner, 0.41 to 0.48 ns ahead. Its 156
-``clk_core`` registers at the ports lay within 0.159 ns of the mean arrival
-at the slow corner and within 0.083 ns at the fast one, and its 94
-``clk_cfg`` port registers within 0.161 ns and 0.067 ns. The models carry the
-insertion delay on both clock pins (``min_clock_tree_path`` and
-``max_clock_tree_path``), so that your clock tree can balance the macro
-against its neighbours.
+In release 3.0 the SRAM clock pins see the clock at 1.465 to 1.742 ns at
+the slow corner, 0.966 to 1.058 ns ahead of their lanes' registers, and at
+0.659 to 0.803 ns at the fast corner, 0.411 to 0.452 ns ahead. The clock
+tree stage's own check read leads of 1.087 to 1.205 ns at the slow corner
+on estimated wires. The 156 ``clk_core`` registers at the ports lie within
+0.178 ns of the mean arrival at the slow corner and within 0.089 ns at the
+fast one, and the 94 ``clk_cfg`` port registers within 0.031 ns and
+0.012 ns. The models carry the insertion delay on both clock pins
+(``min_clock_tree_path`` and ``max_clock_tree_path``), so that your clock
+tree can balance the macro against its neighbours.
 
 Resets
 ------
@@ -450,26 +455,26 @@ toggles in functional use and carries no meaning.
 Every flip-flop is a scan flip-flop in one of eight chains, from
 ``scan_in[i]`` to ``scan_out[i]``, which the flow stitches by location and
 balances. The order of every chain is in ``build/flow/scan_chains.txt``.
-Release 2.0.1 had 15,829 flip-flops, in the chains below.
+Release 3.0 has 15,689 flip-flops, in the chains below.
 
 =====  ========================  ======================================
-chain  registers in 2.0.1        clocks
+chain  registers in 3.0          clocks
 =====  ========================  ======================================
-0      1,979                     ``clk_core``
-1      1,979                     ``clk_core``
-2      1,979                     ``clk_core``
-3      1,979                     ``clk_core``
-4      1,978                     ``clk_core``
-5      1,979                     ``clk_core``
-6      1,978                     ``clk_core``
-7      1,978                     ``clk_core``, then a lockup latch
+0      1,961                     ``clk_core``
+1      1,961                     ``clk_core``
+2      1,961                     ``clk_core``
+3      1,961                     ``clk_core``
+4      1,961                     ``clk_core``
+5      1,961                     ``clk_core``
+6      1,961                     ``clk_core``
+7      1,962                     ``clk_core``, then a lockup latch
                                  (``sg13g2_dllrq_1``), then ``clk_cfg``
 =====  ========================  ======================================
 
 Chain 7 passes to ``clk_cfg`` through its lockup latch and ends in the
 ``clk_cfg`` domain. Its registers after the latch are the register file
 with ``FLOOR`` and its holding register, the register side of the crossing
-and its reset synchronizer, 174 in release 2.0.1 after 1,804 on
+and its reset synchronizer, 174 in release 3.0 after 1,788 on
 ``clk_core``. To test:
 
 #. Hold ``rst_core_n`` and ``rst_cfg_n`` at 1, since a reset during the test
@@ -485,7 +490,7 @@ and its reset synchronizer, 174 in release 2.0.1 after 1,804 on
    domains as ordinary paths, which holds only while the clocks are in
    phase.
 #. Set ``scan_en`` to 1 and shift as many cycles as the longest chain has
-   registers (1,979 in release 2.0.1) to load or unload every chain. For a
+   registers (1,962 in release 3.0) to load or unload every chain. For a
    capture, set it to 0 after the last shift edge, give one clock edge, and
    set it to 1 again after that edge.
 #. After the test, assert and release ``rst_core_n`` before any functional
@@ -507,8 +512,8 @@ beside the ``scan_en`` pin drives the root. Eight is the kit's Liberty
 fanout limit, which sign-off checks. Each buffer is the smallest
 ``sg13g2_buf`` cell whose drive resistance times its estimated load stays
 within 0.2 ns at the slow corner, so small cells serve the short leaf nets
-and ``sg13g2_buf_16`` the long nets across the die. The stage last built
-the tree for release 2.0's layout, which release 2.0.1 kept:
+and ``sg13g2_buf_16`` the long nets across the die. For release 3.0's
+layout the stage built the following tree:
 
 =====  =====  ===============  ==================================================
 level  cells  loads each       cells by type
@@ -516,21 +521,21 @@ level  cells  loads each       cells by type
 1      1      the root         ``sg13g2_buf_16`` beside the pin
 2      1      4                ``sg13g2_buf_16``, the root
 3      4      7 or 8           ``sg13g2_buf_16``
-4      31     7 or 8           30 ``sg13g2_buf_8``, 1 ``sg13g2_buf_4``
-5      244    8 at most        159 ``sg13g2_buf_4``, 84 ``sg13g2_buf_2``,
+4      31     8 at most        ``sg13g2_buf_8``
+5      246    8 at most        171 ``sg13g2_buf_4``, 74 ``sg13g2_buf_2``,
                                1 ``sg13g2_buf_8``
-6      1,952  8 scan enables   1,802 ``sg13g2_buf_2``, 150 ``sg13g2_buf_4``
+6      1,962  8 scan enables   1,805 ``sg13g2_buf_2``, 157 ``sg13g2_buf_4``
               at most
 =====  =====  ===============  ==================================================
 
 The stage marks the tree's cells and nets ``dont_touch``, so no later repair
 resizes, removes or buffers them, and the routed layout holds the same
-2,233 cells. It also measures the tree's shortest delay at the fast corner
+2,245 cells. It also measures the tree's shortest delay at the fast corner
 and adds delay cells before the root while that is under 0.3 ns, so that
 the scan enables keep their hold against the registers' clock spread. This
-tree takes 1.34 ns there on placement estimates and needs none. The ECO
-of release 2.0.1 hung its 217 new scan flip-flops on this tree through 33
-buffers of its own, in 8 levels.
+tree takes 1.35 ns there on placement estimates and needs none. The ECO
+of release 2.0.1 had hung its 217 new scan flip-flops on release 2.0's
+tree through 33 buffers of its own, in 8 levels.
 
 The capture mode times ``scan_en`` at 25 MHz with a 12 ns budget at the
 port (``make scan-enable-report``, the same script on each release's
@@ -540,13 +545,18 @@ routed database).
 release  delay from the port, slow    setup slack, slow      hold slack, slow
          and fast corner (ns)         corner (ns)            and fast (ns)
 =======  ===========================  =====================  ===================
+3.0      1.13 to 1.95, 0.50 to 0.87   25.48                  0.787, 0.318
 2.0.1    0.93 to 2.53, 0.47 to 1.21   24.82                  0.465, 0.315
 2.0      1.34 to 1.83, 0.63 to 0.85   25.14                  1.28, 0.55
 =======  ===========================  =====================  ===================
 
 In release 2.0.1 the latest arrival and the smallest hold slack were at the
 ECO's new flip-flops. The capture mode also times every functional path and
-every crossing between the two clocks at 25 MHz, both corners.
+every crossing between the two clocks at 25 MHz, both corners. On release
+3.0 sign-off read a worst setup slack of 18.41 ns in that mode at the slow
+corner, and a worst hold slack of 0.294 ns at the slow corner and 0.079 ns
+at the fast one. These are the same at both grades, since the mode does not
+depend on the grade.
 
 ``make scan-shift`` checks the shift on the routed netlist in Verilator,
 with both clocks in phase at 25 MHz, by shifting 0011 through all eight
@@ -579,11 +589,11 @@ come from the pixel stream. The models use the kit's SRAM timing at 1.08 V,
 The middle SRAMs of each column stand 6 um apart, with their array halves
 facing. ``make wells`` runs the kit's wells rules on the whole GDS, inside
 the SRAMs' own layout too, and ``make signoff`` runs it last. They found no
-marker on the GDS of release 2.0 (``runs/11_release_2_0.rst``) or of release
-2.0.1, and sign-off's DRC reported none. Release 1.0 stood the pair 2 um
-apart, and sign-off's DRC, which keeps the kit's SRAMs as black boxes, then
-kept their facing array n-wells without the taps and reported 1,032 markers
-of ``NW.b1`` inside them. The real layout of 1.0 had none either, so your
+marker on the GDS of release 2.0 (``runs/11_release_2_0.rst``), of release
+2.0.1 or of release 3.0, and sign-off's DRC reported none. Release 1.0
+stood the pair 2 um apart, and sign-off's DRC, which keeps the kit's SRAMs
+as black boxes, then kept their facing array n-wells without the taps and
+reported 1,032 markers of ``NW.b1`` inside them. The real layout of 1.0 had none either, so your
 chip's DRC will report none at these SRAMs (``runs/08_release_1_1.rst``).
 
 The SRAM's Liberty that the flow reads, from the ihp-sg13g2 platform of
@@ -607,8 +617,9 @@ What the views do not carry
   the netlist and SPEF with ``colonsay_had_shift.sdc`` or
   ``colonsay_had_capture.sdc``.
 * The models read some inputs' hold better than the block does. In release
-  2.0.1 that was up to 0.045 ns at ``cfg_wdata[12]`` and 0.009 ns at the
-  pixel inputs, as noted under hand-off views.
+  3.0 that was up to 0.033 ns at ``s_pix_tvalid``, 0.030 ns at
+  ``s_pix_tlast`` and 0.012 ns at ``s_pix_tuser``, as noted under hand-off
+  views.
 * The model writer leaves out path exceptions given with ``-through`` or
   ``-to`` and warns at both corners that the models may be too tight where
   such an exception applies.
