@@ -275,8 +275,8 @@ Fill and density
 
 The block carries filler cells in every free site of its rows but no metal
 or active fill. Sign-off runs the kit's main rules on the layout. The extra
-rules were last run on release 2.0's layout, in a run of their own, with no
-marker (``runs/11_release_2_0.rst``). No density rule is run, since the
+rules ran once on release 3.0's layout, in a run of their own: 862 rules,
+no marker outside the SRAMs, in 4,492 s (``runs/13_grade_160.rst``). No density rule is run, since the
 kit's density rules are judged on a chip after its fill. The chip's fill
 must therefore bring every layer inside the block's outline to the kit's
 density windows: Activ and GatPoly, Metal1 to Metal5, TopMetal1 and

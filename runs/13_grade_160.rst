@@ -215,3 +215,46 @@ review's estimate of about 430 (finding C1), and the decoder adds 554. The
 prefix adders hold their span nets, which costs about 72 cells a 32-bit
 adder, since synthesis would otherwise fold them back into chains where its
 estimate sees time.
+
+Sign-off of the layout
+----------------------
+
+Run AH's layout was signed off in full with both configurations side by
+side (``--record``), on eight threads each: ``SIGNOFF PASS`` for
+``colonsay_had_160`` and for ``colonsay_had``, 30 checks each, with
+``record`` writing the figures into ``runs/signoff.csv``. The project's
+own checks passed on it: the scan shift (31,599 bits over 5,910 cycles,
+no mismatch), four states (296 samples, none X or Z), the floorplan check
+on the final database (every chain traced, 1,961 flops a chain and 1,962
+on chain 7, with up to 110 buffers, 141 delay cells and 14 inverters in
+a chain), the
+model check (0.034 ns slow, 0.026 ns fast, against 0.05 ns) and the wells
+(no marker over 9 rules, 654 s).
+
+=====================================  ==================  ==================
+figure                                 160 MHz             140 MHz
+=====================================  ==================  ==================
+setup slack, func, slow corner         +0.175 ns           +1.067 ns
+hold slack, fast corner                +0.079 ns           +0.079 ns
+power on the sustained workload        109.8 mW            96.0 mW
+clock network power                    32.4 mW             28.4 mW
+energy a pixel                         109.8 nJ            109.7 nJ
+IR drop                                0.088%              0.077%
+placed cells, logic cells              89,947, 71,420      89,947, 71,420
+routed wire length                     5,540,530 um        5,540,530 um
+mutants, control mutants               26 of 30, 14 of 20  26 of 30, 14 of 20
+lines, branches                        99.0%, 98.0%        99.0%, 98.0%
+=====================================  ==================  ==================
+
+The project's clock report on the routed database gives ``clk_core`` an
+insertion delay of 2.575 ns (2.266 to 2.820) and a skew of 0.555 ns at the
+slow corner, 1.125 ns and 0.291 ns at the fast one. The SRAM clocks lead
+their lanes' registers by 0.966 to 1.058 ns at the slow corner and 0.411 to
+0.452 ns at the fast one, above the bound of 0.747 ns that the clock tree
+stage holds them to at the tree's own estimate (1.087 to 1.205 ns there).
+
+DRC with the kit's extra rules ran once on this layout
+(``signoff run signoff/colonsay_had_160.toml --only drc -D decks=extra``,
+its own folder, four threads): 862 rules, no marker outside the SRAMs, in
+4,492 s. A clean clone of commit 6d09172 ran ``make ci`` in 16.5 minutes
+on seven cores and passed.
