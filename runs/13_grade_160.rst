@@ -258,3 +258,65 @@ DRC with the kit's extra rules ran once on this layout
 its own folder, four threads): 862 rules, no marker outside the SRAMs, in
 4,492 s. A clean clone of commit 6d09172 ran ``make ci`` in 16.5 minutes
 on seven cores and passed.
+
+Release 3.0 from a clean checkout
+---------------------------------
+
+Release 3.0 is commit d37a1f3. ``make signoff THREADS=8 CPUS=0-7`` ran on a
+fresh clone of that commit with an empty build folder, and nothing else ran
+on the machine. It built the layout from synthesis to the GDS and the views,
+ran both configurations side by side with the release bars, then the own
+checks, and exited 0 after 35 minutes. Both configurations ended in
+``SIGNOFF PASS`` with 31 checks passed and 3 with nothing to judge; the
+lock passed, ``rebuilt`` found the committed views equal to the ones the
+run built, and ``record`` found all 18 figures of ``runs/signoff.csv``
+equal, so the layout came out as in run AH. The check lines of
+``colonsay_had_160`` (those of ``colonsay_had`` are the same checks, all
+passing)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  structure    7 of 7 items passed, 53 s
+    PASS  bench        14 of 14 items passed, 83 s
+    PASS  crossings    9 of 9 items passed, 208 s
+    PASS  equiv        6 of 6 items passed, 214 s
+    PASS  placement    3 of 3 items passed, 233 s
+    PASS  grid         7 of 7 items passed, 288 s
+    PASS  coverage     3 of 3 items passed, 295 s
+    PASS  antenna      1 of 1 items passed, 375 s
+    PASS  macros       7 of 7 items passed, 388 s
+    PASS  parasitics   3 of 3 items passed, 397 s
+    PASS  electrical   28 of 28 items passed, 398 s
+    PASS  slack        51 of 51 items passed, 436 s
+    PASS  corners      15 of 15 items passed, 436 s
+    PASS  constrained  26 of 26 items passed, 605 s
+    PASS  exceptions   3 of 3 items passed, 606 s
+    PASS  clocks       24 of 24 items passed, 606 s
+    PASS  sdc          33 of 33 items passed, 606 s
+    PASS  routing      6 of 6 items passed, 890 s
+    PASS  lvs          10 of 10 items passed, 1033 s
+    PASS  power        4 of 4 items passed, 1061 s
+    PASS  drc          3 of 3 items passed, 1243 s
+    PASS  gatesim      20 of 20 items passed, 1281 s
+    PASS  rtl          7 of 7 items passed, 1293 s
+    PASS  ir           2 of 2 items passed, 1511 s
+    PASS  mutants      2 of 2 items passed, 1539 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS colonsay_had_160: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS colonsay_had: 31 passed; not applicable: frozen, levels, faults
+
+The own checks that followed passed: scan shift (31,599 bits over 5,910
+cycles), four states, the floorplan check on the final database, the model
+check at both corners and the wells rules (no marker).
+
+An earlier release run of the same commit did not finish. The kernel's
+out-of-memory killer stopped ``colonsay_had_160``'s sign-off after its
+``crossings`` check, while the extra-rule DRC, a CI clone and both sign-offs
+shared the machine's 48 GB. ``colonsay_had`` passed in that run with the
+release bars. The run was repeated from a fresh clone, alone, as above.

@@ -34,3 +34,4 @@ AF one pass copy and synthesis aimed at the multiplier's first stage,signoff tim
 AG routed repair aimed at 0.25 ns,signoff timing (160 MHz),-0.013,-0.013,0.079,0,,2472456,13_grade_160.rst
 AH routed repair aimed at 0.4 ns,signoff (160 and 140 MHz),0.175,0.000,0.079,0,0,2472686,13_grade_160.rst
 AI extra-rule DRC on the release 3.0 layout,signoff drc with the extra rules,,,,,0,2472686,13_grade_160.rst
+AJ release 3.0 from a clean checkout,make signoff (release bars; 160 and 140 MHz),0.175,0.000,0.079,0,0,2472686,13_grade_160.rst
