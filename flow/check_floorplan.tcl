@@ -164,9 +164,17 @@ judge [expr {[lsort -unique $supply_pins] eq "TopMetal1"}] "supply pins on TopMe
 # Scan chains
 puts "check floorplan: scan chains"
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_sdfrbpq?_\d$} [[$inst getMaster] getName]]} { dict set scan_flops $inst 0 }
+    if {![regexp {^sg13g2_sdfrbpq?_\d$} [[$inst getMaster] getName]]} continue
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
+    dict set scan_flops $inst 0
 }
+puts "  note  $spare_flops spare flops left out of the chains"
+
 set plain [llength [lmap inst [$block getInsts] { if {![regexp {^sg13g2_dfrbpq?_} [[$inst getMaster] getName]]} continue; set inst }]]
 judge [expr {$plain == 0}] "every flop is a scan flop ($plain plain ones left)"
 set lengths {}

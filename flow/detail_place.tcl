@@ -7,6 +7,9 @@ open_stage 5_scan_enable
 estimate_parasitics -placement
 repair_design
 
+# Add the spare groups after the scan stitch and its enable tree, and legalize them with the rest
+source flow/spare_cells.tcl
+
 # Legalize
 global_connect
 detailed_placement

@@ -27,13 +27,22 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set planned_cells [expr {$cell_area * (1.0 + $tree_and_repair)}]
+
+# Count the planned spare groups, which join the cells in detailed placement
+set spare_area 0.0
+foreach cell [spare_group_cells] {
+    set master [[ord::get_db] findMaster [lindex $cell 0]]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set spare_area [expr {$spare_area * $spare_groups}]
+set planned_cells [expr {$cell_area * (1.0 + $tree_and_repair) + $spare_area}]
 set core_area [expr {($planned_cells + $macro_area) / $utilization}]
 set row_height 3.78
 set site_width 0.48
 set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-puts [format "outline: cells after scan %.0f um2, with %.0f%% for tree and repair %.0f um2, macros %.0f um2 (%d)" \
+puts [format "outline: %d spare groups of %d cells, %.0f um2" $spare_groups [llength [spare_group_cells]] $spare_area]
+puts [format "outline: cells after scan %.0f um2, with %.0f%% for tree and repair and the spares %.0f um2, macros %.0f um2 (%d)" \
     $cell_area [expr {100 * $tree_and_repair}] $planned_cells $macro_area [llength $macros]]
 puts [format "outline: core %.2f x %.2f um = %.0f um2 at %.0f%%, aspect %.2f" \
     $core_width $core_height [expr {$core_width * $core_height}] [expr {100 * $utilization}] [expr {$core_width / $core_height}]]

@@ -70,3 +70,30 @@ proc widen_sram_hold {} {
     set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $pins
     puts "widened hold at [llength $pins] SRAM clock pins"
 }
+
+# List a spare group's cells as master, kind and name, gates first, then the tie cells that hold their inputs
+proc spare_group_cells {} {
+    global spare_mix spare_high_masters spare_tie_fanout
+    set db [ord::get_db]
+    set cells {}
+    set low 0
+    set high 0
+    foreach {master count} $spare_mix {
+        set inputs 0
+        foreach mterm [[$db findMaster $master] getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne "CLK"} { incr inputs }
+        }
+        regsub {^sg13g2_} $master {} kind
+        for {set index 0} {$index < $count} {incr index} {
+            lappend cells [list $master gate ${kind}_$index]
+            if {$master in $spare_high_masters} { incr high $inputs } else { incr low $inputs }
+        }
+    }
+    for {set index 0} {$index < ($low + $spare_tie_fanout - 1) / $spare_tie_fanout} {incr index} {
+        lappend cells [list sg13g2_tielo tie tielo_$index]
+    }
+    for {set index 0} {$index < ($high + $spare_tie_fanout - 1) / $spare_tie_fanout} {incr index} {
+        lappend cells [list sg13g2_tiehi tie tiehi_$index]
+    }
+    return $cells
+}

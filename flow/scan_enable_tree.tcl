@@ -20,7 +20,7 @@ foreach iterm [$port_net getITerms] {
 }
 set flops 0
 foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} { incr flops }
+    if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} { incr flops }
 }
 if {![llength $enables] || [llength $enables] != $flops} {
     error "scan enable tree: [llength $enables] scan enables on scan_en for $flops scan flops"

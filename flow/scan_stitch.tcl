@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Find the scan flops and the clock of each
 set flops {}
 foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_sdfrbpq?_\d$} [[$inst getMaster] getName]]} continue
+    if {![regexp {^sg13g2_sdfrbpq?_\d$} [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} continue
     set domain($inst) [clock_of $inst]
     if {$domain($inst) eq ""} { error "scan stitch: [$inst getName] is clocked from no port" }
     lappend flops $inst

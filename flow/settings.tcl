@@ -46,6 +46,34 @@ set strap_top_offset 20.0
 # Placement
 set place_density 0.62
 
+# Spare cells for metal-only ECOs, in groups of one mix, each gate input on a tie cell of its group and each output open
+set spare_prefix spare_
+set spare_mix {sg13g2_sdfrbp_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 4 sg13g2_inv_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2
+               sg13g2_mux2_1 2 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_buf_4 1}
+# The inverters and the buffer sit on the group's tie-high, so that an ECO finds a 1 in every group by metal alone
+# (a NAND2 used as an inverter, a MUX2's select); every other input and the flops' data, scan and reset pins sit on tie-lows.
+set spare_high_masters {sg13g2_inv_1 sg13g2_buf_4}
+set spare_tie_fanout 8
+# One group at each lane's registers and at each spine unit, the rest on a grid where the cells leave room
+set spare_groups 50
+set spare_units {
+    slot_decoder  {^u_slot_decoder\.}
+    tree          {^u_tree\.}
+    score         {^u_score\.}
+    update_engine {^u_update_engine\.}
+    rsqrt         {^u_rsqrt\.}
+    output        {^u_output\.}
+    intake        {^u_intake\.}
+    register_port {^u_config\.(?!u_[a-z]+_sync\.)}
+    synchronizers {^(u_core_reset_sync|u_cfg_reset_sync|u_config\.u_[a-z]+_sync)\.}
+}
+set spare_unit_clocks {register_port clk_cfg}
+set spare_grid_pitch 300.0
+set spare_grid_window 60.0
+set spare_grid_density 0.75
+set spare_grid_least 0.1
+set spare_grid_clearance 150.0
+
 # Scan
 set scan_chains 8
 set lockup_master sg13g2_dllrq_1
