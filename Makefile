@@ -18,6 +18,7 @@ help:
 	@echo "make gds views   the layout from synthesis to GDS, and the hand-off views"
 	@echo "make signoff     the whole sign-off of the layout at both grades (160 MHz and the requirements' 140 MHz), then the own checks"
 	@echo "make own-checks  scan shift and four-state simulations of the routed netlist"
+	@echo "make spare-report  the spare groups of the routed layout, their ties and the nearest group to each lane and unit"
 
 # Sign-off's function checks on the RTL
 bench-signoff:
@@ -32,4 +33,5 @@ coverage:
 # Everything CI runs, in order
 ci: tools-present bench-signoff bench-four-state mutants coverage model-test stream-cases stream-cases-fault \
     floor-cases floor-cases-fault control-cases control-cases-fault survivor-cases survivor-cases-fault \
-    sram-lead-fault electrical-fault flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault
+    sram-lead-fault electrical-fault flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault \
+    spare-placed spare-placed-fault

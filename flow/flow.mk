@@ -53,7 +53,7 @@ $(FLOW_DIR)/5_scan_enable.odb: $(FLOW_DIR)/5_stitch.odb flow/scan_enable_tree.tc
 	$(call run_stage,scan_enable_tree)
 	@grep "^scan enable tree" $(FLOW_LOGS)/scan_enable_tree.log
 
-$(PLACED): $(FLOW_DIR)/5_scan_enable.odb flow/detail_place.tcl
+$(PLACED): $(FLOW_DIR)/5_scan_enable.odb flow/detail_place.tcl flow/spare_cells.tcl flow/scan_trace.tcl
 	$(call run_stage,detail_place)
 	@grep -E "^Design area|^worst slack|^tns" $(FLOW_LOGS)/detail_place.log
 
@@ -352,3 +352,32 @@ early: $(PLACED)
 flow-clean:
 	rm -rf $(FLOW_DIR)/[1-9]_* $(FLOW_DIR)/10_* $(FLOW_DIR)/final $(FLOW_DIR)/views $(FLOW_DIR)/logs $(FLOW_DIR)/reports \
 	    $(FLOW_DIR)/scan_chains.txt
+
+# Spare groups: cells, places and ties, and each lane's and unit's nearest group, on the stage SPARE_STAGE names
+SPARE_STAGE ?= final/colonsay_had
+SPARE_DB := $(FLOW_DIR)/$(SPARE_STAGE).odb
+SPARE_LOG := $(FLOW_LOGS)/spares_$(subst /,_,$(SPARE_STAGE))
+
+.PHONY: spare-report spare-report-fault
+
+spare-report: $(SPARE_DB) flow/spare_report.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@SPARE_STAGE=$(SPARE_STAGE) $(PNR) flow/spare_report.tcl 2>&1 | tee $(SPARE_LOG).log \
+	    | grep -E "^spare report|^  FAIL"; exit $${PIPESTATUS[0]}
+
+# Show that the tie check fails on an input moved to another group's tie, an open input and a gated spare clock
+spare-report-fault: $(SPARE_DB) flow/spare_report.tcl tests/cases/spare_fault.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@SPARE_STAGE=$(SPARE_STAGE) SPARE_CASE=tests/cases/spare_fault.tcl $(PNR) flow/spare_report.tcl > $(SPARE_LOG)_fault.log 2>&1; \
+	    status=$$?; grep -E "FAIL" $(SPARE_LOG)_fault.log; \
+	    if [ $$status -ne 0 ] && grep -q "FAIL  spare_lane0_nand2_1_0/A on spare_lane1_low_0, not on a tie of lane0" $(SPARE_LOG)_fault.log \
+	        && grep -q "FAIL  spare_intake_nor2_1_2/B on no net" $(SPARE_LOG)_fault.log \
+	        && grep -q "FAIL  spare_score_sdfrbp_1_0/CLK from cell" $(SPARE_LOG)_fault.log; then \
+	        echo "spare report fault: caught"; else echo "spare report fault: NOT caught"; exit 1; fi
+
+# The same on the placed database, as run on every landing
+.PHONY: spare-placed spare-placed-fault
+spare-placed: $(PLACED)
+	@$(MAKE) --no-print-directory spare-report SPARE_STAGE=6_placed
+spare-placed-fault: $(PLACED)
+	@$(MAKE) --no-print-directory spare-report-fault SPARE_STAGE=6_placed
