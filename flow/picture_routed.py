@@ -8,6 +8,8 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 def_file = os.environ["PICTURE_DEF"]
 png_file = os.environ["PICTURE_PNG"]
+spare_kinds = ["sdfrbp_1", "nand2_1", "nor2_1", "inv_1", "a21oi_1", "o21ai_1", "mux2_1", "xor2_1", "xnor2_1", "buf_4",
+               "tielo", "tiehi"]
 lane_colors = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf]
 
 # Read the cell sizes from the LEFs
@@ -51,7 +53,9 @@ layout = pya.Layout()
 layout.dbu = 0.01
 top = layout.create_cell("colonsay_had")
 layers = {group: layout.layer(number, 0) for number, group in enumerate(
-    ["lane0", "lane1", "lane2", "lane3", "lane4", "lane5", "lane6", "lane7", "spine", "clock", "sram", "die"])}
+    ["lane0", "lane1", "lane2", "lane3", "lane4", "lane5", "lane6", "lane7", "spine", "clock", "sram", "die", "spare",
+     "spare_group"])}
+spare_groups = {}
 for name, master, x, y, orient in components:
     if master.startswith("sg13g2_fill") or master not in sizes:
         continue
@@ -59,7 +63,12 @@ for name, master, x, y, orient in components:
     if orient in ("R90", "R270", "MXR90", "MYR90"):
         width, height = height, width
     lane = re.match(r"g_lane\\?\[(\d)\\?\]", name)
-    if master.startswith("RM_"):
+    spare = re.match(r"spare_(.+)_(" + "|".join(spare_kinds) + r")_\d+$", name)
+    if spare:
+        group = "spare"
+        box = spare_groups.get(spare.group(1), (x, y, x + width, y + height))
+        spare_groups[spare.group(1)] = (min(box[0], x), min(box[1], y), max(box[2], x + width), max(box[3], y + height))
+    elif master.startswith("RM_"):
         group = "sram"
     elif name.startswith(("clkbuf", "clkload", "sram_clock")):
         group = "clock"
@@ -70,19 +79,26 @@ for name, master, x, y, orient in components:
     top.shapes(layers[group]).insert(pya.DBox(x, y, x + width, y + height))
 top.shapes(layers["die"]).insert(pya.DBox(*die))
 
+# Ring each spare group so that it shows at the picture's scale
+for box in spare_groups.values():
+    top.shapes(layers["spare_group"]).insert(pya.DBox(*box).enlarged(15, 15))
+print(f"picture: {len(spare_groups)} spare groups marked")
+
 # Render with a colour for each group
 view = pya.LayoutView()
 index = view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
 colors = {f"lane{lane}": color for lane, color in enumerate(lane_colors)}
-colors.update({"spine": 0xbdbdbd, "clock": 0xffd700, "sram": 0x303030, "die": 0x000000})
+colors.update({"spine": 0xbdbdbd, "clock": 0xffd700, "sram": 0x303030, "die": 0x000000, "spare": 0xff00ff,
+               "spare_group": 0xff00ff})
 for group, layer in layers.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layer).layer}/0@1"
     properties.fill_color = colors[group]
     properties.frame_color = colors[group]
-    properties.dither_pattern = 1 if group == "die" else 0
+    properties.dither_pattern = 1 if group in ("die", "spare_group") else 0
+    properties.width = 3 if group == "spare_group" else 1
     properties.transparent = False
     view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
