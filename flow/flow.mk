@@ -188,25 +188,27 @@ gds: $(FINAL).gds
 views: $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib
 
 # Sign-off of the layout at both grades, from synthesis to GDS, with the release bars (SIGNOFF_BARS= for a plain run):
-# the two configurations run side by side, each with THREADS threads and its log in build/signoff-logs, then the
-# project's own scan and four-state checks, the floorplan check on the final database, the model check and the wells
-# rules on the whole GDS
+# the two configurations run in turn, each with THREADS threads, its log in build/signoff-logs and its peak memory
+# sampled, then the project's own scan and four-state checks, the floorplan check on the final database, the spare
+# report, the model check and the wells rules on the whole GDS
+# Side by side the two sign-offs of release 3.0 needed more than the 47 GB of a 15-core machine, and the kernel
+# stopped one of them; alone each used at most 27 GB.
 SIGNOFF_BARS ?= --release
 SIGNOFF_CONFIGS := signoff/colonsay_had_160.toml signoff/colonsay_had.toml
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 signoff: $(FINAL).gds views
-	@mkdir -p $(SIGNOFF_LOGS); status=0; pids=""; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	    for config in $(SIGNOFF_CONFIGS); do \
-	        signoff run $$config -j $(THREADS) $(SIGNOFF_BARS) > $(SIGNOFF_LOGS)/$$(basename $$config .toml).log 2>&1 & \
-	        pids="$$pids $$!"; \
-	    done; \
-	    for pid in $$pids; do wait $$pid || status=1; done; \
-	    for config in $(SIGNOFF_CONFIGS); do \
-	        echo "== signoff run $$config $(SIGNOFF_BARS)"; cat $(SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
+	        name=$$(basename $$config .toml); \
+	        echo "== signoff run $$config $(SIGNOFF_BARS)"; \
+	        python3 flow/peak_memory.py --label $$name -- signoff run $$config -j $(THREADS) $(SIGNOFF_BARS) \
+	            > $(SIGNOFF_LOGS)/$$name.log 2>&1 || status=1; \
+	        cat $(SIGNOFF_LOGS)/$$name.log; \
 	    done; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
 	    $(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final/colonsay_had || status=1; \
+	    $(MAKE) --no-print-directory spare-report SPARE_STAGE=final/colonsay_had || status=1; \
 	    $(MAKE) --no-print-directory model-check || status=1; \
 	    $(MAKE) --no-print-directory wells || status=1; \
 	    exit $$status
