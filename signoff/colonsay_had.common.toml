@@ -118,11 +118,11 @@ reason = "scan outputs carry no function in func mode; chain 7 ends in the clk_c
 registers = ["u_slot_decoder.update_first", "u_slot_decoder.update_last"]
 reason = "synthesis joins the decoder's first-sample and last-sample flags of the update with equal registers from reset on; the equivalence proof of the placed netlist against the RTL covers them"
 
-# Outline of release 3.0's layout at 46% utilization, within the locked die area
+# Outline of release 3.1's layout at 46% utilization with its 50 spare groups counted, within the locked die area
 [[goal]]
 figure = "die_width_um"
-max = 2955.84
+max = 2965.92
 
 [[goal]]
 figure = "die_height_um"
-max = 1859.76
+max = 1867.32
