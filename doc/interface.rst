@@ -8,10 +8,11 @@ rising edge of ``clk_core``. The register port is a request/acknowledge port
 on ``clk_cfg``. This document gives what you see at the ports, and the outcome
 wherever two requests can meet.
 The integration notes give the pins' places, the port budgets and the hand-off views.
-It describes release 3.0. Its ports, its register map and everything seen
-at them are those of release 2.0.1, unchanged. Release 2.0.1 added the
-``FLOOR`` register to release 2.0, and where release 2.0 differs, the text
-says so.
+It describes releases 3.0, 3.1 and 3.1.1. The ports, the register map and
+everything seen at them in releases 3.0 and 3.1 are those of release 2.0.1,
+which added the ``FLOOR`` register to release 2.0. Release 3.1.1 refuses a
+``THRESHOLD`` write whose multiple is 0 and reads a new ``ID``, and nothing
+else changes. Where release 2.0 or release 3.1.1 differs, the text says so.
 
 Ports
 -----
@@ -136,18 +137,19 @@ A request is presented by raising ``cfg_req`` with ``cfg_we``, ``cfg_addr``
 and ``cfg_wdata``, all held until ``cfg_ack`` is high for one cycle. In the
 cycle after the acknowledge, a ``cfg_req`` that is still high is a new
 request. Reads are acknowledged in the cycle after the request is seen.
-Writes to ``LINE_LENGTH``, ``RANK``, ``THRESHOLD`` and ``FLOOR`` are
-acknowledged only once the core's shadow copy holds the new value, at once
-while the core is in reset. Other writes are acknowledged in the cycle after
-the request.
+Writes of a value in range to ``LINE_LENGTH``, ``RANK``, ``THRESHOLD`` and
+``FLOOR`` are acknowledged only once the core's shadow copy holds the new
+value, at once while the core is in reset. Other writes are acknowledged in
+the cycle after the request.
 
 ========  ===============  ====  ==========  ==========================================
 address   register         type  reset       contents
 ========  ===============  ====  ==========  ==========================================
-0         ``ID``           RO    0x48414401  identifier and version
+0         ``ID``           RO    see below   identifier and version
 1         ``LINE_LENGTH``  RW    256         pixels per line, 256 to 1,024, in 10:0
 2         ``RANK``         RW    8           background rank, 1 to 8, in 3:0
-3         ``THRESHOLD``    RW    0x18        threshold multiple, Q4.4, in 7:0
+3         ``THRESHOLD``    RW    0x18        threshold multiple, Q4.4, in 7:0 (1 to
+                                                 255 from release 3.1.1)
 4         ``STATUS``       W1C   0           sticky events, see below
 5         ``FLOOR``        RW    0           flag floor, in 30:0 (from release 2.0.1)
 6 to 15                    RO    0           reads give 0, writes are ignored
@@ -155,7 +157,16 @@ address   register         type  reset       contents
 
 A write of ``LINE_LENGTH`` or ``RANK`` outside its range leaves the register
 unchanged, sets STATUS bit 4 and is acknowledged in the cycle after the
-request. Unused bits read as 0 and are ignored on writes.
+request. Nothing is sent to the core. Unused bits read as 0 and are ignored
+on writes.
+
+In release 3.1.1 a write to ``THRESHOLD`` whose bits 7:0 are 0 is refused in
+the same way: ``THRESHOLD`` keeps its value, STATUS bit 4 is set and the
+write is acknowledged in the cycle after the request. Bits 31:8 are still
+ignored, so writes of 0x100 and 0xFFFFFF00 are refused too, and 0x1FF writes
+0xFF. A multiple of 0 would reduce the flag rule to a score above ``FLOOR``,
+which at its reset value of 0 flags nearly every pixel once the line's
+reference is valid. Releases 3.0 and 3.1 take a write of 0 and behave so.
 
 ``FLOOR`` is the score that a pixel must exceed to be flagged, in addition to
 the threshold rule of the specification. Every value from 0 to 2^31 - 1 is in
@@ -166,12 +177,20 @@ is flagged, since every score is below it.
 
 The register map is that of release 2.0.1, which added ``FLOOR``. In
 release 2.0, address 5 behaves as addresses 6 to 15: it reads 0, and a write
-to it is ignored and acknowledged in the cycle after the request. ``ID``
-reads 0x48414401 in releases 2.0, 2.0.1 and 3.0. You tell release 2.0 from
-the later ones by writing a value other than 0 to address 5, reading it
-back, and then writing the floor you want. Releases 2.0.1 and 3.0 behave
-alike at every port and register, so software needs no test to tell them
-apart.
+to it is ignored and acknowledged in the cycle after the request.
+
+========================  ==========
+release                   ``ID``
+========================  ==========
+2.0, 2.0.1, 3.0 and 3.1   0x48414401
+3.1.1                     0x48414402
+========================  ==========
+
+You tell release 2.0 from releases 2.0.1, 3.0 and 3.1 by writing a value
+other than 0 to address 5, reading it back, and then writing the floor you
+want. Releases 2.0.1, 3.0 and 3.1 behave alike at every port and register,
+so software needs no test to tell them apart. Release 3.1.1 is told apart
+by its ``ID``.
 
 =====  ======================================================================
 bit    STATUS event
@@ -180,7 +199,8 @@ bit    STATUS event
 1      the last beat of a line without ``s_pix_tlast``
 2      ``s_pix_tuser`` inside a pixel (a partial pixel was dropped)
 3      ``s_pix_tuser`` inside a line (a partial line was discarded)
-4      a register write out of range
+4      a register write out of range, which includes a refused ``THRESHOLD``
+       write in release 3.1.1
 =====  ======================================================================
 
 Writing 1 to a STATUS bit clears it. An event in the same cycle as its clear
@@ -192,7 +212,10 @@ Where requests meet
 
 A write in this table is a write of ``LINE_LENGTH``, ``RANK``, ``THRESHOLD``
 or ``FLOOR`` whose value is in range. Each ``FLOOR`` row gives its case as the
-flags show it.
+flags show it. A refused write is a write to ``THRESHOLD`` whose bits 7:0 are
+0 (0, 0x100 and 0xFFFFFF00 among them). The rows of a refused write hold
+from release 3.1.1 on. In releases 3.0 and 3.1 such a write is an ordinary
+write of the multiple 0 and follows the other rows.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +225,9 @@ flags show it.
      - outcome
    * - a write acknowledged, then a ``s_pix_tuser`` beat
      - the image uses the new value, on any cycle after the acknowledge
+   * - a refused write acknowledged, then a ``s_pix_tuser`` beat
+     - the image uses the value that ``THRESHOLD`` held before the refused
+       write
    * - a ``FLOOR`` write during an image, acknowledged, then a
        ``s_pix_tuser`` beat
      - the rest of the running image is flagged against the old floor, since
@@ -210,6 +236,10 @@ flags show it.
    * - a ``s_pix_tuser`` beat accepted before the write's acknowledge
      - the order is free: the image uses either the old or the new value,
        never a mixture
+   * - a ``s_pix_tuser`` beat accepted before a refused write's request,
+       in its cycle or after its acknowledge
+     - the image uses the value held before the refused write, in every
+       order, because a refused write starts no transfer to the core
    * - a ``s_pix_tuser`` beat accepted before a ``FLOOR`` write's
        acknowledge
      - the order is free. Every pixel of the image is flagged against the old
@@ -218,6 +248,11 @@ flags show it.
    * - a write while the core is in reset
      - acknowledged at once; the core takes the value when it leaves reset,
        before its first beat
+   * - a refused write while the core is in reset, and one in the first
+       ``clk_cfg`` cycle after ``rst_core_n`` ends
+     - acknowledged in the cycle after the request, with STATUS bit 4 set.
+       The core takes the kept value with the other registers when it
+       leaves reset, and the first image after the reset uses it.
    * - a ``FLOOR`` write while the core is in reset
      - acknowledged at once. The core takes the floor when it leaves reset,
        before its first beat, and the first image after the reset uses it.
@@ -226,6 +261,10 @@ flags show it.
        reaches the shadow as a normal transfer after the reset ends; if the
        core took the lost write before the reset, the shadow holds it until
        then
+   * - ``rst_cfg_n`` during a refused write, before its acknowledge
+     - the write is lost without an acknowledge. ``THRESHOLD`` returns to
+       0x18 and STATUS to 0, and 0x18 reaches the shadow as a normal
+       transfer after the reset ends.
    * - ``rst_cfg_n`` during a ``FLOOR`` write
      - the write is lost and ``FLOOR`` returns to 0. The 0 reaches the shadow
        as a normal transfer after the reset ends, and images that start after
@@ -235,6 +274,10 @@ flags show it.
    * - ``rst_cfg_n`` across a ``s_pix_tuser`` beat
      - the image uses a value the shadow held (the old value, a write lost in
        the reset, or the reset value), never a mixture
+   * - ``rst_cfg_n`` across a ``s_pix_tuser`` beat, after a refused write
+     - no transfer runs while ``rst_cfg_n`` is held, so an image that starts
+       then uses the value that the shadow held before the refused write,
+       never 0
    * - ``rst_cfg_n`` across a ``s_pix_tuser`` beat, after a ``FLOOR``
        write
      - the image is flagged against a floor that the shadow held (the old
@@ -242,6 +285,9 @@ flags show it.
    * - ``rst_core_n`` during a write
      - the write completes in ``clk_cfg``; the core takes the value after its
        reset
+   * - ``rst_core_n`` asserted during a refused write
+     - the write is refused and acknowledged in the cycle after the request,
+       as in run. The core takes the kept value after its reset.
    * - ``rst_core_n`` during a ``FLOOR`` write
      - the write completes in ``clk_cfg``, and the core takes the floor after
        its reset, before its first beat
@@ -253,6 +299,10 @@ flags show it.
    * - the first request after ``rst_cfg_n`` ends
      - served normally; a write waits for the transfer of the reset values
        to finish first
+   * - a refused write as the first request after ``rst_cfg_n`` ends
+     - acknowledged in the cycle after the request, without waiting for the
+       transfer of the reset values. STATUS bit 4 is set, and
+       ``THRESHOLD`` reads 0x18.
    * - the first ``FLOOR`` write after ``rst_cfg_n`` ends
      - it waits for the transfer of the reset values, ``FLOOR`` at 0 among
        them, and is then acknowledged as any ``FLOOR`` write
@@ -266,6 +316,19 @@ flags show it.
        all four registers at once, so an image never uses the second write
        without the first. An image that starts between the two acknowledges
        uses the first write and either value of the other register.
+   * - a refused write and a write in turn, either first, with
+       ``s_pix_tuser`` beats among them
+     - the port serves one request at a time. A request held on behind the
+       first acknowledge is seen in the next cycle, so a refused write there
+       is acknowledged two cycles after the first acknowledge, and a write
+       there waits for its transfer as any write. The refused write changes
+       no register, so an image that starts after the write's acknowledge
+       uses the write, and one that starts before uses the value held
+       before it.
+   * - a clear of STATUS bit 4 and a refused write
+     - they never meet in one cycle, since the port serves one request at a
+       time and bit 4 has no other source. The later of the two decides the
+       bit.
    * - backpressure on the score of a line's last pixel
      - the score waits with ``m_score_tlast`` high, and the intake keeps
        accepting beats until its pixel-last rule stops it
