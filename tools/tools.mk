@@ -24,6 +24,9 @@ FUNC_SDC := constraints/colonsay_had_func.sdc
 KIT_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
+# Summary lines of the synthesis log
+SYNTH_SUMMARY := FLOW-040|^worst slack
+
 .PHONY: synth synth-record equivalence tools-present
 
 # Synthesize at the slow corner
@@ -34,7 +37,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) design.json tools/synth.tcl $(FUNC_SDC)
 	@echo "synthesis: $(words $(RTL_FILES)) files"
 	@SYNTH_DIR=$(@D) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	    $(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-	@grep -E "FLOW-040|^worst slack" $(@D)/synth.log
+	@grep -E "$(SYNTH_SUMMARY)" $(@D)/synth.log
 	@$(GRADE_ENV) tclsh tools/synth_table.tcl $(@D)/cells.rpt $(@D)/synthesis.rst
 
 # Record the synthesis figures in runs/
