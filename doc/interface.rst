@@ -300,9 +300,9 @@ write of the multiple 0 and follows the other rows.
      - served normally; a write waits for the transfer of the reset values
        to finish first
    * - a refused write as the first request after ``rst_cfg_n`` ends
-     - acknowledged in the cycle after the request, without waiting for the
-       transfer of the reset values. STATUS bit 4 is set, and
-       ``THRESHOLD`` reads 0x18.
+     - seen once the port's reset synchronizer has released it, and
+       acknowledged in the next cycle, without waiting for the transfer of
+       the reset values. STATUS bit 4 is set, and ``THRESHOLD`` reads 0x18.
    * - the first ``FLOOR`` write after ``rst_cfg_n`` ends
      - it waits for the transfer of the reset values, ``FLOOR`` at 0 among
        them, and is then acknowledged as any ``FLOOR`` write
