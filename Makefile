@@ -8,11 +8,13 @@ CONFIG := signoff/colonsay_had.toml
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: help ci bench-signoff mutants coverage
 
 help:
 	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream, floor, control and survivor cases, flow to placement, equivalence, early sign-off)"
+	@echo "make eco-sources eco-synth  release 3.1.1's patched copy of the RTL, model and testbench, and its synthesis"
 	@echo "make bench-signoff  sign-off's design and bench checks on the RTL"
 	@echo "make model-test  the reference model's own tests"
 	@echo "make gds views   the layout from synthesis to GDS, and the hand-off views"
