@@ -15,6 +15,7 @@ include eco/eco.mk
 help:
 	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream, floor, control and survivor cases, flow to placement, equivalence, early sign-off)"
 	@echo "make eco-sources eco-synth  release 3.1.1's patched copy of the RTL, model and testbench, and its synthesis"
+	@echo "make eco-bench   the patched testbench's runs on the patched RTL"
 	@echo "make bench-signoff  sign-off's design and bench checks on the RTL"
 	@echo "make model-test  the reference model's own tests"
 	@echo "make gds views   the layout from synthesis to GDS, and the hand-off views"

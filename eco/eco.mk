@@ -35,4 +35,6 @@ $(ECO_SYNTH): $(ECO_SRC)/patched $(ECO_DESIGN) tools/synth.tcl $(FUNC_SDC)
 	@grep -E "$(SYNTH_SUMMARY)" $(@D)/synth.log
 	@$(GRADE_ENV) tclsh tools/synth_table.tcl $(@D)/cells.rpt $(@D)/synthesis.rst
 
+include eco/verify.mk
+
 # Layout
