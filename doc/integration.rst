@@ -500,6 +500,13 @@ and its reset synchronizer, 174 in release 3.0 after 1,788 on
    write any SRAM word (design review, W6). The reset returns every word
    register to 0 and every counter to idle, and the core then rewrites the
    reset basis and means, as after any core reset.
+#. Assert ``rst_cfg_n`` as well, before ``rst_core_n`` is released.
+   The register file sits on chain 7 and also keeps the last shift's bits,
+   so ``THRESHOLD`` can hold 0, which no write can set from release 3.1.1
+   on, ``LINE_LENGTH`` and ``RANK`` can hold values out of range, and
+   ``FLOOR`` any value. The core takes these values when it leaves reset
+   (design review, T1). The register reset returns them to their reset
+   values.
 
 ``scan_en`` reaches the scan multiplexers through a buffer tree that a flow
 stage of its own builds once the chains are stitched

@@ -731,7 +731,10 @@ After a scan test the word registers, the decoder's counters and its pass
 registers hold whatever the last capture or shift left, and a word can
 request any access. Assert ``rst_core_n`` before functional use. It returns
 every word register to 0 and every counter to idle, and the reset sequence
-then rewrites the reset basis and means, as after any core reset.
+then rewrites the reset basis and means, as after any core reset. The
+register file keeps the shift's bits too, so ``rst_cfg_n`` must be asserted
+before ``rst_core_n`` is released, or the core takes them, a ``THRESHOLD``
+of 0 among them.
 
 Timing
 ------

@@ -71,6 +71,7 @@ THRESHOLD_VERILATOR = $(PIN) verilator --binary --timing --assert -j $(THREADS) 
     --timescale 1ns/1ps -DFUNCTIONAL --top-module threshold_cases_tb -o threshold_cases
 THRESHOLD_RUN = $(PIN) timeout 300
 THRESHOLD_PHASES := port core_reset cfg_reset image_start valid_write
+THRESHOLD_SCAN_FLAG := ERROR score beat [0-9]* (image after the scan state.*): expected score [0-9]* flag 0 .*, got score [0-9]* flag 1
 THRESHOLD_ZERO_FLAG := ERROR score beat [0-9]* (.*refused 0x00000000.*): expected score [0-9]* flag 0 .*, got score [0-9]* flag 1
 
 # Build the test on the patched RTL
@@ -101,16 +102,17 @@ $(THRESHOLD_FAULT_BENCH): $(ECO_SRC)/patched tests/threshold_cases/threshold_cas
 	    || { tail -20 $(THRESHOLD_FAULT_DIR)/build.log; exit 1; }
 	@grep "Walltime" $(THRESHOLD_FAULT_DIR)/build.log
 
-# Run every phase with the refused values 0, 0x100 and 0xFFFFFF00
+# Run every phase with the refused values 0, 0x100 and 0xFFFFFF00, then the scan state phase
 threshold-cases: $(THRESHOLD_BENCH)
 	@set -o pipefail; $(THRESHOLD_RUN) $(THRESHOLD_BENCH) 2>&1 | tee $(THRESHOLD_DIR)/run.log | grep -v "^- "; status=$$?; \
 	    if [ $$status -ne 0 ] || ! grep -q "^threshold cases: PASS" $(THRESHOLD_DIR)/run.log; then \
 	        echo "threshold cases: FAIL (exit $$status)"; exit 1; fi
 
-# Show that every phase fails on the unpatched RTL at its first refused write of 0, every phase with an image also on
-# a flag that the multiple 0 gives, and that on the copy refusing only 32 zero bits every phase fails at 0x100 and at
-# 0xFFFFFF00 and passes when it writes 0 alone
-threshold-cases-fault: $(THRESHOLD_OLD_BENCH) $(THRESHOLD_FAULT_BENCH)
+# Show that every phase of refused writes fails on the unpatched RTL at its first refused write of 0, every phase with
+# an image also on a flag that the multiple 0 gives, and that on the copy refusing only 32 zero bits every such phase
+# fails at 0x100 and at 0xFFFFFF00 and passes when it writes 0 alone. Last, the scan state phase must fail on the
+# patched RTL when only the core reset follows the scan state.
+threshold-cases-fault: $(THRESHOLD_BENCH) $(THRESHOLD_OLD_BENCH) $(THRESHOLD_FAULT_BENCH)
 	@for phase in $(THRESHOLD_PHASES); do \
 	    log=$(THRESHOLD_OLD_DIR)/$$phase.log; \
 	    $(THRESHOLD_RUN) $(THRESHOLD_OLD_BENCH) +phases=$$phase > $$log 2>&1; status=$$?; \
@@ -140,3 +142,10 @@ threshold-cases-fault: $(THRESHOLD_OLD_BENCH) $(THRESHOLD_FAULT_BENCH)
 	        echo "threshold cases fault: $$phase with 0 alone passes on the 32-bit refusal, as a test of 0 alone would"; \
 	    else echo "threshold cases fault: $$phase with 0 alone failed on the 32-bit refusal (exit $$status, $$log)"; exit 1; fi; \
 	done
+	@log=$(THRESHOLD_DIR)/scan_state_core_reset.log; \
+	    $(THRESHOLD_RUN) $(THRESHOLD_BENCH) +phases=scan_state +scan_reset=core > $$log 2>&1; status=$$?; \
+	    grep -m 2 "ERROR" $$log; \
+	    if [ $$status -ne 0 ] && grep -q "ERROR THRESHOLD read 0x00000000 after the scan state and the resets" $$log \
+	        && grep -q "$(THRESHOLD_SCAN_FLAG)" $$log && grep -q "^threshold cases: FAIL" $$log; then \
+	        echo "threshold cases fault: the scan state with the core reset alone seen to fail"; \
+	    else echo "threshold cases fault: the scan state with the core reset alone NOT caught (exit $$status)"; exit 1; fi

@@ -664,6 +664,44 @@ module threshold_cases_tb;
     end
   endtask
 
+  // A THRESHOLD of 0 left by a scan shift, then the resets that the integration notes ask for after a scan test. The
+  // register reset must return THRESHOLD to 0x18 before the first image. +scan_reset=core gives the core reset alone.
+  task automatic run_scan_state();
+    string name;
+    string resets;
+    logic [31:0] value;
+    resets = "both";
+    void'($value$plusargs("scan_reset=%s", resets));
+    ensure_reference();
+    cfg_write(3, THRESHOLD_A);
+
+    // Deposit the shift's 0 into the register, as chain 7 can leave it
+    @(negedge clk_cfg);
+    force dut.u_config.threshold = 8'd0;
+    @(negedge clk_cfg);
+    release dut.u_config.threshold;
+    core_reset_assert();
+    if (resets != "core") begin
+      rst_cfg_n = 0;
+      registers_reset();
+    end
+    repeat (4) @(negedge clk_cfg);
+    rst_cfg_n = 1;
+    repeat (4) @(negedge clk_cfg);
+    core_reset_release();
+    if (resets == "core")
+      note("core reset alone after the scan state");
+
+    cfg_read(3, value);
+    if (value !== 32'h18)
+      error($sformatf("THRESHOLD read 0x%08h after the scan state and the resets, expected 0x00000018", value));
+    name = "image after the scan state and the resets";
+    segment = name;
+    push_lines(CORE_RESET_LINES, 1);
+    wait_scores();
+    report_segment(name);
+  endtask
+
   // Read a comma-separated list of hexadecimal values
   function automatic void parse_values(string text);
     int stop;
@@ -685,7 +723,7 @@ module threshold_cases_tb;
     string value_text;
     string name;
     int stop;
-    phases = "port,core_reset,cfg_reset,image_start,valid_write";
+    phases = "port,core_reset,cfg_reset,image_start,valid_write,scan_state";
     value_text = "0,100,ffffff00";
     void'($value$plusargs("phases=%s", phases));
     void'($value$plusargs("values=%s", value_text));
@@ -716,6 +754,7 @@ module threshold_cases_tb;
         "cfg_reset": run_cfg_reset();
         "image_start": run_image_start();
         "valid_write": run_valid_write();
+        "scan_state": run_scan_state();
         default: error($sformatf("unknown phase %0s", name));
       endcase
       note($sformatf("phase ends, %0d refused writes and %0d scores checked so far", refused_checked, scores_taken));
