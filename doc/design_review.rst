@@ -808,3 +808,135 @@ are recorded in ``runs/13_grade_160.rst``.
      - ``make electrical-fault`` (an ``A_DOUT`` load over 64 fF and an
        inverter over its own limit must both be listed); no buffer on any
        ``A_DOUT`` pin in the routed database
+
+Release 3.1.1: the refused THRESHOLD write
+------------------------------------------
+
+Release 3.1.1 refuses a ``THRESHOLD`` write whose bits 7:0 are 0 and reads
+``ID`` 0x48414402 (architecture, "Release 3.1.1: a metal-only ECO"). The
+plan review of releases 3.1 and 3.1.1 found S1 to S5, which were fixed in
+the plan. S5 is the one that lies in the sources, and its row below points
+to the cases that cover it. The RTL patch in ``eco/`` was then reviewed once
+at limits and mode changes. The review read the patch with the register
+port and the crossing of ``had_config.sv``, the interface's request table,
+the patched testbench and the scan steps of the integration notes, and it
+followed a refused write through the request decode, the acknowledge,
+STATUS and the crossing's ``dirty`` flag. It found T1 and T2. The rows from
+R1 on are the cases that the patch survives, with the reason.
+
+The tests ran on the patched copy that ``make eco-sources`` writes into
+the build folder. ``tests/README.rst`` gives their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - S5
+     - If the refusal tests the whole 32-bit write for 0, a write of 0x100
+       or 0xFFFFFF00 still stores 0 in the 8-bit ``THRESHOLD``, and nearly
+       every pixel is flagged. A test that writes only 0 passes.
+     - wrong results
+     - The refusal tests ``cfg_wdata[7:0]``, the bits that ``THRESHOLD``
+       stores (``threshold_in_range`` in ``eco/rtl.patch``).
+     - ``make threshold-cases``: 0, 0x100 and 0xFFFFFF00 at every request
+       row. ``make threshold-cases-fault``: on a copy that refuses only 32
+       zero bits, every phase fails at 0x100 and at 0xFFFFFF00 and passes
+       with 0 alone.
+   * - T1
+     - After a scan test the register file on chain 7 keeps the last
+       shift's bits, and the scan procedure asked only for ``rst_core_n``.
+       A shift of zeros leaves ``THRESHOLD`` at 0, the core takes it when it
+       leaves reset, and nearly every pixel is flagged, although no write
+       can set 0. ``LINE_LENGTH`` and ``RANK`` can be left out of range in
+       the same way, which holds for every release.
+     - wrong results
+     - The specification and the integration notes' scan steps require
+       ``rst_cfg_n`` to be asserted before ``rst_core_n`` is released, so
+       the registers return to their reset values.
+     - ``make threshold-cases`` phase ``scan_state`` (0 forced into the
+       register, both resets, ``THRESHOLD`` reads 0x18 and six lines
+       against the model); ``make threshold-cases-fault`` runs it with the
+       core reset alone and must see it fail
+   * - T2
+     - The patched testbench writes 0 to ``THRESHOLD`` and no other value
+       whose bits 7:0 are 0. Built on the copy that refuses only 32 zero
+       bits, all ten of its runs passed, so the bench, gate-level and
+       mutant checks of the ECO's sign-off cannot see S5.
+     - hides a fault
+     - The testbench is not patched further, since the plan allows only the
+       ``THRESHOLD`` 0 and ``ID`` changes. The directed cases and their
+       fault runs join ``make ci``. Sign-off's mutant figures do not count
+       them, so a mutant that only they catch stays a survivor there.
+     - ``make threshold-cases-fault``; the ten runs of the patched testbench
+       on that copy, built once by hand, all ``BENCH PASS``
+   * - R1
+     - The limits 0x01, 0x101 and 0xFFFFFFFF next to the refused values.
+     - none
+     - Bits 7:0 are not 0, so each is a write in range and stores 0x01, 0x01
+       and 0xFF. STATUS bit 4 stays clear.
+     - ``make threshold-cases`` phase ``port``
+   * - R2
+     - A refused write while the core is in reset, with ``rst_core_n``
+       asserted in its cycle, and in the first ``clk_cfg`` cycle after
+       ``rst_core_n`` ends.
+     - none
+     - The acknowledge of a refused write comes from the request decode
+       alone and never waits for the crossing. The write sets neither
+       ``dirty`` nor ``write_wait``, and the core takes the kept value with
+       the other registers when it leaves reset.
+     - ``make threshold-cases`` phase ``core_reset``: the acknowledge at the
+       next edge, STATUS bit 4, the value read back, and six lines after the
+       reset against the model
+   * - R3
+     - ``rst_cfg_n`` during a refused write, an image started while it is
+       held, and a refused write as the first request after it.
+     - none
+     - A request before the acknowledging edge is lost. While the reset is
+       held no transfer runs, so the shadow keeps the value from before.
+       After it ends, the port's reset synchronizer releases the request
+       decode at the second edge, and the write is acknowledged at the third
+       without waiting for the transfer of the reset values.
+     - ``make threshold-cases`` phase ``cfg_reset``
+   * - R4
+     - A refused write two cycles before a ``s_pix_tuser`` beat, in its
+       ``clk_cfg`` cycle and after it.
+     - none
+     - The write starts no transfer, so the image uses the value held before
+       in every order. No image has a choice of two values.
+     - ``make threshold-cases`` phase ``image_start``
+   * - R5
+     - A refused write held on behind a taken write's acknowledge, and a
+       taken write held on behind a refused one's.
+     - none
+     - The request is masked in the acknowledge cycle, so the second request
+       is seen one cycle later. A refused write there is acknowledged two
+       cycles after the first acknowledge, and a taken write waits for its
+       transfer as any write.
+     - ``make threshold-cases`` phase ``valid_write``
+   * - R6
+     - A clear of STATUS bit 4 and a refused write in the same cycle.
+     - none
+     - Bit 4 is set only by a write to a shadow address and cleared only by
+       a write to STATUS, and the port serves one request at a time, so the
+       two never meet. A clear held on behind a refused write's acknowledge
+       clears the bit, and a refused write behind a clear sets it.
+     - ``make threshold-cases`` phase ``port``
+   * - R7
+     - ``ID`` read after the change.
+     - none
+     - ``DEVICE_ID`` feeds only the read multiplexer, and bits 1:0 change.
+     - ``make threshold-cases`` phase ``port``; ``make eco-bench`` run
+       ``config``; ``make eco-bench-fault`` (the unpatched RTL fails on the
+       old value)
+
+Not read: the layout scripts for the ECO, which are not written yet, and
+the synthesized netlist's cone of the register port. The patched RTL
+synthesizes with the release's script to 74,451 cells and 15,689
+flip-flops, against 74,255 and 15,689 for the unpatched RTL in the same
+build. Synthesis is not incremental, so that difference is not the count of
+spare cells that the ECO needs.
