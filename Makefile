@@ -13,7 +13,7 @@ include eco/eco.mk
 .PHONY: help ci bench-signoff mutants coverage
 
 help:
-	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream, floor, control, survivor and threshold cases, flow to placement, equivalence, early sign-off)"
+	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream, floor, control, survivor and threshold cases, the patched testbench of release 3.1.1, flow to placement, equivalence, early sign-off)"
 	@echo "make eco-sources eco-synth  release 3.1.1's patched copy of the RTL, model and testbench, and its synthesis"
 	@echo "make eco-bench   the patched testbench's runs on the patched RTL"
 	@echo "make bench-signoff  sign-off's design and bench checks on the RTL"
@@ -35,5 +35,5 @@ coverage:
 # Everything CI runs, in order
 ci: tools-present bench-signoff bench-four-state mutants coverage model-test stream-cases stream-cases-fault \
     floor-cases floor-cases-fault control-cases control-cases-fault survivor-cases survivor-cases-fault \
-    threshold-cases threshold-cases-fault \
+    threshold-cases threshold-cases-fault eco-bench \
     sram-lead-fault electrical-fault flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault
