@@ -138,7 +138,7 @@ module threshold_cases_tb;
   string segment = "warm-up";
   segment_t segments[string];
 
-  // Report helpers
+  // Reporting
 
   function automatic void note(string text);
     $display("[%0d] %s: %s", core_cycle, phase, text);
