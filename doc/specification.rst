@@ -78,7 +78,8 @@ Gram-Schmidt working entry     20-bit signed
 E                              31-bit unsigned
 q_k                            25-bit signed, 8 fractional bits
 score                          31-bit unsigned
-threshold multiple             8-bit unsigned, Q4.4 (1.5 after reset)
+threshold multiple             8-bit unsigned, Q4.4 (1.5 after reset), 1 to 255 from
+                               release 3.1.1
 floor                          31-bit unsigned (0 after reset), release 2.0.1
 =============================  ==========================================================
 
