@@ -1,7 +1,8 @@
-# Colonsay-HAD sign-off configuration: the requirements' limits (clk_core at 140 MHz)
+# Colonsay-HAD sign-off configuration of release 3.1: the requirements' limits (clk_core at 140 MHz)
 # on the layout closed at 160 MHz
 
-include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.common.toml", "signoff/colonsay_had.power.toml", "signoff/decks_$decks.toml"]
+include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.shared.toml", "signoff/colonsay_had.layout.toml",
+           "signoff/grade_140.toml", "signoff/colonsay_had.power.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 patience = 3
 
@@ -9,42 +10,3 @@ patience = 3
 layout = "build/flow/final/colonsay_had"
 # The kit's rule decks: main (every run) or extra (-D decks=extra, the main and the extra rules)
 decks = "main"
-
-# The functional SDC takes the clk_core period of the grade named here
-[[mode]]
-name = "func"
-sdc = ["constraints/colonsay_had_func.sdc"]
-vars = { HAD_GRADE = "140" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/colonsay_had_shift.sdc"]
-
-# Shift's clocks and budgets with scan enable free, to time its tree
-[[mode]]
-name = "capture"
-sdc = ["constraints/colonsay_had_capture.sdc"]
-
-# Test ports in the functional mode: 30% of the grade's clk_core period
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "test_mode"
-input_pct = [0.0, 30.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# Clocks and resets, which carry no data budget, and anything left
-[[timing.port]]
-name = "*"
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-

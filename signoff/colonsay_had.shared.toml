@@ -1,11 +1,5 @@
-# Colonsay-HAD sign-off settings shared by both grades' configurations, which
-# sign off the same layout: colonsay_had_160.toml (160 MHz, the grade the
-# layout is closed at) and colonsay_had.toml (the requirements' 140 MHz)
-
-[files]
-synth = "build/flow/synth/synth.v"
-def = "$layout.def"
-gds = "$layout.gds"
+# Colonsay-HAD sign-off settings shared by every configuration: both grades of
+# release 3.1's layout and of release 3.1.1's metal-only ECO on it
 
 # The tester's clocks in capture, as in shift
 [[timing.clock]]
@@ -56,19 +50,6 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-# Hand-off views of the release, committed under release/, equal to the ones that make views builds
-[[rebuilt]]
-committed = "release/colonsay_had.lef"
-built = "build/flow/views/colonsay_had.lef"
-
-[[rebuilt]]
-committed = "release/colonsay_had_slow.lib"
-built = "build/flow/views/colonsay_had_slow.lib"
-
-[[rebuilt]]
-committed = "release/colonsay_had_fast.lib"
-built = "build/flow/views/colonsay_had_fast.lib"
 
 # Netlist structure
 [[allow]]
