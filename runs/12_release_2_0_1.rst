@@ -178,7 +178,7 @@ cells after synthesis              73,482               74,177
 logic cells after synthesis        70,325               70,899
 flip-flops                         15,612               15,829
 clock gates after synthesis        1,243                1,267
-placed cells                       87,941               88,929
+placed cells                       87,941               88,929 (computed)
 setup slack, slow corner           +0.391 ns            +0.321 ns
 hold slack, fast corner            +0.077 ns            +0.105 ns
 power, typical corner              97.19 mW             97.56 mW
@@ -187,6 +187,10 @@ IR drop                            0.046%               0.046%
 routed wire length                 5,510,953 um         5,696,410 um
 sign-off run, release run          26 min               27 min
 =================================  ===================  ===================
+
+Release 2.0.1's placed cells in this table are computed from release 2.0's
+count and the ECO's cells added. Sign-off's own count on release 2.0.1's
+layout is 88,944.
 
 Release 2.0's figures are those of its release run
 (``runs/11_release_2_0.rst``), which the release run of 2.0.1 repeated.

@@ -175,7 +175,7 @@ The failing path runs from ``g_lane[1].u_lane.init_done``, a flip-flop of
 the smallest size driving 210 fF at a 1.08 ns slew, through an
 ``a221oi_1`` that drives 61 fF at 1.25 ns. The repair read it above
 0.25 ns, sign-off 0.013 ns short. Aiming the routed repair at 0.4 ns (run
-H) met it.
+AH) met it.
 
 What was not merged
 ~~~~~~~~~~~~~~~~~~~

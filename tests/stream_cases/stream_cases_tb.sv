@@ -353,9 +353,9 @@ module stream_cases_tb;
     foreach (late_after_accumulation[s])
       spacings = {spacings, $sformatf(" %0d:%0d", s, late_after_accumulation[s])};
     note($sformatf("%0d scores compared, %0d flags", scores_taken, flags));
-    note($sformatf("lane 0: scale writes in a divider frame %0d, steps complete in a line's last frame %0d, prefetches from the other buffer %0d",
+    note($sformatf("slot decoder: scale writes in a divider frame %0d, steps complete in a line's last frame %0d, prefetches from the other buffer %0d",
                    scale_in_divide, complete_in_last_frame, prefetch_other));
-    note($sformatf("lane 0: deferred mean reads %0d, expected %0d; frames late after an accumulation frame (cycles:count)%0s",
+    note($sformatf("slot decoder: deferred mean reads %0d, expected %0d; frames late after an accumulation frame (cycles:count)%0s",
                    deferrals, deferrals_expected, (spacings == "") ? " none" : spacings));
     if (deferrals != deferrals_expected)
       error($sformatf("%0d deferred mean reads, but %0d frames started 161 or 163 cycles after an accumulation frame",
