@@ -187,17 +187,20 @@ final: $(FINAL).def
 gds: $(FINAL).gds
 views: $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib
 
-# Sign-off of the layout at both grades, from synthesis to GDS, with the release bars (SIGNOFF_BARS= for a plain run):
-# the two configurations run in turn, each with THREADS threads, its log in build/signoff-logs and its peak memory
-# sampled, then the project's own scan and four-state checks, the floorplan check on the final database, the spare
-# report, the model check and the wells rules on the whole GDS
+# Sign-off of the layouts at both grades, from synthesis to GDS, with the release bars (SIGNOFF_BARS= for a plain
+# run): the configurations run in turn, each with THREADS threads, its log in build/signoff-logs and its peak memory
+# sampled, then the project's own checks on each layout: scan shift, four states, the floorplan check on the final
+# database, the spare report, the model check and the wells rules on the whole GDS
 # Side by side the two sign-offs of release 3.0 needed more than the 47 GB of a 15-core machine, and the kernel
 # stopped one of them; alone each used at most 27 GB.
 SIGNOFF_BARS ?= --release
 SIGNOFF_CONFIGS := signoff/colonsay_had_160.toml signoff/colonsay_had.toml
+SIGNOFF_ECO := $(filter signoff/colonsay_had_eco%,$(SIGNOFF_CONFIGS))
+SIGNOFF_LAYOUTS = gds views $(if $(SIGNOFF_ECO),eco-synth eco-gds eco-views)
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
-signoff: $(FINAL).gds views
+signoff:
+	@$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	    for config in $(SIGNOFF_CONFIGS); do \
 	        name=$$(basename $$config .toml); \
@@ -211,6 +214,7 @@ signoff: $(FINAL).gds views
 	    $(MAKE) --no-print-directory spare-report SPARE_STAGE=final/colonsay_had || status=1; \
 	    $(MAKE) --no-print-directory model-check || status=1; \
 	    $(MAKE) --no-print-directory wells || status=1; \
+	    $(if $(SIGNOFF_ECO),$(MAKE) --no-print-directory eco-own-checks || status=1;) \
 	    exit $$status
 
 # The kit's wells rules on the whole GDS, the SRAMs' own layout included, which sign-off keeps as black boxes
@@ -357,6 +361,8 @@ flow-clean:
 
 # Spare groups: cells, places and ties, and each lane's and unit's nearest group, on the stage SPARE_STAGE names
 SPARE_STAGE ?= final/colonsay_had
+# A list of the spares that an ECO has put to use, whose inputs are then not judged
+SPARE_USED ?=
 SPARE_DB := $(FLOW_DIR)/$(SPARE_STAGE).odb
 SPARE_LOG := $(FLOW_LOGS)/spares_$(subst /,_,$(SPARE_STAGE))
 
@@ -364,7 +370,7 @@ SPARE_LOG := $(FLOW_LOGS)/spares_$(subst /,_,$(SPARE_STAGE))
 
 spare-report: $(SPARE_DB) flow/spare_report.tcl
 	@mkdir -p $(FLOW_LOGS)
-	@SPARE_STAGE=$(SPARE_STAGE) $(PNR) flow/spare_report.tcl 2>&1 | tee $(SPARE_LOG).log \
+	@SPARE_STAGE=$(SPARE_STAGE) SPARE_USED=$(SPARE_USED) $(PNR) flow/spare_report.tcl 2>&1 | tee $(SPARE_LOG).log \
 	    | grep -E "^spare report|^  FAIL"; exit $${PIPESTATUS[0]}
 
 # Show that the tie check fails on an input moved to another group's tie, an open input and a gated spare clock

@@ -8,7 +8,12 @@ set dbu [$block getDbUnitsPerMicron]
 file mkdir $build/reports
 if {[info exists ::env(SPARE_CASE)]} { source $::env(SPARE_CASE) }
 # Spares that an ECO has put to use, as a list of instance names, keep their inputs on logic
-set used [expr {[info exists ::env(SPARE_USED)] ? [split [string trim [read [open $::env(SPARE_USED)]]]] : {}}]
+set used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set list [open $::env(SPARE_USED)]
+    set used [split [string trim [read $list]]]
+    close $list
+}
 
 proc plain_name {inst} { string map {\\ {}} [$inst getName] }
 
