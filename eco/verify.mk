@@ -27,7 +27,8 @@ eco-bench: $(ECO_BENCH)
 	@failed=0; total=0; for run in $(ECO_BENCH_RUNS); do \
 	    log=$(ECO_BENCH_DIR)/$$run.log; start=$$(date +%s.%N); \
 	    $(ECO_BENCH_RUN) $(ECO_BENCH) +test=$$run +period_ns=$(ECO_PERIOD) > $$log 2>&1; status=$$?; \
-	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); total=$$(echo "$$total + $$seconds" | bc); \
+	    seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
+	    total=$$(awk -v total=$$total -v seconds=$$seconds 'BEGIN { print total + seconds }'); \
 	    if [ $$status -eq 0 ] && [ "$$(grep -v "^- " $$log | tail -1)" = "BENCH PASS" ] \
 	        && ! grep -qE "BENCH FAIL|%Error|Assertion failed" $$log; then \
 	        printf "eco bench: %s passed in %.1f s\n" $$run $$seconds; \
