@@ -107,6 +107,11 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def flow/gds.py
 eco-layout: $(ECO_FINAL).def
 eco-gds: $(ECO_FINAL).gds
 
+# The masks that the ECO changes, from the routing of every net before and after
+.PHONY: eco-masks
+eco-masks: $(ECO_FINAL).def eco/eco_masks.py eco/def_nets.py
+	@python3 eco/eco_masks.py --start $(ECO_START).def --final $(ECO_FINAL).def --output $(ECO_DIR)/masks.txt
+
 # Views of release 3.1.1 in a folder of their own, headed by the commit of the ECO's sources
 ECO_SOURCES := $(RELEASE_SOURCES) eco
 ECO_COMMIT = $(shell git log -1 --format=%h --abbrev=12 -- $(ECO_SOURCES))$(if $(shell git status --porcelain -- $(ECO_SOURCES)), with uncommitted changes)

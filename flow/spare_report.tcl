@@ -95,7 +95,7 @@ puts "spare report: [dict size $groups] groups in $build/$stage.odb"
 set faults 0
 set cells 0
 set report [open $build/reports/spares_[string map {/ _} $stage].rpt w]
-puts $report "group                  cells  x (um)     y (um)     width  height  density"
+puts $report "group                  cells  in use  x (um)     y (um)     width  height  density"
 set place_file [open $build/reports/spare_places.txt w]
 dict for {group insts} $groups {
     set prefix $spare_prefix${group}_
@@ -146,7 +146,8 @@ dict for {group insts} $groups {
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
     dict set places $group [list $x $y]
-    puts $report [format "%-22s %5d  %9.1f  %9.1f  %5.1f  %6.1f  %.2f" $group [llength $insts] $x $y \
+    set in_use [llength [lmap inst $insts { if {[$inst getName] ni $used} continue; set inst }]]
+    puts $report [format "%-22s %5d  %6d  %9.1f  %9.1f  %5.1f  %6.1f  %.2f" $group [llength $insts] $in_use $x $y \
         [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] \
         [density $x $y]]
     puts $place_file "$group $x $y"
