@@ -8,47 +8,82 @@ background subspace of rank 1 to 8 that it re-estimates on every line, and
 flags a pixel when that score exceeds a programmable multiple of the
 previous line's reference and a programmable floor. It contains eight lanes
 with one 256 x 64 single-port SRAM each, a reduction tree, a score unit and
-an update engine. The datapath runs on ``clk_core`` at 160 MHz or 140 MHz
+an update engine, and from release 3.1 on, 50 groups of spare cells for
+metal-only fixes. The datapath runs on ``clk_core`` at 160 MHz or 140 MHz
 and the register port on ``clk_cfg`` at 50 MHz. The interface document
 specifies the ports and registers, and the specification gives the
 algorithm, floorplan and clocking. These notes give what you need to place,
 connect, time and test the macro in the chip.
 
-Release 3.0
------------
+Releases 3.1 and 3.1.1
+----------------------
 
-Release 3.0 is a new layout of release 2.0.1's function, built from
-synthesis and closed at 160 MHz. Its ports, its registers with ``FLOOR`` at
-address 5, every score and flag, the throughput of one pixel every 160
-cycles and the latency of 167 cycles are those of release 2.0.1. The RTL
-changes only inside, where the 160 MHz grade needs it (the specification),
-and nothing of that is seen at the ports.
+Release 3.1 is a new layout of release 3.0's RTL, built from synthesis with
+spare cells placed among the logic (spare cells). Its function, ports,
+registers, scores, flags, the throughput of one pixel every 160 cycles and
+the latency of 167 cycles are those of release 3.0, and its ``ID`` reads
+0x48414401 as before. The outline is recomputed at 46% utilization with the
+spares counted, so the macro grows slightly and its pins and straps move.
 
-The same layout is signed off at two ``clk_core`` grades, each against the
-locked limits of its own sign-off configuration. ``make signoff`` runs both
-on one build.
+Release 3.1.1 is a metal-only ECO on release 3.1's routed database. The
+register port refuses a ``THRESHOLD`` write whose bits 7:0 are 0, and
+``ID`` reads 0x48414402. The cells, their places and every mask below
+Metal1 are those of release 3.1, and only metal and via masks from Metal1
+to Metal4 change (release 3.1.1).
 
-=======  ========  ====================  =================================  ====================
-grade    period    latency (167 cycles)  sign-off configuration             limits
-=======  ========  ====================  =================================  ====================
-160 MHz  6.25 ns   1,043.75 ns           ``signoff/colonsay_had_160.toml``  the grade's own
-140 MHz  7.142 ns  1,192.7 ns            ``signoff/colonsay_had.toml``      the requirements'
-=======  ========  ====================  =================================  ====================
+Each layout is signed off at two ``clk_core`` grades, each against the
+locked limits of its own sign-off configuration.
 
-The two configurations share ``signoff/colonsay_had.common.toml`` and give
-the ports the same budgets in nanoseconds, since the neighbours' delays come
-from their own cells and wires and not from the period. They differ in the
-``clk_core`` period and in the bounds taken from it: the crossings between
-the two clocks, the reset inputs and the functional budget of the scan
-ports. You can clock the chip at either grade with the same views.
+=======  =======  ========  ====================  =====================================  ================
+release  grade    period    latency (167 cycles)  sign-off configuration                 limits
+=======  =======  ========  ====================  =====================================  ================
+3.1      160 MHz  6.25 ns   1,043.75 ns           ``signoff/colonsay_had_160.toml``      the grade's own
+3.1      140 MHz  7.142 ns  1,192.7 ns            ``signoff/colonsay_had.toml``          the requirements'
+3.1.1    160 MHz  6.25 ns   1,043.75 ns           ``signoff/colonsay_had_eco_160.toml``  the grade's own
+3.1.1    140 MHz  7.142 ns  1,192.7 ns            ``signoff/colonsay_had_eco.toml``      the requirements'
+=======  =======  ========  ====================  =====================================  ================
 
-A figure in these notes that was measured on release 2.0.1's layout, and
-not yet on release 3.0's, names release 2.0.1.
+Each configuration is assembled from parts. ``signoff/colonsay_had.shared.toml``
+holds what every configuration shares: the test modes' clocks and budgets,
+the SRAM macro, the structure allowances, the crossings and the outline
+goals. ``signoff/colonsay_had.layout.toml`` names release 3.1's netlist,
+layout and committed views, and ``signoff/colonsay_had_eco.layout.toml``
+names release 3.1.1's, with its frozen layers and its own targets.
+``signoff/grade_160.toml`` and ``signoff/grade_140.toml`` set the grade of
+the functional SDC and the scan ports' functional budget. The locked limits
+(``signoff/colonsay_had_160.limits.toml``, ``signoff/colonsay_had.limits.toml``),
+the supply feed points (``signoff/colonsay_had.power.toml``) and the rule
+decks complete each one. Both grades give the ports the same budgets in
+nanoseconds, since the neighbours' delays come from their own cells and
+wires and not from the period. They differ in the ``clk_core`` period and
+in the bounds taken from it: the crossings between the two clocks, the
+reset inputs and the functional budget of the scan ports. You can clock the
+chip at either grade with the same views.
+
+``make signoff`` runs the configurations of ``SIGNOFF_CONFIGS`` one after
+the other, not side by side, because release 3.0's two sign-offs side by
+side needed more than the 47 GB of the build machine and the kernel stopped
+one of them. The peak memory of each run is sampled and written to its log
+in ``build/signoff-logs``. By default the list holds release 3.1's two
+configurations. To sign off release 3.1.1 as well, name all four::
+
+    make signoff SIGNOFF_CONFIGS="signoff/colonsay_had_160.toml signoff/colonsay_had.toml \
+        signoff/colonsay_had_eco_160.toml signoff/colonsay_had_eco.toml"
+
+With an ECO configuration in the list, ``make signoff`` first builds the
+ECO's layout and views (``make eco-synth eco-gds eco-views``) and runs the
+project's own checks on that layout too.
+
+Release 3.1's sign-off figures were not yet available when these notes were
+written. A figure that was measured on release 3.0's layout, and not yet on
+release 3.1's, names release 3.0. Every figure of these notes describes
+release 3.1's layout unless it names another release, and release 3.1.1
+keeps them except at the register port.
 
 Hand-off views
 --------------
 
-Release 3.0 hands over the files below. The LEF and both Liberty models
+Release 3.1 hands over the files below. The LEF and both Liberty models
 are committed in ``release/``, each opening with a line that names the
 commit of the sources they were built from, and the rest is rebuilt from
 the checkout. Sign-off's ``rebuilt`` check holds the committed files equal
@@ -57,8 +92,15 @@ final database in ``build/flow/final`` and the views in
 ``build/flow/views``, running synthesis and the layout flow first where
 they are out of date, and setting ``FLOW_DIR`` moves the two folders.
 ``make release-views`` copies the LEF and models into ``release/`` and
-refuses sources with uncommitted changes. The views of releases 2.0 and
-2.0.1 stay in their own commits (earlier releases).
+refuses sources with uncommitted changes.
+
+Release 3.1.1's views are built after release 3.1's, with
+``make eco-synth eco-gds eco-views``, into ``build/eco/final`` and
+``build/eco/views`` under the same file names. ``make eco-release-views``
+copies its LEF and models into ``release/3.1.1/``, and the ECO
+configurations' ``rebuilt`` check compares them with a rebuild.
+``release/3.1.1/`` is not committed yet, so that check fails until it is. The views of releases 2.0, 2.0.1 and 3.0 stay in their own
+commits (earlier releases).
 
 =====================================  ======================================================
 file                                   contents
@@ -88,8 +130,8 @@ file                                   contents
 The functional SDC takes the ``clk_core`` period from the grade. Set
 ``HAD_GRADE`` to 160 or 140, as a Tcl variable or in the environment,
 before you read it, since it stops with an error without a known grade.
-The shift and capture SDCs do not depend on the grade, and apart from the
-period and the bounds taken from it the SDCs are those of release 2.0.1.
+The shift and capture SDCs do not depend on the grade. The SDCs of
+releases 3.1 and 3.1.1 are those of release 3.0.
 
 Each corner is written in a separate run of the place and route tool from
 the final database, so that neither model takes the other corner's delays.
@@ -103,17 +145,16 @@ transition and your own driver sets the slew.
 The check reads the LEF and the model into a wrapper of one instance,
 applies the functional SDC with the block's external arrival and required
 times at every data port, and compares each port's setup and hold slack
-with the block's (``tests/README.rst``). Every difference must lie within
-0.05 ns. On release 3.0's layout, with the models of the 160 MHz grade,
-the largest was 0.034 ns at the slow corner and 0.026 ns at the fast one,
-both on the setup of ``s_pix_tvalid``, where the model was pessimistic.
-The same input had the largest hold difference, read 0.033 ns better than
-the block at the slow corner and 0.022 ns better at the fast one, on hold
-slacks of 0.567 and 0.258 ns. The model read the hold of ``s_pix_tlast``
-up to 0.030 ns better and that of ``s_pix_tuser`` up to 0.012 ns better,
-and that of every other input at most 0.002 ns better. The outputs agreed
-within 4 ps. Keep at least that much hold margin at ``s_pix_tvalid`` and
-``s_pix_tlast``.
+with the block's (own checks, "Liberty model check"). Every difference must
+lie within 0.05 ns. On release 3.1's layout, with the models of the
+160 MHz grade, the largest was 0.025 ns at the slow corner and 0.022 ns at
+the fast one, both on the setup of ``s_pix_tlast``, where the model was
+pessimistic. The same input had the largest hold difference, read
+0.024 ns better than the block at the slow corner and 0.019 ns better at
+the fast one, on hold slacks of 0.523 and 0.154 ns. The model read the
+hold of ``s_pix_tvalid`` up to 0.013 ns better, and that of every other
+input at most 0.002 ns better. The outputs agreed within 6 ps. Keep at
+least that much hold margin at ``s_pix_tlast`` and ``s_pix_tvalid``.
 
 All SDCs source the SDC procedures of the sign-off installation
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which places each port
@@ -125,22 +166,50 @@ SDC sources the shift SDC from its own folder.
 Take all views from one release and one build. They describe one routed
 layout, and a new run of the flow changes them.
 
-Changing from release 2.0.1 to 3.0
+Changing from release 3.0 to 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 needs no change in software, on the register bus or on the
+streams, and software cannot tell it from release 3.0, which it need not.
+Its layout is new, so take every view of release 3.1 and none of release
+3.0's:
+
+* The die grows from 2,955.84 x 1,859.76 um to 2,965.92 x 1,867.32 um.
+  The pins keep their sides and layers, but the flow places them along the
+  new edges, so their positions move, and each supply now has 37 straps
+  (outline and pins, supplies and power grid).
+* The netlist holds 1,400 spare cells, among them 100 flip-flops that are
+  clock sinks of ``clk_core`` and ``clk_cfg`` but on no scan chain (spare
+  cells).
+* The Liberty models, netlist and SPEF describe the new layout, and the
+  clock insertion delays change (clocks).
+* The scan chains are stitched again. Their lengths are those of release
+  3.0, but their order changes, so scan patterns must be generated again
+  (test mode and scan).
+
+Changing from release 3.1 to 3.1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.0 needs no change in software, on the register bus or on the
-streams, and its ``clk_core`` can stay at 140 MHz or run at 160 MHz. Its
-layout is new, so take every view of release 3.0 and none of release
-2.0.1's:
+Software must expect a ``THRESHOLD`` write whose bits 7:0 are 0 to be
+refused and to set STATUS bit 4, and it tells release 3.1.1 apart by its
+``ID`` (release 3.1.1). The streams, the clocks and every other register
+behave as in release 3.1.
 
-* The outline is recomputed at 46% utilization of the new cell and SRAM
-  area, near 1.6:1 and within the die area limit. The pins keep their sides
-  and layers, but the flow places them along the new edges, so their
-  positions and the supply straps move (outline and pins).
-* The Liberty models, netlist and SPEF describe the new layout. Time the
-  chip with the functional SDC at the grade you run (clocks).
-* The scan chains are stitched again, so their lengths and order change,
-  and scan patterns must be generated again (test mode and scan).
+For the chip's database, release 3.1.1 changes the masks of Metal1 to
+Metal4 and of Via1 to Via3 inside the macro and nothing else. Replace the
+GDS, the netlist, both SPEF files and both Liberty models with release
+3.1.1's. The LEF keeps release 3.1's outline and pins, and only its
+obstructions below Metal5 follow the changed wires, so a floorplan made
+with release 3.1's LEF stands. Time the register port again with release
+3.1.1's models. The scan chains are those of release 3.1, in the same
+order.
+
+Changing from earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0.1, software needs no change either, since releases 3.0
+and 3.1 keep its register map and ports, but take every view of release
+3.1.
 
 If you come from release 2.0, note also that ``cfg_wdata[30:11]`` feed
 ``FLOOR`` from release 2.0.1 on. Drive all of ``cfg_wdata[30:0]`` from the
@@ -150,76 +219,86 @@ other than 0 to address 5 and reading it back (interface document).
 Earlier releases
 ----------------
 
-Releases 2.0 and 2.0.1 were signed off at 140 MHz alone. Release 2.0.1 is
-release 2.0 with ``FLOOR``, made as an ECO on release 2.0's routed
-database. Their views, their integration notes with their own figures and
-their make targets stay in their release commits, and make rebuilds each
-release from a checkout of its commit.
+Releases 2.0 and 2.0.1 were signed off at 140 MHz alone, and release 3.0
+at 160 MHz and 140 MHz. Release 2.0.1 is release 2.0 with ``FLOOR``, made
+as an ECO on release 2.0's routed database, and release 3.0 is a new layout
+of release 2.0.1's function. Their views, their integration notes with
+their own figures and their make targets stay in their release commits,
+and make rebuilds each release from a checkout of its commit.
 
 =======  ========  =======================  ======================================
 release  commit    committed views          rebuild, then sign off
 =======  ========  =======================  ======================================
+3.0      d37a1f3   ``release/``             ``make gds views``, then ``make signoff``
 2.0.1    3494a93   ``release/2.0.1/``       ``make gds views eco-gds eco-views``,
                                             then ``make signoff``
 2.0      98f3f7c   ``release/``             ``make gds views``, then ``make signoff``
 =======  ========  =======================  ======================================
 
 Use a checkout of its own for each, with an empty build folder, for example
-``git worktree add ../colonsay-had-2.0.1 3494a93``. In the checkout of
-3494a93, ``make gds views`` builds release 2.0's layout, whose sources that
-commit holds frozen, and ``make eco-gds eco-views`` runs the ECO on it into
-``build/eco``. ``make signoff`` then signs off release 2.0.1
-(``signoff/colonsay_had_eco.toml``) and release 2.0
+``git worktree add ../colonsay-had-3.0 d37a1f3``. In the checkout of
+d37a1f3, ``make signoff`` signs off release 3.0 at both grades and then
+runs its own checks. Its release run took 35 minutes on eight CPUs with
+nothing else on the machine (run record "Release 3.0: the 160 MHz grade").
+That commit's ``make signoff`` starts the two sign-offs side by side, which
+can exhaust a machine of 47 GB, as noted above, so give it the machine
+alone.
+
+In the checkout of 3494a93, ``make gds views`` builds release 2.0's layout,
+whose sources that commit holds frozen, and ``make eco-gds eco-views`` runs
+the ECO on it into ``build/eco``. ``make signoff`` then signs off release
+2.0.1 (``signoff/colonsay_had_eco.toml``) and release 2.0
 (``signoff/colonsay_had.toml``), each followed by its own checks. The
-release run of that commit took 72 minutes (``runs/12_release_2_0_1.rst``).
-The checkout of 98f3f7c builds and signs off release 2.0 alone, in 71
-minutes and then its own checks.
+release run of that commit took 72 minutes (run record "Release 2.0.1: the
+threshold floor by ECO on release 2.0"). The checkout of 98f3f7c builds and
+signs off release 2.0 alone, in 71 minutes and then its own checks.
 
 Outline and pins
 ----------------
 
 The macro is a rectangle of class ``BLOCK``, with its origin at the lower
 left corner, its long side along the data flow from west to east, and its
-core sized at 46% utilization near 1.6:1. Release 3.0's macro is
-2,955.84 x 1,859.76 um (5.50 mm2). The core sits 10.08 um inside the west
-and east edges and 11.34 um inside the north and south edges. Signal pins
-are 0.20 x 0.72 um rectangles on the boundary, on Metal3 on the west and
-east edges and on Metal4 on the north and south edges. The positions below
-are the pins' lower left corners, read from release 3.0's LEF.
+core sized at 46% utilization near 1.6:1. Release 3.1's macro is
+2,965.92 x 1,867.32 um (5.54 mm2), against 2,955.84 x 1,859.76 um in
+release 3.0, and release 3.1.1 keeps it. The core sits 10.08 um inside the
+west and east edges and 11.34 um inside the north and south edges. Signal
+pins are 0.20 x 0.72 um rectangles on the boundary, on Metal3 on the west
+and east edges and on Metal4 on the north and south edges. The positions
+below are the pins' lower left corners, read from the PINS section of
+release 3.1's routed DEF. The committed LEF gives the same.
 
 =====  ======  =========================================================  ========================
 side   layer   pins                                                       position (um)
 =====  ======  =========================================================  ========================
-north  Metal4  ``clk_core``                                               x 1,477.82
-north  Metal4  ``clk_cfg``                                                x 1,492.22
-north  Metal4  ``rst_cfg_n``                                              x 1,439.42
-north  Metal4  ``rst_core_n``                                             x 854.78
-north  Metal4  ``cfg_req``, ``cfg_we``, ``cfg_addr[3:0]``,                x 1,460.54 to 1,576.70
+north  Metal4  ``clk_core``                                               x 1,483.10
+north  Metal4  ``clk_cfg``                                                x 1,506.62
+north  Metal4  ``rst_cfg_n``                                              x 1,451.90
+north  Metal4  ``rst_core_n``                                             x 853.82
+north  Metal4  ``cfg_req``, ``cfg_we``, ``cfg_addr[3:0]``,                x 1,478.78 to 1,589.18
                ``cfg_wdata[10:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
 north  Metal4  ``cfg_wdata[31]``, not read                                x 801.02
-north  Metal4  ``cfg_wdata[30:11]``, not read in release 2.0              x 1,510.46 to 1,552.70
-west   Metal3  ``s_pix_tdata[27:16]``, ``s_pix_tdata[11:0]``,             y 477.44 to 1,529.12
+north  Metal4  ``cfg_wdata[30:11]``, not read in release 2.0              x 1,521.98 to 1,565.18
+west   Metal3  ``s_pix_tdata[27:16]``, ``s_pix_tdata[11:0]``,             y 479.96 to 1,529.12
                ``s_pix_tvalid``, ``s_pix_tlast``, ``s_pix_tuser``,
                ``s_pix_tready``
-west   Metal3  ``s_pix_tdata[31:28]``, not read                           y 142.28 to 144.80
-west   Metal3  ``s_pix_tdata[15:12]``, not read                           y 1,714.76 to 1,717.28
-east   Metal3  ``m_score_tdata[31:0]``, ``m_score_tvalid``,               y 1,475.36 to 1,577.00
+west   Metal3  ``s_pix_tdata[31:30]``, not read                           y 142.28 to 143.12
+west   Metal3  ``s_pix_tdata[29:28]``, ``s_pix_tdata[15:12]``, not read   y 1,715.60 to 1,724.84
+east   Metal3  ``m_score_tdata[31:0]``, ``m_score_tvalid``,               y 1,433.36 to 1,576.16
                ``m_score_tlast``, ``m_score_tuser``, ``m_score_tready``
-south  Metal4  ``test_mode``                                              x 1,424.06
-south  Metal4  ``scan_out[7:0]``                                          x 1,473.98 to 1,482.62
+south  Metal4  ``test_mode``                                              x 1,417.34
+south  Metal4  ``scan_out[7:0]``                                          x 1,477.82 to 1,488.38
 south  Metal4  ``scan_en``, ``scan_in[0]``                                x 801.02, 801.98
-south  Metal4  ``scan_in[3:1]``                                           x 802.94 to 804.86
-south  Metal4  ``scan_in[7:4]``                                           x 2,149.82 to 2,154.62
+south  Metal4  ``scan_in[7:1]``                                           x 2,154.62 to 2,165.18
 =====  ======  =========================================================  ========================
 
 The inputs marked as not read are the bits that the interface document
 declares ignored: 9 from release 2.0.1 on, and 29 in release 2.0, which
 reads none of ``cfg_wdata[30:11]`` either. They have no timing arcs in the
-models, and you can either drive them from the bus or tie them. In release
-3.0 the bits that release 2.0 does not read lie among the rest of the
-register port, so the register bus reaches the north edge in one place.
-Only ``cfg_wdata[31]``, which no release reads, lies about 660 um west of
-the port.
+models, and you can either drive them from the bus or tie them. The bits
+that release 2.0 does not read lie among the rest of the register port, so
+the register bus reaches the north edge in one place. Only
+``cfg_wdata[31]``, which no release reads, lies about 680 um west of the
+port.
 
 The block's signals use Metal1 to Metal5 and its supply straps TopMetal1.
 TopMetal2 is left to the chip. The abstract's obstructions on Metal2 to
@@ -237,14 +316,15 @@ One supply pair, ``VDD`` and ``VSS``, feeds the whole macro. Each SRAM's
 inside the block. The supply pins are the vertical TopMetal1 straps of the
 block's grid, and every strap is part of the pin. The grid script draws
 them at the width and pitch below across the whole outline, so their count
-and length follow the outline. The table gives release 3.0's straps, read
-from its LEF.
+and length follow the outline. The table gives release 3.1's straps, read
+from the SPECIALNETS section of its routed DEF. Release 3.0 had 36 ``VDD``
+straps, and the taller die lengthens them all.
 
 =====  =======  =====  ==============  =================  ==================
 net    straps   width  pitch per net   centre x (um)      y (um)
 =====  =======  =====  ==============  =================  ==================
-VSS    37       5 um   80 um           30.08 + 80k        10.71 to 1,849.05
-VDD    36       5 um   80 um           70.08 + 80k        11.12 to 1,848.64
+VSS    37       5 um   80 um           30.08 + 80k        10.71 to 1,856.61
+VDD    37       5 um   80 um           70.08 + 80k        11.12 to 1,856.20
 =====  =======  =====  ==============  =================  ==================
 
 Below the straps, horizontal Metal5 straps (2.0 um wide, 30.24 um pitch)
@@ -254,21 +334,25 @@ stripes, and Metal1 rails run along every row.
 On the sustained workload of the testbench (run ``workload``, a pixel every
 160 ``clk_core`` cycles), sign-off's power check read 109.8 mW on release
 3.0 at 160 MHz and 96.0 mW at 140 MHz, at the typical corner (1.20 V,
-25 C). The clock network takes 32.4 and 28.4 mW of these. The 160 MHz
-configuration holds the block to at most 117 mW on this workload at
-160 MHz. Size your supply for the slow and fast corners on your own, since
-no power was computed there.
+25 C). The clock network takes 32.4 and 28.4 mW of these. Release 3.1's
+power was not yet read. Its spare flip-flops add 100 clock sinks and hold
+their state, and its spare gates do not switch. The 160 MHz configuration
+holds the block to at most 117 mW on this workload at 160 MHz. Size your
+supply for the slow and fast corners on your own, since no power was
+computed there.
 
 Connect the straps from your TopMetal2 grid. The block's static IR drop is
 judged against a limit of 3% with the block fed where horizontal TopMetal2
 straps at a 100 um pitch cross every TopMetal1 strap, at y = 50, 150 and so
 on up the outline. ``make power-sources`` writes these feed points into
-``signoff/colonsay_had.power.toml``, which both configurations read. On
-release 3.0's outline they are 648 on ``VDD`` and 666 on ``VSS``, up to
-y = 1,750 um. On the sustained workload at the typical corner, sign-off
-read an IR drop of at most 0.088% at 160 MHz and 0.077% at 140 MHz. That
-result holds only if your grid feeds the block at least this densely. With sparser or differently placed straps, the IR drop
-must be judged again with your own feed points.
+``signoff/colonsay_had.power.toml``, which every configuration reads. On
+release 3.1's outline they are 703 on each supply, up to y = 1,850 um, a
+row more than release 3.0 had, since the die is taller. On the sustained
+workload at the typical corner, sign-off read an IR drop of at most 0.088%
+at 160 MHz and 0.077% at 140 MHz on release 3.0, and release 3.1's was not
+yet read. That result holds only if your grid feeds the block at least this
+densely. With sparser or differently placed straps, the IR drop must be
+judged again with your own feed points.
 
 Fill and density
 ----------------
@@ -276,8 +360,9 @@ Fill and density
 The block carries filler cells in every free site of its rows but no metal
 or active fill. Sign-off runs the kit's main rules on the layout. The extra
 rules ran once on release 3.0's layout, in a run of their own: 862 rules,
-no marker outside the SRAMs, in 4,492 s (``runs/13_grade_160.rst``). No density rule is run, since the
-kit's density rules are judged on a chip after its fill. The chip's fill
+no marker outside the SRAMs, in 4,492 s (run record "Release 3.0: the
+160 MHz grade"). They were not run on release 3.1's or 3.1.1's layout. No
+density rule is run, since the kit's density rules are judged on a chip after its fill. The chip's fill
 must therefore bring every layer inside the block's outline to the kit's
 density windows: Activ and GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2. Run it on the merged GDS with the block in place, so that it
@@ -311,8 +396,8 @@ clock          frequency    functional    shift and     uncertainty, setup
 =============  ===========  ============  ============  ===================
 
 The committed models carry a ``minimum_period`` arc on each clock pin. In
-release 3.0's models it is 5.844 ns at the slow corner and 2.530 ns at the
-fast one on ``clk_core``, and 4.030 and 2.022 ns on ``clk_cfg``.
+release 3.1's models it is 5.849 ns at the slow corner and 2.537 ns at the
+fast one on ``clk_core``, and 5.033 and 2.426 ns on ``clk_cfg``.
 
 In the functional mode the two clocks are asynchronous. Every path between
 them ends in a synchronizer or in a register loaded under a synchronized
@@ -332,27 +417,30 @@ bounds that lead from the SRAM's Liberty at the 160 MHz period, between its
 input hold on one side and its input setup and read path on the other, and
 checks it once the tree is built. ``make clock-report`` measures the
 insertion delays on the routed database with the SPEF of its views. On
-release 3.0's layout it gave the following.
+release 3.1's layout it gave the following. The register counts include
+the spare flip-flops, 98 on ``clk_core`` and 2 on ``clk_cfg``, which are
+clocked from each clock's ungated net (spare cells).
 
 =============  ======  =========  ==================================  ========
 clock          corner  registers  insertion delay, mean (range) (ns)  skew (ns)
 =============  ======  =========  ==================================  ========
-``clk_core``   slow    15,515     2.575 (2.266 to 2.820)              0.555
-``clk_core``   fast    15,515     1.125 (0.985 to 1.276)              0.291
-``clk_cfg``    slow    174        2.611 (2.598 to 2.642)              0.043
-``clk_cfg``    fast    174        1.102 (1.098 to 1.114)              0.017
+``clk_core``   slow    15,613     2.405 (2.245 to 2.598)              0.354
+``clk_core``   fast    15,613     1.053 (0.977 to 1.144)              0.167
+``clk_cfg``    slow    176        2.442 (2.430 to 2.465)              0.035
+``clk_cfg``    fast    176        1.033 (1.027 to 1.042)              0.014
 =============  ======  =========  ==================================  ========
 
-In release 3.0 the SRAM clock pins see the clock at 1.465 to 1.742 ns at
-the slow corner, 0.966 to 1.058 ns ahead of their lanes' registers, and at
-0.659 to 0.803 ns at the fast corner, 0.411 to 0.452 ns ahead. The clock
-tree stage's own check read leads of 1.087 to 1.205 ns at the slow corner
+In release 3.1 the SRAM clock pins see the clock at 1.327 to 1.512 ns at
+the slow corner, 0.941 to 1.086 ns ahead of their lanes' registers, and at
+0.574 to 0.705 ns at the fast corner, 0.400 to 0.460 ns ahead. The clock
+tree stage's own check read leads of 1.056 to 1.236 ns at the slow corner
 on estimated wires. The 156 ``clk_core`` registers at the ports lie within
-0.178 ns of the mean arrival at the slow corner and within 0.089 ns at the
-fast one, and the 94 ``clk_cfg`` port registers within 0.031 ns and
-0.012 ns. The models carry the insertion delay on both clock pins
+0.156 ns of the mean arrival at the slow corner and within 0.072 ns at the
+fast one, and the 94 ``clk_cfg`` port registers within 0.023 ns and
+0.009 ns. The models carry the insertion delay on both clock pins
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that your clock
-tree can balance the macro against its neighbours.
+tree can balance the macro against its neighbours. Release 3.1.1 keeps
+release 3.1's clock tree, which its sign-off holds frozen.
 
 Resets
 ------
@@ -452,13 +540,16 @@ In functional use, hold ``test_mode`` and ``scan_en`` at 0. Each
 ``scan_out`` bit is buffered from the last register of its chain, so it
 toggles in functional use and carries no meaning.
 
-Every flip-flop is a scan flip-flop in one of eight chains, from
-``scan_in[i]`` to ``scan_out[i]``, which the flow stitches by location and
-balances. The order of every chain is in ``build/flow/scan_chains.txt``.
-Release 3.0 has 15,689 flip-flops, in the chains below.
+Every flip-flop of the function is a scan flip-flop in one of eight chains,
+from ``scan_in[i]`` to ``scan_out[i]``, which the flow stitches by location
+and balances. The 100 spare flip-flops are of the scan type too, but they
+are on no chain and their scan enables are tied low (spare cells). The order of every chain is in
+``build/flow/scan_chains.txt``. Release 3.1 has 15,689 scan flip-flops, as
+release 3.0 had, in the chains below, and release 3.1.1 keeps release 3.1's
+chains and their order.
 
 =====  ========================  ======================================
-chain  registers in 3.0          clocks
+chain  registers in 3.1          clocks
 =====  ========================  ======================================
 0      1,961                     ``clk_core``
 1      1,961                     ``clk_core``
@@ -474,7 +565,7 @@ chain  registers in 3.0          clocks
 Chain 7 passes to ``clk_cfg`` through its lockup latch and ends in the
 ``clk_cfg`` domain. Its registers after the latch are the register file
 with ``FLOOR`` and its holding register, the register side of the crossing
-and its reset synchronizer, 174 in release 3.0 after 1,788 on
+and its reset synchronizer, 174 in release 3.1 after 1,788 on
 ``clk_core``. To test:
 
 #. Hold ``rst_core_n`` and ``rst_cfg_n`` at 1, since a reset during the test
@@ -490,7 +581,7 @@ and its reset synchronizer, 174 in release 3.0 after 1,788 on
    domains as ordinary paths, which holds only while the clocks are in
    phase.
 #. Set ``scan_en`` to 1 and shift as many cycles as the longest chain has
-   registers (1,962 in release 3.0) to load or unload every chain. For a
+   registers (1,962 in release 3.1) to load or unload every chain. For a
    capture, set it to 0 after the last shift edge, give one clock edge, and
    set it to 1 again after that edge.
 #. After the test, assert and release ``rst_core_n`` before any functional
@@ -511,7 +602,8 @@ and its reset synchronizer, 174 in release 3.0 after 1,788 on
 ``scan_en`` reaches the scan multiplexers through a buffer tree that a flow
 stage of its own builds once the chains are stitched
 (``flow/scan_enable_tree.tcl``). The stage finds the scan enables by query,
-as the ``SCE`` pins on the port's net, and splits them by place into groups
+as the ``SCE`` pins on the port's net, which the spare flip-flops' tied
+scan enables are not, and splits them by place into groups
 of at most eight, cutting the longer side of each set in turn. Each group
 gets a buffer at its centroid, moved out of the SRAM halos, and the buffers
 are grouped the same way, level by level, up to a single root. A buffer
@@ -519,7 +611,7 @@ beside the ``scan_en`` pin drives the root. Eight is the kit's Liberty
 fanout limit, which sign-off checks. Each buffer is the smallest
 ``sg13g2_buf`` cell whose drive resistance times its estimated load stays
 within 0.2 ns at the slow corner, so small cells serve the short leaf nets
-and ``sg13g2_buf_16`` the long nets across the die. For release 3.0's
+and ``sg13g2_buf_16`` the long nets across the die. For release 3.1's
 layout the stage built the following tree:
 
 =====  =====  ===============  ==================================================
@@ -528,25 +620,27 @@ level  cells  loads each       cells by type
 1      1      the root         ``sg13g2_buf_16`` beside the pin
 2      1      4                ``sg13g2_buf_16``, the root
 3      4      7 or 8           ``sg13g2_buf_16``
-4      31     8 at most        ``sg13g2_buf_8``
-5      246    8 at most        171 ``sg13g2_buf_4``, 74 ``sg13g2_buf_2``,
-                               1 ``sg13g2_buf_8``
-6      1,962  8 scan enables   1,805 ``sg13g2_buf_2``, 157 ``sg13g2_buf_4``
-              at most
+4      31     8 at most        30 ``sg13g2_buf_8``, 1 ``sg13g2_buf_4``
+5      246    8 at most        164 ``sg13g2_buf_4``, 80 ``sg13g2_buf_2``,
+                               2 ``sg13g2_buf_8``
+6      1,962  8 scan enables   1,799 ``sg13g2_buf_2``, 161 ``sg13g2_buf_4``,
+              at most          2 ``sg13g2_buf_8``
 =====  =====  ===============  ==================================================
 
 The stage marks the tree's cells and nets ``dont_touch``, so no later repair
-resizes, removes or buffers them, and the routed layout holds the same
-2,245 cells. It also measures the tree's shortest delay at the fast corner
-and adds delay cells before the root while that is under 0.3 ns, so that
-the scan enables keep their hold against the registers' clock spread. This
-tree takes 1.35 ns there on placement estimates and needs none. The ECO
+resizes, removes or buffers them. On release 3.0 the routed layout held the
+same 2,245 cells. The stage also measures the tree's shortest delay at the
+fast corner and adds delay cells before the root while that is under
+0.3 ns, so that the scan enables keep their hold against the registers'
+clock spread. Release 3.1's tree takes 1.369 ns there on placement
+estimates and needs none. The ECO
 of release 2.0.1 had hung its 217 new scan flip-flops on release 2.0's
 tree through 33 buffers of its own, in 8 levels.
 
 The capture mode times ``scan_en`` at 25 MHz with a 12 ns budget at the
 port (``make scan-enable-report``, the same script on each release's
-routed database).
+routed database). It was not run on release 3.1's layout, so the table
+ends at release 3.0.
 
 =======  ===========================  =====================  ===================
 release  delay from the port, slow    setup slack, slow      hold slack, slow
@@ -563,14 +657,18 @@ every crossing between the two clocks at 25 MHz, both corners. On release
 3.0 sign-off read a worst setup slack of 18.41 ns in that mode at the slow
 corner, and a worst hold slack of 0.294 ns at the slow corner and 0.079 ns
 at the fast one. These are the same at both grades, since the mode does not
-depend on the grade.
+depend on the grade. Release 3.1's figures were not yet read.
 
 ``make scan-shift`` checks the shift on the routed netlist in Verilator,
 with both clocks in phase at 25 MHz, by shifting 0011 through all eight
 chains and comparing every ``scan_out`` bit after the chain's length. The
-SRAMs are in no chain, and no test patterns are handed over. Patterns made
-for release 2.0.1 do not fit release 3.0, whose chains are stitched again,
-so generate them for release 3.0.
+SRAMs are in no chain, and no test patterns are handed over. On release
+3.1's routed netlist it passed with 31,599 bits checked over 5,910 cycles.
+Patterns made for release 3.0 do not fit release 3.1, whose chains are
+stitched again, so generate them for release 3.1. Release 3.1.1 keeps the
+chains, but the register port's logic changes, so patterns made for
+release 3.1 can expect other capture values there. Generate them again
+from release 3.1.1's netlist.
 
 SRAMs
 -----
@@ -596,12 +694,15 @@ come from the pixel stream. The models use the kit's SRAM timing at 1.08 V,
 The middle SRAMs of each column stand 6 um apart, with their array halves
 facing. ``make wells`` runs the kit's wells rules on the whole GDS, inside
 the SRAMs' own layout too, and ``make signoff`` runs it last. They found no
-marker on the GDS of release 2.0 (``runs/11_release_2_0.rst``), of release
-2.0.1 or of release 3.0, and sign-off's DRC reported none. Release 1.0
-stood the pair 2 um apart, and sign-off's DRC, which keeps the kit's SRAMs
-as black boxes, then kept their facing array n-wells without the taps and
-reported 1,032 markers of ``NW.b1`` inside them. The real layout of 1.0 had none either, so your
-chip's DRC will report none at these SRAMs (``runs/08_release_1_1.rst``).
+marker on the GDS of release 2.0 (run record "Release 2.0: lane state in
+the SRAM, a designed scan enable tree, a smaller outline"), of release
+2.0.1 or of release 3.0, and sign-off's DRC reported none. A run on
+release 3.1's GDS was stopped before it ended, so release 3.1 has no result
+yet. Release 1.0 stood the pair 2 um apart, and sign-off's DRC, which keeps
+the kit's SRAMs as black boxes, then kept their facing array n-wells
+without the taps and reported 1,032 markers of ``NW.b1`` inside them. The real layout of 1.0 had none either, so your
+chip's DRC will report none at these SRAMs (run record "Release 1.1: no
+wells marker at the SRAMs, a faster testbench").
 
 The SRAM's Liberty that the flow reads, from the ihp-sg13g2 platform of
 OpenROAD-flow-scripts, gives the read data pins ``A_DOUT`` a
@@ -612,6 +713,141 @@ block's flow reports those pins against 64 fF. If your timing tool reads
 that Liberty with the block's netlist, it reports every ``A_DOUT`` pin over
 its limit, and you judge them against 64 fF instead. The kit's own SRAM
 Liberty in ``libs.ref`` gives 0.064, which is the same limit.
+
+Spare cells
+-----------
+
+Release 3.1 places 50 groups of spare cells among the logic, so that a
+later fix can be made on the routed layout by changing metal and via masks
+alone. Every group holds the same 21 spares and 7 tie cells, 28 cells in
+all, so the layout holds 1,400 spare cells with 18,688 um2 of cell area,
+which the outline counts.
+
+===================  =====  ===============================================
+cell                 count  inputs
+===================  =====  ===============================================
+``sg13g2_sdfrbp_1``  2      ``D``, ``SCD``, ``SCE`` and ``RESET_B`` on
+                            tie-low, ``CLK`` on the clock
+``sg13g2_nand2_1``   4      tie-low
+``sg13g2_nor2_1``    4      tie-low
+``sg13g2_inv_1``     2      tie-high
+``sg13g2_a21oi_1``   2      tie-low
+``sg13g2_o21ai_1``   2      tie-low
+``sg13g2_mux2_1``    2      tie-low
+``sg13g2_xor2_1``    1      tie-low
+``sg13g2_xnor2_1``   1      tie-low
+``sg13g2_buf_4``     1      tie-high
+``sg13g2_tielo``     6      drives at most 8 spare inputs
+``sg13g2_tiehi``     1      drives the inverters and the buffer
+===================  =====  ===============================================
+
+Every spare output is open. The inverters and the buffer sit on the
+tie-high, so that every group offers a 1 that a fix can take by metal
+alone, for example for a NAND2 used as an inverter or for a MUX2's select.
+A spare is named ``spare_<group>_<cell>_<index>``, for example
+``spare_lane0_nand2_1_0``, a tie cell ``spare_<group>_tielo_<index>`` or
+``spare_<group>_tiehi_0``, and a tie net ``spare_<group>_low_<index>`` or
+``spare_<group>_high_0``.
+
+The groups are placed from the data flow and found by query. The flow
+inserts them in detailed placement, after the scan chains and the scan
+enable tree are built, and legalizes them with the rest of the cells.
+
+=========================================  =====  =================================  ==============
+groups                                     count  place                              flip-flop
+                                                                                     clock
+=========================================  =====  =================================  ==============
+``lane0`` to ``lane7``                     8      the register centroid of the       ``clk_core``
+                                                  lane
+``slot_decoder``, ``tree``, ``score``,     8      the register centroid of the       ``clk_core``
+``update_engine``, ``rsqrt``, ``output``,         unit
+``intake``, ``synchronizers``
+``register_port``                          1      the register centroid of the       ``clk_cfg``
+                                                  register file
+``grid_<column>_<row>``                    33     in 300 um tiles of the core,       ``clk_core``
+                                                  numbered from its lower left
+                                                  corner
+=========================================  =====  =================================  ==============
+
+A grid group stands where the cells leave room. In each tile the flow
+takes the point, clear of the unit groups, whose cell density over a 60 um
+window lies nearest the core's mean, and it skips tiles where that density
+lies outside 0.10 to 0.75. In release 3.1, 54 tiles qualified against a
+mean of 0.34, and the 33 nearest the mean got a group, each at least
+150 um from the others.
+
+The spare flip-flops are clocked as ordinary sinks from the ungated net of
+their domain's clock port, through the clock tree, and their reset is held
+asserted, so they hold 0. A flip-flop with a tied clock would be an
+unclocked register in every mode's timing. They join no scan chain and no
+scan enable net, since the scan stitch, the scan enable tree and the
+floorplan check skip the ``spare_`` prefix. The spare gates, the tie cells
+and the tie nets are kept from timing repair.
+
+``make spare-report`` lists each group with its cells, place and the cell
+density around it, and for each lane and spine unit the distance from its
+cells' centroid to the nearest group and the spare types within 150 um. It
+fails on a spare input that is not on a tie cell of its own group, a spare
+output that drives a net, a spare clock that does not come from a clock
+port through buffers, and a lane or unit with no group within 150 um. On
+release 3.1's routed layout it passed with 50 groups and 1,400 cells. The
+nearest group lay 33.5 to 41.3 um from each lane's centroid and 1.3 to
+5.4 um from each spine unit's, and at least a whole group's mix of spares
+lay within 150 um of each.
+
+A fix on the spares maps the changed logic onto the spares of the nearest
+group. It takes each used input off its tie net, joins it to the logic it
+needs, cuts the branches that the spares replace, and routes the changed
+nets alone, with every other wire held. No cell is added, removed, moved or
+resized, so the base layers (wells, active, poly, contacts, the cells and
+the fill) stay as they are. The ports, pins, pin order, outline and clock
+tree stay too, and so do TopMetal2, TopVia2, TopMetal1, TopVia1, Metal5
+and Via4, which hold the grid. A net with a wire on one of these layers
+keeps its whole wiring and gets a new branch below them, since rerouting
+it would change a frozen layer. The antenna rule must hold on the changed
+routes without a diode, since a diode would change the base layers.
+Release 3.1.1 used ten spares of the ``register_port`` group, and the other
+1,390 remain. That group still has
+its two flip-flops, two NAND2, a NOR2, an AOI21, both OAI21, the XOR2, the
+XNOR2 and the buffer, and the ``synchronizers`` group stands about 67 um
+away.
+
+Release 3.1.1
+-------------
+
+Release 3.1.1 changes the register port alone, as the interface document
+specifies. A ``THRESHOLD`` write whose bits 7:0 are 0 is refused as an
+out-of-range write, as a ``LINE_LENGTH`` or ``RANK`` write out of range
+is. ``THRESHOLD`` keeps its value, STATUS bit 4 is set, and the write is
+acknowledged in the cycle after the request. Bits 31:8 are still ignored,
+so writes of 0x100 and 0xFFFFFF00 are refused too. A multiple of 0 reduced
+the flag rule to a score above ``FLOOR`` and, with ``FLOOR`` at its reset
+value of 0, flagged nearly every pixel. ``ID`` reads 0x48414402. Scores,
+flags, the latency, the throughput and every other register and request
+behave as in release 3.1.
+
+The change is made on ten spares of the ``register_port`` group: three
+NOR2, two NAND2, two inverters, an AOI21 and two MUX2. It touches 27 nets,
+17 existing and 10 new. ``make eco-masks`` compares the routing of every
+net before and after the ECO and lists the masks that change.
+
+=======================================================  =============
+layers                                                   release 3.1.1
+=======================================================  =============
+wells, active, poly, contacts (the base layers)          unchanged
+Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4         changed
+Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2     unchanged
+=======================================================  =============
+
+Release 3.1.1 is built on release 3.1's routed database with
+``make gds views`` followed by ``make eco-synth eco-gds eco-views``, which
+work in ``build/eco``. Its LEF keeps release 3.1's pins and outline, and
+its Liberty models differ from release 3.1's in the timing of the register
+port. The SDCs are the same. Sign-off holds the layout to release 3.1's
+cells, places, ports, pins, outline and clock tree and to the frozen layers
+above, with no cell added, removed, moved or resized and at most 27 nets
+rerouted (``signoff/colonsay_had_eco.layout.toml``). The ECO's full
+sign-off had not been run when these notes were written.
 
 What the views do not carry
 ---------------------------
@@ -624,9 +860,10 @@ What the views do not carry
   the netlist and SPEF with ``colonsay_had_shift.sdc`` or
   ``colonsay_had_capture.sdc``.
 * The models read some inputs' hold better than the block does. In release
-  3.0 that was up to 0.033 ns at ``s_pix_tvalid``, 0.030 ns at
-  ``s_pix_tlast`` and 0.012 ns at ``s_pix_tuser``, as noted under hand-off
-  views.
+  3.1 that was up to 0.024 ns at ``s_pix_tlast`` and 0.013 ns at
+  ``s_pix_tvalid``, as noted under hand-off views.
+* The models know nothing of the spare cells. The netlist, the DEF and the
+  GDS hold them.
 * The model writer leaves out path exceptions given with ``-through`` or
   ``-to`` and warns at both corners that the models may be too tight where
   such an exception applies.
