@@ -22,7 +22,9 @@ rounding, the frame schedule, the memory map, the update schedule and what
 each reset does. The reference model in ``model/`` follows it bit for bit,
 and the RTL is checked against the model. Release 2.0.1 added the floor as
 an ECO on release 2.0; from release 3.0 it is part of the RTL, model and
-testbench.
+testbench. Release 3.1 keeps release 3.0's RTL and adds spare cells to the
+layout (floorplan), and release 3.1.1 is a metal-only ECO on release 3.1
+whose register port refuses a threshold multiple of 0.
 
 The reference documents (the FPGA detector of this kind) describe a
 line-by-line subspace detector whose fixed-point sizing and threshold rule
@@ -155,7 +157,11 @@ any ``M`` including 0, so with ``F`` at 0 every flag is that of release 2.0.
 A score is at most ``E``, which is at most ``128 * 4095^2 = 2,146,435,200``,
 below ``2^31 - 1``, so ``F = 2^31 - 1`` flags nothing. The floor changes no
 score. Like ``M``, it is taken at each image start and travels with each
-frame.
+frame. With ``M`` at 0 and ``F`` at 0, every pixel with a score above 0 is
+flagged once the reference is valid. From release 3.1.1 the register port
+refuses a write of ``M`` whose bits 7:0 are 0 (interface document), so
+``M`` lies between 1 and 255 unless a scan test left it at 0 without a
+register reset afterwards.
 
 A line's reference is valid when the line it came from was scored entirely
 with the third or a later estimate since the core reset, that is, its first
@@ -897,23 +903,28 @@ Derived sizes and margins
 
 The core is sized from the synthesized cell area after the scan swap, with
 10% added for the clock tree, timing repair and antenna diodes, plus the
-eight SRAMs, at 46% utilization and an aspect ratio of 1.6. The 10% is the
-growth measured from that area to the routed cell area on the first outline,
-which had allowed 18% (1,802,971 to 1,979,250 um2, 9.8%); with 18% that
-layout ended at 43.6% after routing. The outline limit is a die of at most
-6,060,000 um2. The table gives the figures of the current layout.
+area of the spare groups and the eight SRAMs, at 46% utilization and an
+aspect ratio of 1.6. The 10% is the growth measured from that area to the
+routed cell area on the first outline, which had allowed 18% (1,802,971 to
+1,979,250 um2, 9.8%); with 18% that layout ended at 43.6% after routing.
+The outline limit is a die of at most 6,060,000 um2. The table gives the
+figures of release 3.1's layout, which release 3.1.1 keeps. Release 3.0
+had the same cell area without spares and a die of 2,955.84 x 1,859.76 um.
 
 ==========================================  ==========================================
 size                                        value
 ==========================================  ==========================================
 cell area after the scan swap               1,577,418 um2
 with 10% for tree and repair                1,735,159 um2
+spare groups (50 x 28 cells)                18,688 um2
+planned cell area                           1,753,848 um2
 SRAMs (8 x 784.48 x 118.78 um)              745,444 um2
-core                                        2,935.68 x 1,837.08 um (5.39 mm2)
-die                                         2,955.84 x 1,859.76 um (5,497,153 um2)
+core                                        2,945.76 x 1,844.64 um (5.43 mm2)
+die                                         2,965.92 x 1,867.32 um (5,538,322 um2)
+routed utilization without fill             45.9% (1,750,807 um2 of cells)
 die margin around the core (x, y)           10.08 um, 11.34 um
-lane channel between two SRAMs              784.48 x 677.98 um
-spine between the SRAM columns              1,366.72 um wide
+lane channel between two SRAMs              784.48 x 681.76 um
+spine between the SRAM columns              1,376.80 um wide
 gap between the middle SRAMs                6.0 um
 SRAM halo for placement (x, y)              6 um, 12 um
 Metal1 rails                                0.44 um, every row (3.78 um)
@@ -931,3 +942,45 @@ Metal4 supply stripes run, so every SRAM meets a strap of each supply. The
 SRAM clock lead of about 1 ns at the slow corner matches the SRAM's input
 hold, and the hold repair asks 0.1 ns more hold at the SRAM clock pins
 than the 0.05 ns elsewhere.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 3.1 the layout holds spare cells, so that a fix after first
+silicon can be made by metal and via masks alone. There are 50 groups of
+28 cells, 1,400 cells in all. Each group holds two ``sg13g2_sdfrbp_1``
+scan flip-flops with reset, four ``sg13g2_nand2_1``, four
+``sg13g2_nor2_1``, two ``sg13g2_inv_1``, two ``sg13g2_a21oi_1``, two
+``sg13g2_o21ai_1``, two ``sg13g2_mux2_1``, one ``sg13g2_xor2_1``, one
+``sg13g2_xnor2_1`` and one ``sg13g2_buf_4``, with six ``sg13g2_tielo``
+and one ``sg13g2_tiehi``. Each tie cell drives at most eight inputs.
+
+Every spare input is tied to a tie cell of its own group, and every output
+is open. The inverters and the buffer take the tie-high, so that every
+group offers a constant 1 to a fix. Every other input takes a tie-low,
+which holds the flip-flops' data, scan data and scan enable low and their
+reset asserted. The spare flip-flops are clocked as ordinary sinks from the
+ungated net of their clock port, ``clk_cfg`` in the ``register_port``
+group and ``clk_core`` in every other, so no mode has an unclocked register
+pin. They join no scan chain and no scan enable tree, and the gates, tie
+cells and tie nets are kept from timing repair. Every spare is named
+``spare_<group>_<cell>_<index>``, and the scan stitch, the scan enable tree
+and the floorplan check skip that prefix.
+
+One group stands at the register centroid of each lane (``lane0`` to
+``lane7``), and one at that of each spine unit: ``slot_decoder``,
+``tree``, ``score``, ``update_engine``, ``rsqrt``, ``output``, ``intake``,
+``register_port`` and ``synchronizers``. The other 33 lie on a grid of
+300 um tiles (``grid_<column>_<row>``), each at the point of its tile,
+clear of the unit groups by 150 um, whose cell density over a 60 um window
+lies nearest the core's mean, within 0.10 to 0.75. The groups are
+inserted in detailed placement, after the scan stitch and the scan enable
+tree, and legalized with the other cells. Every lane and spine unit must
+have a group within 150 um of its cells' centroid.
+
+Release 3.1.1 uses ten spares of the ``register_port`` group (three NOR2,
+two NAND2, two inverters, an AOI21 and two MUX2) for its refusal of a
+``THRESHOLD`` write of 0 and its ``ID``. It adds, removes, moves and
+resizes no cell, and it keeps TopMetal2, TopVia2, TopMetal1, TopVia1,
+Metal5 and Via4 as release 3.1 routed them, so only the masks from Metal1
+to Metal4 change.
