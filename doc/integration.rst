@@ -87,8 +87,8 @@ Release 3.1 hands over the files below. The LEF and both Liberty models
 are committed in ``release/``, each opening with a line that names the
 commit of the sources they were built from, and the rest is rebuilt from
 the checkout. Sign-off's ``rebuilt`` check holds the committed files equal
-to a rebuild in both configurations. ``make gds views`` builds the GDS and
-final database in ``build/flow/final`` and the views in
+to a rebuild in both of release 3.1's configurations. ``make gds views``
+builds the GDS and final database in ``build/flow/final`` and the views in
 ``build/flow/views``, running synthesis and the layout flow first where
 they are out of date, and setting ``FLOW_DIR`` moves the two folders.
 ``make release-views`` copies the LEF and models into ``release/`` and
@@ -493,8 +493,8 @@ The budgets are the delays that the chip side of each interface may take,
 as input and output delays of the block's SDCs. Each is counted from the
 clock at the block's registers (the mean arrival of the block's tree), so
 they assume that your tree balances the block's insertion delay against the
-registers on the other side. The minimum is 0.0 ns on every port. Both
-sign-off configurations state the same budgets for each mode, and only the
+registers on the other side. The minimum is 0.0 ns on every port. Every
+sign-off configuration states the same budgets for each mode, and only the
 scan ports' functional budget depends on the grade.
 
 =========================================  ===  ============  ===========  =============  ====================
