@@ -43,7 +43,7 @@ release  grade    period    latency (167 cycles)  sign-off configuration        
 3.1.1    140 MHz  7.142 ns  1,192.7 ns            ``signoff/colonsay_had_eco.toml``      the requirements'
 =======  =======  ========  ====================  =====================================  ================
 
-Each configuration is assembled from parts. ``signoff/colonsay_had.shared.toml``
+Each configuration is assembled from parts. ``signoff/colonsay_had.common.toml``
 holds what every configuration shares: the test modes' clocks and budgets,
 the SRAM macro, the structure allowances, the crossings and the outline
 goals. ``signoff/colonsay_had.layout.toml`` names release 3.1's netlist,

@@ -1,7 +1,7 @@
 # Colonsay-HAD sign-off configuration of release 3.1: the requirements' limits (clk_core at 140 MHz)
 # on the layout closed at 160 MHz
 
-include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.shared.toml", "signoff/colonsay_had.layout.toml",
+include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.common.toml", "signoff/colonsay_had.layout.toml",
            "signoff/grade_140.toml", "signoff/colonsay_had.power.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 patience = 3
