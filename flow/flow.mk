@@ -373,14 +373,18 @@ spare-report: $(SPARE_DB) flow/spare_report.tcl
 	@SPARE_STAGE=$(SPARE_STAGE) SPARE_USED=$(SPARE_USED) $(PNR) flow/spare_report.tcl 2>&1 | tee $(SPARE_LOG).log \
 	    | grep -E "^spare report|^  FAIL"; exit $${PIPESTATUS[0]}
 
-# Show that the tie check fails on an input moved to another group's tie, an open input and a gated spare clock
+# Show that the spare check fails on an input moved to another group's tie, an input on the wrong tie level, an open
+# input, a spare flop clocked from a clock gate or from the other domain, and a group short of a cell
 spare-report-fault: $(SPARE_DB) flow/spare_report.tcl tests/cases/spare_fault.tcl
 	@mkdir -p $(FLOW_LOGS)
 	@SPARE_STAGE=$(SPARE_STAGE) SPARE_CASE=tests/cases/spare_fault.tcl $(PNR) flow/spare_report.tcl > $(SPARE_LOG)_fault.log 2>&1; \
 	    status=$$?; grep -E "FAIL" $(SPARE_LOG)_fault.log; \
 	    if [ $$status -ne 0 ] && grep -q "FAIL  spare_lane0_nand2_1_0/A on spare_lane1_low_0, not on a tie of lane0" $(SPARE_LOG)_fault.log \
+	        && grep -q "FAIL  spare_tree_nor2_1_1/B on sg13g2_tiehi spare_tree_tiehi_0, not on a sg13g2_tielo" $(SPARE_LOG)_fault.log \
 	        && grep -q "FAIL  spare_intake_nor2_1_2/B on no net" $(SPARE_LOG)_fault.log \
-	        && grep -q "FAIL  spare_score_sdfrbp_1_0/CLK from cell" $(SPARE_LOG)_fault.log; then \
+	        && grep -q "FAIL  spare_score_sdfrbp_1_0/CLK from cell" $(SPARE_LOG)_fault.log \
+	        && grep -q "FAIL  spare_register_port_sdfrbp_1_1/CLK from port clk_core, not from port clk_cfg" $(SPARE_LOG)_fault.log \
+	        && grep -Eq "FAIL  group grid_[0-9]+_[0-9]+ holds 27 cells, not the mix of 28" $(SPARE_LOG)_fault.log; then \
 	        echo "spare report fault: caught"; else echo "spare report fault: NOT caught"; exit 1; fi
 
 # The same on the placed database, as run on every landing

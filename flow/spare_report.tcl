@@ -1,6 +1,7 @@
 # Spare cell report and tie check
 
 source flow/load.tcl
+source flow/scan_trace.tcl
 set stage [expr {[info exists ::env(SPARE_STAGE)] ? $::env(SPARE_STAGE) : "6_placed"}]
 read_db $build/$stage.odb
 set block [ord::get_db_block]
@@ -91,8 +92,41 @@ foreach inst [$block getInsts] {
 if {![dict size $groups]} { error "spare report: no spare cells in $build/$stage.odb" }
 puts "spare report: [dict size $groups] groups in $build/$stage.odb"
 
-# Judge each spare's pins: inputs on a tie of its own group, outputs open, flops clocked straight from a port
+# Clock each group's flops like the insertion: a unit's by its setting, a grid group's by the nearest register
+set registers [lmap inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?dfrbpq?_\d$} [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} continue
+    set inst
+}]
+proc expected_clock {group x y} {
+    global spare_unit_clocks spare_units registers
+    if {[dict exists $spare_unit_clocks $group]} { return [dict get $spare_unit_clocks $group] }
+    if {[regexp {^lane\d$} $group] || [dict exists $spare_units $group]} { return clk_core }
+    set best 1e12
+    foreach inst $registers {
+        lassign [centre $inst] rx ry
+        set distance [expr {hypot($rx - $x, $ry - $y)}]
+        if {$distance < $best} { set best $distance; set nearest $inst }
+    }
+    string trimright [clock_of $nearest] ~
+}
+
+# Hold the count of groups and each group's mix to the plan
 set faults 0
+if {[dict size $groups] != $spare_groups} {
+    puts "  FAIL  [dict size $groups] spare groups, the plan has $spare_groups"
+    incr faults
+}
+dict for {group insts} $groups {
+    set have [lsort [lmap inst $insts { [$inst getMaster] getName }]]
+    set want [lsort [lmap cell [spare_group_cells] { lindex $cell 0 }]]
+    if {$have ne $want} {
+        puts "  FAIL  group $group holds [llength $have] cells, not the mix of [llength $want]"
+        incr faults
+    }
+}
+
+# Judge each spare's pins: inputs on a tie of its own group at the level the plan gives, outputs open, and flops
+# clocked straight from the port of the domain around them
 set cells 0
 set report [open $build/reports/spares_[string map {/ _} $stage].rpt w]
 puts $report "group                  cells  in use  x (um)     y (um)     width  height  density"
@@ -101,6 +135,8 @@ dict for {group insts} $groups {
     set prefix $spare_prefix${group}_
     set xs {}
     set ys {}
+    lassign [centre [lindex $insts 0]] x y
+    set clock [expected_clock $group $x $y]
     foreach inst $insts {
         lassign [centre $inst] x y
         lappend xs $x
@@ -124,8 +160,8 @@ dict for {group insts} $groups {
             }
             if {$pin eq "CLK"} {
                 set source [expr {$net eq "NULL" ? "open" : [clock_source $net]}]
-                if {![regexp {^port clk_(core|cfg)$} $source]} {
-                    puts "  FAIL  $name/CLK from $source, not from a clock port through buffers"
+                if {$source ne "port $clock"} {
+                    puts "  FAIL  $name/CLK from $source, not from port $clock through buffers"
                     incr faults
                 }
                 continue
@@ -137,8 +173,12 @@ dict for {group insts} $groups {
                     if {[$other isOutputSignal]} { set tie [$other getInst] }
                 }
             }
+            set level [expr {$master in $spare_high_masters ? "sg13g2_tiehi" : "sg13g2_tielo"}]
             if {$tie eq "" || ![regexp {^sg13g2_tie} [[$tie getMaster] getName]] || ![string match $prefix* [$tie getName]]} {
                 puts "  FAIL  $name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on a tie of $group"
+                incr faults
+            } elseif {[[$tie getMaster] getName] ne $level} {
+                puts "  FAIL  $name/$pin on [[$tie getMaster] getName] [$tie getName], not on a $level"
                 incr faults
             }
         }
@@ -202,4 +242,4 @@ if {$faults} {
     puts "spare report: FAIL, $faults findings"
     exit 1
 }
-puts "spare report: PASS, every spare input on its group's tie and every unit within 150 um of a group"
+puts "spare report: PASS, [dict size $groups] groups of the planned mix, every spare input on its group's tie at its level, every spare flop clocked from its domain's port and every unit within 150 um of a group"
