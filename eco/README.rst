@@ -51,6 +51,51 @@ target               time    what it does, and its result
 
 The directed cases of the refusal are in ``tests/threshold_cases/``, with
 their targets in ``eco/verify.mk`` (``tests/README.rst``). ``make ci`` runs
-them and ``eco-bench``, and ``eco-bench-fault`` is run by hand. The ECO's
-layout, its sign-off configuration and the four-state runs of the patched
-testbench do not exist yet.
+them and ``eco-bench``, and ``eco-bench-fault`` is run by hand. The patched
+testbench is not run in four states.
+
+Layout
+------
+
+The ECO starts from release 3.1's routed database in ``build/flow/final``
+and writes into ``build/eco``. Each step prints what it did.
+
+====================  ==========================================================================
+target or file        what it does
+====================  ==========================================================================
+``eco-nets``          ``find_nets.py`` simulates the routed netlist bit-parallel, every register
+                      output and port free, and names the nets that equal the register port's
+                      range test, the ``THRESHOLD`` address decode, the ``ID`` read select and
+                      the tests of ``cfg_wdata`` bits for 0, and the data nets of ``cfg_rdata``
+                      bits 0 and 1. ``net_layers.py`` lists each of those nets' layers from
+                      the routed DEF.
+``eco_edit.tcl``      takes the nearest spare group that has the cells the change needs and
+                      connects ten of its spares, printing what each computes. No cell is
+                      added, removed, moved or resized. It lists the 27 nets whose pins change.
+``eco_route.tcl``     routes those nets on Metal2 to Metal4 with every other wire within 40 um
+                      held as special wiring. A net that lost a pin is routed again whole, and
+                      the stage stops if such a net has a wire on a frozen layer. A net that
+                      only gained pins keeps its wiring, and a branch joins the new pins to one
+                      of its own Metal2 or Metal3 segments.
+``eco_splice.py``     writes the new routes into the edited DEF, the branches after the kept
+                      wiring.
+``eco_final.tcl``     checks the antenna rule and writes the database, DEF and netlist.
+``eco-gds``,          the GDS, and the views in ``build/eco/views`` headed by the commit of the
+``eco-views``         ECO's sources; ``eco-release-views`` copies them to ``release/3.1.1/``
+``eco-masks``         the masks that change, from every net's routing before and after
+``eco-own-checks``    scan shift, four states, the floorplan check, the spare report with the
+                      spares in use, the model check and the wells rules on the ECO's layout
+====================  ==========================================================================
+
+The frozen layers are TopMetal2, TopVia2, TopMetal1, TopVia1, Metal5 and
+Via4. Metal4 and Via3 are not frozen, since the two ``cfg_rdata`` data
+nets that the change cuts at their flops' inputs have wires on Metal4. Two
+of the ``cfg_wdata`` nets that the change reads have segments on Metal5, so
+they keep their wiring and take a branch. The router's markers are judged
+by the new wires: while a branch is routed, its net's old pins are taken
+off it, so the held vias on those pins mark shorts that the layout does not
+have.
+
+``signoff/colonsay_had_eco_160.toml`` and ``signoff/colonsay_had_eco.toml``
+sign off release 3.1.1 at both grades against the patched RTL's netlist,
+with the ``[frozen]`` table of ``signoff/colonsay_had_eco.layout.toml``.
