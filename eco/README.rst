@@ -84,7 +84,10 @@ target or file        what it does
 ``eco-views``         ECO's sources; ``eco-release-views`` copies them to ``release/3.1.1/``
 ``eco-masks``         the masks that change, from every net's routing before and after
 ``eco-own-checks``    scan shift, four states, the floorplan check, the spare report with the
-                      spares in use, the model check and the wells rules on the ECO's layout
+                      spares in use, the model check and the wells rules on the ECO's layout,
+                      and ``eco-route-fault``
+``eco-route-fault``   runs the route stage with Metal4 and Via3 frozen too, and passes only if
+                      it stops on a net that loses a pin and has wires on Metal4
 ====================  ==========================================================================
 
 The frozen layers are TopMetal2, TopVia2, TopMetal1, TopVia1, Metal5 and

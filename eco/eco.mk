@@ -81,6 +81,21 @@ $(ECO_DIR)/2_route.def: $(ECO_DIR)/1_edit.odb eco/eco_route.tcl
 	@$(ECO_STAGE) eco/eco_route.tcl > $(ECO_LOGS)/route.log 2>&1 || { tail -30 $(ECO_LOGS)/route.log; exit 1; }
 	@grep -E "^eco route: ([0-9]|window)" $(ECO_LOGS)/route.log
 
+# Show that the route stage stops where a net that loses a pin has wires on a frozen layer, with Metal4 and Via3
+# frozen too
+ECO_FAULT_DIR := $(ECO_DIR)/route-fault
+
+.PHONY: eco-route-fault
+eco-route-fault: $(ECO_DIR)/1_edit.odb eco/eco_route.tcl
+	@rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
+	@ln -s $(abspath $(ECO_DIR))/1_edit.odb $(ECO_FAULT_DIR)/1_edit.odb
+	@cp $(ECO_DIR)/touched.txt $(ECO_FAULT_DIR)/
+	@ECO_DIR=$(ECO_FAULT_DIR) ECO_START=$(ECO_START).odb ECO_FROZEN="$(ECO_FROZEN) Metal4 Via3" ECO_LAYERS=Metal2-Metal3 \
+	    ECO_WINDOW=$(ECO_WINDOW) $(PNR) eco/eco_route.tcl > $(ECO_FAULT_DIR)/route.log 2>&1; status=$$?; \
+	    grep "loses a pin" $(ECO_FAULT_DIR)/route.log | head -1; \
+	    if [ $$status -ne 0 ] && grep -q "eco route: .* loses a pin but has wires on frozen layers .*Metal4" $(ECO_FAULT_DIR)/route.log; then \
+	        echo "eco route fault: caught"; else echo "eco route fault: NOT caught"; exit 1; fi
+
 $(ECO_DIR)/3_eco.def: $(ECO_DIR)/2_route.def eco/eco_splice.py eco/def_nets.py
 	@python3 eco/eco_splice.py --edited $(ECO_DIR)/1_edit.def --routed $< --plan $(ECO_DIR)/route_plan.txt --output $@ \
 	    > $(ECO_LOGS)/splice.log 2>&1 || { tail -20 $(ECO_LOGS)/splice.log; exit 1; }
@@ -129,7 +144,8 @@ eco-release-views: eco-views
 	    cp $(ECO_VIEWS)/$$view release/3.1.1/$$view; echo "eco release views: release/3.1.1/$$view, $$(head -1 release/3.1.1/$$view)"; \
 	done
 
-# The project's own checks on the ECO's layout: scan shift, four states, floorplan, spares, the views' models and wells
+# The project's own checks on the ECO's layout: scan shift, four states, floorplan, spares, the views' models and
+# wells, and the route stage's fault case
 .PHONY: eco-own-checks
 eco-own-checks: $(ECO_FINAL).gds eco-views
 	@status=0; \
@@ -138,6 +154,7 @@ eco-own-checks: $(ECO_FINAL).gds eco-views
 	    $(ECO_SUB) spare-report SPARE_STAGE=final/colonsay_had SPARE_USED=$(ECO_DIR)/spares_used.txt || status=1; \
 	    $(ECO_SUB) model-check || status=1; \
 	    $(ECO_SUB) wells || status=1; \
+	    $(MAKE) --no-print-directory eco-route-fault || status=1; \
 	    exit $$status
 
 endif
