@@ -809,6 +809,79 @@ are recorded in ``runs/13_grade_160.rst``.
        inverter over its own limit must both be listed); no buffer on any
        ``A_DOUT`` pin in the routed database
 
+Release 3.1: spare cells
+------------------------
+
+Release 3.1 adds 50 groups of spare cells to release 3.0's layout for
+metal-only ECOs (architecture, "Release 3.1: spare cells in the layout").
+The plan review found S1 to S5. S1 to S4 lie in the flow and the sign-off
+configuration, and their rows are below. S5 lies in release 3.1.1's
+sources, with its row in the next section. The runs are recorded in
+``runs/14_spares.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The scan stitch, the scan enable tree and the floorplan check find
+       scan flops by cell type. Spare scan flops inserted after global
+       placement stop the stitch or the enable tree, and inserted later the
+       check "each scan flop on exactly one chain" fails by 100.
+     - CI fails on every landing
+     - Spares are named ``spare_<group>_<cell>``, are inserted in detailed
+       placement after the stitch and the enable tree and before
+       legalization (``flow/spare_cells.tcl``), and the three scripts skip
+       the prefix. ``flow/spare_report.tcl`` judges every spare input on a
+       tie cell of its own group, every spare output open and every spare
+       flop clocked from a clock port through buffers alone.
+     - ``make check-floorplan`` on the placed and the final database
+       (pass, 100 spare flops left out of the chains); ``make spare-report``
+       (pass); ``make spare-report-fault`` fails on an input moved to
+       another group's tie, an open input and a spare flop clocked from a
+       clock gate. Its first run found the spare flops' clock pins open,
+       which the insertion then connected.
+   * - S2
+     - A spare flip-flop with its clock pin tied is an unclocked register
+       pin, which ``constrained`` reports in every mode at both grades.
+     - blocks sign-off
+     - The spare flops are clocked from the port net of ``clk_core``
+       (``clk_cfg`` at the register port), with data, scan data, scan
+       enable and reset on tie-lows, so they are ordinary sinks of the
+       tree held in reset.
+     - Sign-off's ``constrained`` and ``clocks`` at both grades on the
+       first routed layout with spares: pass (26 of 26 and 24 of 24)
+   * - S3
+     - With every input tied, each spare's output is constant, and
+       ``structure`` would fail a ``constant_output`` that is not listed.
+     - blocks sign-off if the check counts open outputs
+     - None needed: ``structure`` does not report open outputs. No
+       ``[[allow]]`` entry was added.
+     - Sign-off's ``structure`` on the placed layout with spares (both
+       grades), on the routed layout and on release 3.1.1's layout: pass,
+       7 of 7, with only the lockup latch and the nine unread inputs listed
+   * - S4
+     - Rerouting a touched net removes its whole old wiring. A touched net
+       with a segment on Metal5, rerouted on the free layers alone, changes
+       a frozen layer.
+     - the ECO is not metal-only
+     - ``eco/net_layers.py`` lists each candidate net's layers from the
+       routed DEF before the spares are chosen. A net that loses a pin is
+       routed again whole only if it has no wire on a frozen layer, and the
+       route stage stops otherwise. A net that only gains pins keeps its
+       wiring, and a branch on Metal2 to Metal4 joins the new pins to one of
+       its own segments. Two ``cfg_wdata`` nets with Metal5 segments are
+       joined so.
+     - Sign-off's ``frozen`` on release 3.1.1 at both grades: base layers,
+       ports, pins, pin order, outline, clock tree and the layers
+       TopMetal2, TopVia2, TopMetal1, TopVia1, Metal5 and Via4 unchanged,
+       cells added, removed, moved and resized 0, 27 nets rerouted
+
 Release 3.1.1: the refused THRESHOLD write
 ------------------------------------------
 
@@ -934,8 +1007,9 @@ the build folder. ``tests/README.rst`` gives their results.
        ``config``; ``make eco-bench-fault`` (the unpatched RTL fails on the
        old value)
 
-Not read: the layout scripts for the ECO, which are not written yet, and
-the synthesized netlist's cone of the register port. The patched RTL
+Not read in this review: the layout scripts for the ECO, which were
+written afterwards (``eco/``), and the synthesized netlist's cone of the
+register port. The patched RTL
 synthesizes with the release's script to 74,451 cells and 15,689
 flip-flops, against 74,255 and 15,689 for the unpatched RTL in the same
 build. Synthesis is not incremental, so that difference is not the count of
