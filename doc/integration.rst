@@ -787,9 +787,11 @@ and the tie nets are kept from timing repair.
 ``make spare-report`` lists each group with its cells, place and the cell
 density around it, and for each lane and spine unit the distance from its
 cells' centroid to the nearest group and the spare types within 150 um. It
-fails on a spare input that is not on a tie cell of its own group, a spare
-output that drives a net, a spare clock that does not come from a clock
-port through buffers, and a lane or unit with no group within 150 um. On
+fails on a group count or a group mix other than the plan's, a spare input
+that is not on a tie cell of its own group at the level in the table above,
+a spare output that drives a net, a spare clock that does not come from its
+domain's port through buffers, and a lane or unit with no group within
+150 um. On
 release 3.1's routed layout it passed with 50 groups and 1,400 cells. The
 nearest group lay 33.5 to 41.3 um from each lane's centroid and 1.3 to
 5.4 um from each spine unit's, and at least a whole group's mix of spares
