@@ -183,6 +183,37 @@ foreach bit {0 1} {
     says $cell "cfg_rdata bit $bit, [expr {$bit ? "set" : "cleared"}] in a read of ID ([$read_id getName])"
 }
 
+# Keep every net within the library's fanout of 8: where the new pins take a net past it, the group's buffer takes
+# the new pins and the old pins nearest it
+set fanout_limit 8
+set buffered ""
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] <= $fanout_limit} continue
+    if {$buffered ne ""} { error "eco edit: $name and $buffered both pass a fanout of $fanout_limit, and the group has one buffer" }
+    set buffered $name
+    set cell [spare buf_4 0]
+    lassign [$cell getLocation] bx by
+    set gained [lmap {what pin} [dict get $touched $name] { if {$what ne "gained"} continue; set pin }]
+    set new {}
+    set old {}
+    foreach iterm $loads {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [$iterm getAvgXY] found x y
+        if {$pin in $gained} { lappend new $iterm } else { lappend old [list $iterm [expr {hypot($x - $bx, $y - $by)}]] }
+    }
+    set moved $new
+    foreach entry [lsort -real -index 1 $old] {
+        if {[llength $loads] - [llength $moved] + 1 <= $fanout_limit} break
+        lappend moved [lindex $entry 0]
+    }
+    set out [output_net $cell X eco_buffered_0]
+    foreach iterm $moved { attach [$iterm getInst] [[$iterm getMTerm] getName] $out }
+    attach $cell A $net
+    says $cell "a copy of $name for [llength $moved] of its [llength $loads] readers, within the fanout of $fanout_limit"
+}
+
 # Hold the ties of the group again, and write the edited database and what it touched
 foreach net [$block getNets] {
     if {[string match ${spare_prefix}${group}_* [$net getName]]} { $net setDoNotTouch 1 }

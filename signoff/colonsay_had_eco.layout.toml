@@ -44,7 +44,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The edit touches 27 nets: 17 that gain or lose pins and 10 new ones
+# The edit touches 28 nets: 17 that gain or lose pins and 11 new ones
 [[goal]]
 figure = "nets_rerouted"
-max = 27
+max = 28
