@@ -880,7 +880,7 @@ sources, with its row in the next section. The runs are recorded in
      - Sign-off's ``frozen`` on release 3.1.1 at both grades: base layers,
        ports, pins, pin order, outline, clock tree and the layers
        TopMetal2, TopVia2, TopMetal1, TopVia1, Metal5 and Via4 unchanged,
-       cells added, removed, moved and resized 0, 27 nets rerouted
+       cells added, removed, moved and resized 0, 28 nets rerouted
 
 Release 3.1.1: the refused THRESHOLD write
 ------------------------------------------

@@ -808,11 +808,10 @@ and Via4, which hold the grid. A net with a wire on one of these layers
 keeps its whole wiring and gets a new branch below them, since rerouting
 it would change a frozen layer. The antenna rule must hold on the changed
 routes without a diode, since a diode would change the base layers.
-Release 3.1.1 used ten spares of the ``register_port`` group, and the other
-1,390 remain. That group still has
-its two flip-flops, two NAND2, a NOR2, an AOI21, both OAI21, the XOR2, the
-XNOR2 and the buffer, and the ``synchronizers`` group stands about 67 um
-away.
+Release 3.1.1 used eleven spares of the ``register_port`` group, and the
+other 1,389 remain. That group still has its two flip-flops, two NAND2, a
+NOR2, an AOI21, both OAI21, the XOR2 and the XNOR2, and the
+``synchronizers`` group stands about 67 um away.
 
 Release 3.1.1
 -------------
@@ -828,9 +827,10 @@ value of 0, flagged nearly every pixel. ``ID`` reads 0x48414402. Scores,
 flags, the latency, the throughput and every other register and request
 behave as in release 3.1.
 
-The change is made on ten spares of the ``register_port`` group: three
-NOR2, two NAND2, two inverters, an AOI21 and two MUX2. It touches 27 nets,
-17 existing and 10 new. ``make eco-masks`` compares the routing of every
+The change is made on eleven spares of the ``register_port`` group: three
+NOR2, two NAND2, two inverters, an AOI21, two MUX2 and the buffer, which
+keeps the ``THRESHOLD`` address decode within the library's fanout of 8.
+It touches 28 nets, 17 existing and 11 new. ``make eco-masks`` compares the routing of every
 net before and after the ECO and lists the masks that change.
 
 =======================================================  =============
@@ -847,7 +847,7 @@ work in ``build/eco``. Its LEF keeps release 3.1's pins and outline, and
 its Liberty models differ from release 3.1's in the timing of the register
 port. The SDCs are the same. Sign-off holds the layout to release 3.1's
 cells, places, ports, pins, outline and clock tree and to the frozen layers
-above, with no cell added, removed, moved or resized and at most 27 nets
+above, with no cell added, removed, moved or resized and at most 28 nets
 rerouted (``signoff/colonsay_had_eco.layout.toml``). The ECO's full
 sign-off had not been run when these notes were written.
 

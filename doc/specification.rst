@@ -978,9 +978,9 @@ inserted in detailed placement, after the scan stitch and the scan enable
 tree, and legalized with the other cells. Every lane and spine unit must
 have a group within 150 um of its cells' centroid.
 
-Release 3.1.1 uses ten spares of the ``register_port`` group (three NOR2,
-two NAND2, two inverters, an AOI21 and two MUX2) for its refusal of a
-``THRESHOLD`` write of 0 and its ``ID``. It adds, removes, moves and
+Release 3.1.1 uses eleven spares of the ``register_port`` group (three
+NOR2, two NAND2, two inverters, an AOI21, two MUX2 and the buffer) for its
+refusal of a ``THRESHOLD`` write of 0 and its ``ID``. It adds, removes, moves and
 resizes no cell, and it keeps TopMetal2, TopVia2, TopMetal1, TopVia1,
 Metal5 and Via4 as release 3.1 routed them, so only the masks from Metal1
 to Metal4 change.

@@ -70,8 +70,10 @@ target or file        what it does
                       bits 0 and 1. ``net_layers.py`` lists each of those nets' layers from
                       the routed DEF.
 ``eco_edit.tcl``      takes the nearest spare group that has the cells the change needs and
-                      connects ten of its spares, printing what each computes. No cell is
-                      added, removed, moved or resized. It lists the 27 nets whose pins change.
+                      connects eleven of its spares, printing what each computes. Where the
+                      new pins would take a net past the library's fanout of 8, the group's
+                      buffer takes them and the old pins nearest it. No cell is added,
+                      removed, moved or resized. It lists the 28 nets whose pins change.
 ``eco_route.tcl``     routes those nets on Metal2 to Metal4 with every other wire within 40 um
                       held as special wiring. A net that lost a pin is routed again whole, and
                       the stage stops if such a net has a wire on a frozen layer. A net that

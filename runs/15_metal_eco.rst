@@ -38,8 +38,8 @@ The change on spares
 --------------------
 
 ``eco/eco_edit.tcl`` takes the spare group nearest the logic that the
-change touches, ``register_port``, 53 um from it, and connects ten of its
-spares. Its own report::
+change touches, ``register_port``, 53 um from it, and connects eleven of
+its spares. Its own report::
 
     eco edit: spare_register_port_nor2_1_0 computes cfg_wdata bits 3 and 4 both 0
     eco edit: spare_register_port_nor2_1_1 computes cfg_wdata bits 5 and 6 both 0
@@ -51,13 +51,29 @@ spares. Its own report::
     eco edit: spare_register_port_a21oi_1_0 computes the value in range and not a THRESHOLD write of 0, for 2 readers of _030878_
     eco edit: spare_register_port_mux2_1_0 computes cfg_rdata bit 0, cleared in a read of ID (_008197_)
     eco edit: spare_register_port_mux2_1_1 computes cfg_rdata bit 1, set in a read of ID (_008197_)
-    eco edit: 10 spares used, 27 nets touched, no cell added, removed, moved or resized
+    eco edit: spare_register_port_buf_4_0 computes a copy of _008184_ for 2 of its 9 readers, within the fanout of 8
+    eco edit: 11 spares used, 28 nets touched, no cell added, removed, moved or resized
 
 The A21OI takes the place of ``value_in_range`` for its two readers, so
 the range error, the acknowledge and the shadow write all see the refusal.
-The second MUX2 takes its 1 from the group's tie-high. The group keeps 11
-spares: 2 flops, 2 NAND2, 1 NOR2, 1 A21OI, 2 O21AI, 1 XOR2, 1 XNOR2 and the
-buffer. The other 49 groups are untouched.
+The second MUX2 takes its 1 from the group's tie-high. The group keeps 10
+spares: 2 flops, 2 NAND2, 1 NOR2, 1 A21OI, 2 O21AI, 1 XOR2 and 1 XNOR2.
+The other 49 groups are untouched.
+
+The first version of the edit used ten spares and left the buffer free.
+Its sign-off at 160 MHz passed every check but ``electrical``, at all three
+corners in every mode::
+
+    FAIL  electrical   19 of 28 items passed, 449 s
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst _060884_/X 9 (at most 8)
+
+``_060884_`` drives the ``THRESHOLD`` address decode ``_008184_``, which
+had eight readers before the AOI21's input joined it. The edit now gives
+a net that the new pins would take past the library's fanout of 8 to the
+group's BUF4, with the new pins and the old pins nearest the buffer, so
+the decode drives seven readers and the buffer, and the buffer two. The
+decode net loses a pin and is routed again whole; it has wires on Metal4
+but none on a frozen layer.
 
 Layers and routes
 -----------------
@@ -70,18 +86,18 @@ TopMetal2, TopVia2, TopMetal1, TopVia1, Metal5 and Via4. ``net31`` and
 ``net32`` (``cfg_wdata[4]`` and ``[5]``) have segments on Metal5, so they
 cannot be routed again.
 
-``eco/eco_route.tcl`` routes the 27 touched nets on Metal2 to Metal4 with
-the wires of the 705 other nets within 40 um held as special wiring:
+``eco/eco_route.tcl`` routes the 28 touched nets on Metal2 to Metal4 with
+the wires of the 713 other nets within 40 um held as special wiring:
 
-* 10 new nets are routed.
-* 9 nets that lost a pin are routed again whole: ``_030878_``, the two
-  ``cfg_rdata`` data nets and six of the group's tie nets. None has a wire
-  on a frozen layer, and the stage stops if one has.
-* 8 nets that only gained pins keep their wiring, and a branch joins the
+* 11 new nets are routed.
+* 10 nets that lost a pin are routed again whole: ``_030878_``,
+  ``_008184_``, the two ``cfg_rdata`` data nets and six of the group's tie
+  nets. None has a wire on a frozen layer, and the stage stops if one has.
+* 7 nets that only gained pins keep their wiring, and a branch joins the
   new pins to one of their own Metal2 or Metal3 segments: the five data
-  nets, ``_019255_``, ``_008184_`` and ``_008197_``.
+  nets, ``_019255_`` and ``_008197_``.
 
-The router left no marker within 0.3 um of a new wire. Its three other
+The router left no marker within 0.3 um of a new wire. Its two other
 markers lie on the branch nets' old pins, which the stage takes off those
 nets while the branches are routed, and are not in the layout.
 ``make eco-route-fault`` runs the stage with Metal4 and Via3 frozen too,
@@ -89,19 +105,19 @@ and it stops on a tie net that loses a pin and has wires on Metal4.
 ``eco_final.tcl`` found no antenna violation on the spliced routes.
 
 ``make eco-masks`` compares every net's routing with release 3.1's: only
-the 27 touched nets differ, and the masks that change are Metal1 (via
+the 28 touched nets differ, and the masks that change are Metal1 (via
 pads), Via1, Metal2, Via2, Metal3, Via3 and Metal4.
 
 ======  ==========================  ========================
 layer   routing statements removed  routing statements added
 ======  ==========================  ========================
-Metal1  31                          41
-Via1    31                          41
-Metal2  97                          149
-Via2    35                          66
-Metal3  41                          161
-Via3    8                           59
-Metal4  4                           45
+Metal1  33                          44
+Via1    33                          44
+Metal2  101                         156
+Via2    38                          69
+Metal3  44                          171
+Via3    9                           66
+Metal4  5                           53
 ======  ==========================  ========================
 
 Equivalence
