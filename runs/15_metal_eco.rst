@@ -80,8 +80,9 @@ Layers and routes
 
 Before the spares were connected, ``eco/net_layers.py`` listed every
 candidate net's layers from release 3.1's DEF. The two data nets into the
-``cfg_rdata`` flops that the change cuts, and two of the group's tie nets,
-have wires on Metal4, so Metal4 and Via3 stay free. The frozen layers are
+``cfg_rdata`` flops that the change cuts, the ``THRESHOLD`` address decode
+and two of the group's tie nets have wires on Metal4, so Metal4 and Via3
+stay free. The frozen layers are
 TopMetal2, TopVia2, TopMetal1, TopVia1, Metal5 and Via4. ``net31`` and
 ``net32`` (``cfg_wdata[4]`` and ``[5]``) have segments on Metal5, so they
 cannot be routed again.
