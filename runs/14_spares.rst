@@ -147,6 +147,11 @@ rules. The project's clock report gives ``clk_core`` an insertion delay of
 spares. The SRAM clocks lead their lanes' registers by 0.941 to 1.086 ns
 at the slow corner and 0.400 to 0.460 ns at the fast one.
 
+DRC with the kit's extra rules ran once on this layout
+(``signoff run signoff/colonsay_had_160.toml --only drc -D decks=extra``,
+its own folder, four threads): 862 rules, no marker outside the SRAMs, in
+5,190 s, with at most 18.5 GiB in its processes.
+
 Release 3.0 against release 3.1
 -------------------------------
 
