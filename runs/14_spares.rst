@@ -175,3 +175,60 @@ The 100 spare flops and the tree branches that reach them add 3.3 mW of
 clock power at 160 MHz. The IR drop fell because the taller die takes one
 more row of the chip's assumed supply feed points (703 a rail against 657).
 
+Release 3.1 from a clean checkout
+---------------------------------
+
+Release 3.1 is commit 5c0a123. ``make signoff THREADS=8 CPUS=0-7`` ran on a
+fresh clone of that commit with an empty build folder. It built the layout
+from synthesis to the GDS and the views, ran the two configurations in turn
+with the release bars, then the own checks, and passed in 55.6 minutes.
+A CI clone shared the machine during the first sign-off. The check lines of
+``colonsay_had_160`` (those of ``colonsay_had`` are the same checks, all
+passing)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 13 s
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  bench        14 of 14 items passed, 69 s
+    PASS  crossings    9 of 9 items passed, 140 s
+    PASS  equiv        6 of 6 items passed, 172 s
+    PASS  placement    3 of 3 items passed, 182 s
+    PASS  grid         7 of 7 items passed, 207 s
+    PASS  antenna      1 of 1 items passed, 220 s
+    PASS  parasitics   3 of 3 items passed, 265 s
+    PASS  electrical   28 of 28 items passed, 266 s
+    PASS  slack        51 of 51 items passed, 272 s
+    PASS  corners      15 of 15 items passed, 272 s
+    PASS  coverage     3 of 3 items passed, 298 s
+    PASS  macros       7 of 7 items passed, 322 s
+    PASS  exceptions   3 of 3 items passed, 517 s
+    PASS  constrained  26 of 26 items passed, 517 s
+    PASS  clocks       24 of 24 items passed, 518 s
+    PASS  sdc          33 of 33 items passed, 518 s
+    PASS  power        4 of 4 items passed, 567 s
+    PASS  drc          3 of 3 items passed, 995 s
+    PASS  rtl          7 of 7 items passed, 1022 s
+    PASS  routing      6 of 6 items passed, 1033 s
+    PASS  gatesim      20 of 20 items passed, 1128 s
+    PASS  lvs          10 of 10 items passed, 1157 s
+    PASS  ir           2 of 2 items passed, 1396 s
+    PASS  mutants      2 of 2 items passed, 1440 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS colonsay_had_160: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS colonsay_had: 31 passed; not applicable: frozen, levels, faults
+
+``lock`` passed, ``rebuilt`` found the committed views equal to the ones
+the run built, and ``record`` found all 18 figures equal to
+``runs/signoff.csv``, so the layout came out as in the developers' run. The
+sign-off at 160 MHz held at most 24.7 GiB in its processes, with the
+machine at 28.8 GiB beside the CI clone, and the one at 140 MHz 23.9 GiB,
+with the machine at 24.2 GiB. The own checks that followed passed: scan
+shift, four states, the floorplan check, the spare report, the model check
+and the wells rules (no marker over 9 rules).
+

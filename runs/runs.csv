@@ -39,3 +39,4 @@ BA release 3.0's commit placed again with eight threads,placement (160 MHz; idea
 BB 50 spare groups inserted at detailed placement,placement (160 MHz; ideal clocks),-0.114,-0.579,,,,2413014,14_spares.rst
 BC spare groups routed,signoff (160 and 140 MHz),0.360,0.000,0.081,0,0,2496251,14_spares.rst
 BD extra-rule DRC on the release 3.1 layout,signoff drc with the extra rules,,,,,0,2496251,14_spares.rst
+BE release 3.1 from a clean checkout,make signoff (release bars; 160 and 140 MHz in turn),0.360,0.000,0.081,0,0,2496251,14_spares.rst
