@@ -194,7 +194,8 @@ views: $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib
 # Side by side the two sign-offs of release 3.0 needed more than the 47 GB of a 15-core machine, and the kernel
 # stopped one of them; alone each used at most 27 GB.
 SIGNOFF_BARS ?= --release
-SIGNOFF_CONFIGS := signoff/colonsay_had_160.toml signoff/colonsay_had.toml
+SIGNOFF_CONFIGS := signoff/colonsay_had_eco_160.toml signoff/colonsay_had_eco.toml signoff/colonsay_had_160.toml \
+    signoff/colonsay_had.toml
 SIGNOFF_ECO := $(filter signoff/colonsay_had_eco%,$(SIGNOFF_CONFIGS))
 SIGNOFF_LAYOUTS = gds views $(if $(SIGNOFF_ECO),eco-synth eco-gds eco-views)
 SIGNOFF_LOGS := $(BUILD)/signoff-logs

@@ -128,3 +128,16 @@ Equivalence
 (74,451 cells, 71,466 logic cells, 15,689 flip-flops). The ECO's routed
 netlist is proved equal to it by sign-off's ``equiv``, and ``lvs`` found
 the layout equal to that netlist.
+
+Sign-off
+--------
+
+Both ECO configurations were signed off in full with ``--record``, in
+turn, on eight threads: ``SIGNOFF PASS`` for ``colonsay_had_eco_160`` and
+``colonsay_had_eco``, 31 checks each. ``frozen`` passed 12 of 12 items
+(base layers, ports, pins, pin order, outline, clock tree and the six
+frozen layers unchanged) with cells added, removed, moved and resized 0
+and 28 nets rerouted. Setup is +0.360 ns at 160 MHz and +1.252 ns at
+140 MHz, hold +0.082 ns, and power 113.6 mW and 99.4 mW, as on release
+3.1. The runs held at most 26.5 and 25.6 GiB in their processes. The
+release run from a clean checkout has not run yet.

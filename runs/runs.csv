@@ -40,3 +40,4 @@ BB 50 spare groups inserted at detailed placement,placement (160 MHz; ideal cloc
 BC spare groups routed,signoff (160 and 140 MHz),0.360,0.000,0.081,0,0,2496251,14_spares.rst
 BD extra-rule DRC on the release 3.1 layout,signoff drc with the extra rules,,,,,0,2496251,14_spares.rst
 BE release 3.1 from a clean checkout,make signoff (release bars; 160 and 140 MHz in turn),0.360,0.000,0.081,0,0,2496251,14_spares.rst
+CA release 3.1.1 metal-only ECO on the spares,signoff (ECO at 160 and 140 MHz),0.360,0.000,0.082,0,0,2496251,15_metal_eco.rst
