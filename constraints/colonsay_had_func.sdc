@@ -92,7 +92,7 @@ set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
 set_input_delay {*}$cfg_edge 0.0 [get_ports rst_cfg_n]
 # Synthesis sets reset_bound to 0: behind this exception it takes no register enable into a clock gate.
 if {![info exists ::reset_bound] || $::reset_bound} {
-    # Bound the asynchronous reset inputs to one clk_core period. Each is released through a synchronizer in its own domain, so no hold check applies.
+    # Bound the asynchronous reset inputs to one clk_core period. Each is released through a synchronizer in every domain that it resets, so no hold check applies.
     set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
     # Skip hold on the asynchronous reset inputs, whose release is synchronized.
     set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

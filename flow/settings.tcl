@@ -65,7 +65,7 @@ set spare_units {
     output        {^u_output\.}
     intake        {^u_intake\.}
     register_port {^u_config\.(?!u_[a-z]+_sync\.)}
-    synchronizers {^(u_core_reset_sync|u_cfg_reset_sync|u_config\.u_[a-z]+_sync)\.}
+    synchronizers {^(u_core_reset_sync|u_cfg_reset_sync|u_status_reset_sync|u_config\.u_[a-z]+_sync)\.}
 }
 set spare_unit_clocks {register_port clk_cfg}
 set spare_grid_pitch 300.0

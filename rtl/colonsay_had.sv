@@ -33,6 +33,7 @@ module colonsay_had
   // Resets
   logic core_rst_n;
   logic cfg_rst_n;
+  logic status_rst_n;
 
   // Shadow registers and status
   logic        shadow_valid;
@@ -147,6 +148,15 @@ module colonsay_had
     .rst_out_n(cfg_rst_n)
   );
 
+  // The register reset, released on clk_core, for the STATUS events on their
+  // way from the core, so that a core reset does not cut them short
+  had_reset_sync u_status_reset_sync (
+    .clk(clk_core),
+    .rst_in_n(rst_cfg_n),
+    .test_mode(test_mode),
+    .rst_out_n(status_rst_n)
+  );
+
   // Register file and crossing
   had_config u_config (
     .clk_cfg(clk_cfg),
@@ -159,6 +169,7 @@ module colonsay_had
     .cfg_rdata(cfg_rdata),
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
+    .status_rst_n(status_rst_n),
     .shadow_valid(shadow_valid),
     .shadow_line_length(shadow_line_length),
     .shadow_rank(shadow_rank),

@@ -13,6 +13,7 @@ module had_config
   output logic [31:0] cfg_rdata,
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        status_rst_n,
   output logic        shadow_valid,
   output logic [10:0] shadow_line_length,
   output logic [3:0]  shadow_rank,
@@ -314,9 +315,12 @@ module had_config
   end
 
   // Stretch each event to four cycles high and four low, so that clk_cfg sees
-  // every edge. A reset drops the level, which is no rising edge.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // every edge. The register reset, released on clk_core, clears the
+  // stretcher, and a core reset leaves it running: an event that has reached
+  // it is a STATUS event and completes its pulse. A register reset drops the
+  // level, which is no rising edge, while STATUS is cleared.
+  always_ff @(posedge clk_core or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       event_pending <= '0;
       for (int bit_index = 0; bit_index < 4; bit_index++)
         stretch_count[bit_index] <= '0;
@@ -370,6 +374,15 @@ module had_config
     @(posedge clk_core) disable iff (!core_rst_n)
     !$stable({shadow_line_length, shadow_rank, shadow_threshold, shadow_floor}) |-> $past(take && armed)
   );
+
+  // A STATUS pulse, once started, stays high for four clk_core cycles, core
+  // reset or not
+  for (genvar pulse_bit = 0; pulse_bit < 4; pulse_bit++) begin : g_pulse_check
+    event_pulse_whole: assert property (
+      @(posedge clk_core) disable iff (!status_rst_n)
+      $fell(event_level[pulse_bit]) |-> $past(event_level[pulse_bit], 2) && $past(event_level[pulse_bit], 3) && $past(event_level[pulse_bit], 4)
+    );
+  end
 
   shadow_in_range: assert property (
     @(posedge clk_core) disable iff (!core_rst_n)
