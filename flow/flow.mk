@@ -189,19 +189,16 @@ views: $(VIEWS)/colonsay_had_slow.lib $(VIEWS)/colonsay_had_fast.lib
 
 # Sign-off of the layouts at both grades, from synthesis to GDS, with the release bars (SIGNOFF_BARS= for a plain
 # run): the configurations run in turn, each with THREADS threads, its log in build/signoff-logs and its peak memory
-# sampled, then the project's own checks on each layout: scan shift, four states, the floorplan check on the final
+# sampled, then the project's own checks on the layout: scan shift, four states, the floorplan check on the final
 # database, the spare report, the model check and the wells rules on the whole GDS
 # Side by side the two sign-offs of release 3.0 needed more than the 47 GB of a 15-core machine, and the kernel
 # stopped one of them; alone each used at most 27 GB.
 SIGNOFF_BARS ?= --release
-SIGNOFF_CONFIGS := signoff/colonsay_had_eco_160.toml signoff/colonsay_had_eco.toml signoff/colonsay_had_160.toml \
-    signoff/colonsay_had.toml
-SIGNOFF_ECO := $(filter signoff/colonsay_had_eco%,$(SIGNOFF_CONFIGS))
-SIGNOFF_LAYOUTS = gds views $(if $(SIGNOFF_ECO),eco-synth eco-gds eco-views)
+SIGNOFF_CONFIGS := signoff/colonsay_had_160.toml signoff/colonsay_had.toml
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 signoff:
-	@$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+	@$(MAKE) --no-print-directory gds views
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	    for config in $(SIGNOFF_CONFIGS); do \
 	        name=$$(basename $$config .toml); \
@@ -215,7 +212,6 @@ signoff:
 	    $(MAKE) --no-print-directory spare-report SPARE_STAGE=final/colonsay_had || status=1; \
 	    $(MAKE) --no-print-directory model-check || status=1; \
 	    $(MAKE) --no-print-directory wells || status=1; \
-	    $(if $(SIGNOFF_ECO),$(MAKE) --no-print-directory eco-own-checks || status=1;) \
 	    exit $$status
 
 # The kit's wells rules on the whole GDS, the SRAMs' own layout included, which sign-off keeps as black boxes

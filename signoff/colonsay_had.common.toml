@@ -1,5 +1,4 @@
-# Colonsay-HAD sign-off settings shared by every configuration: both grades of
-# release 3.1's layout and of release 3.1.1's metal-only ECO on it
+# Colonsay-HAD sign-off settings shared by both grades of release 3.2's layout
 
 # The tester's clocks in capture, as in shift
 [[timing.clock]]
@@ -18,7 +17,8 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout, after synthesis"
 
 # Port budgets of the test modes, as the SDCs give them: 30% of the period
-# for the scan ports, the functional ones as at 140 MHz
+# for the scan ports, the functional ports at 3.2 ns and the register port
+# at 10 ns
 [[timing.port]]
 name = "scan_*"
 modes = ["shift", "capture"]
@@ -78,6 +78,13 @@ modes = ["func"]
 reason = "register reset pin, released through its own two-stage synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_status_reset_sync.first", "u_status_reset_sync.second"]
+modes = ["func"]
+reason = "register reset pin into clk_core for the STATUS event stretcher, released through its own two-stage synchronizer on clk_core"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_config.send_req", "u_config.take_ack", "u_config.shadow_valid", "u_config.core_settle", "u_config.stretch_count"]
 reason = "four-phase request and acknowledge, shadow valid, the core-up flag and the stretched STATUS events, each a level into a two-stage synchronizer"
@@ -99,10 +106,10 @@ reason = "scan outputs carry no function in func mode; chain 7 ends in the clk_c
 registers = ["u_slot_decoder.update_first", "u_slot_decoder.update_last"]
 reason = "synthesis joins the decoder's first-sample and last-sample flags of the update with equal registers from reset on; the equivalence proof of the placed netlist against the RTL covers them"
 
-# Outline of release 3.1's layout at 46% utilization with its 50 spare groups counted, within the locked die area
+# Outline of release 3.2's layout at 46% utilization with its 50 spare groups counted, within the locked die area
 [[goal]]
 figure = "die_width_um"
-max = 2965.92
+max = 2967.36
 
 [[goal]]
 figure = "die_height_um"

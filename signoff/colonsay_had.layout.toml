@@ -1,4 +1,4 @@
-# Release 3.1's layout: netlists, layout and hand-off views
+# Release 3.2's layout: netlists, layout and hand-off views
 
 [files]
 synth = "build/flow/synth/synth.v"

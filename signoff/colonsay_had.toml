@@ -1,4 +1,4 @@
-# Colonsay-HAD sign-off configuration of release 3.1: the requirements' limits (clk_core at 140 MHz)
+# Colonsay-HAD sign-off configuration of release 3.2: the requirements' limits (clk_core at 140 MHz)
 # on the layout closed at 160 MHz
 
 include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.common.toml", "signoff/colonsay_had.layout.toml",

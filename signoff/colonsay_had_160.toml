@@ -1,4 +1,4 @@
-# Colonsay-HAD sign-off configuration of release 3.1 at the 160 MHz grade: the grade's locked limits
+# Colonsay-HAD sign-off configuration of release 3.2 at the 160 MHz grade: the grade's locked limits
 # (clk_core at 6.25 ns) on the layout closed at that grade
 
 include = ["signoff/colonsay_had_160.limits.toml", "signoff/colonsay_had.common.toml", "signoff/colonsay_had.layout.toml",

@@ -1,7 +1,7 @@
 # Colonsay-HAD sign-off configuration of release 3.1.1, the metal-only ECO on release 3.1, at
 # the requirements' limits (clk_core at 140 MHz)
 
-include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.common.toml", "signoff/colonsay_had_eco.layout.toml",
+include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.common.toml", "eco/signoff/colonsay_had_eco.layout.toml",
            "signoff/grade_140.toml", "signoff/colonsay_had.power.toml", "signoff/decks_$decks.toml"]
 design = "eco/design.json"
 patience = 3
