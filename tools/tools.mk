@@ -441,3 +441,58 @@ survivor-cases-fault: $(SURVIVOR_FAULT_BENCH)
 	        echo "survivor cases fault: $$phase seen to fail"; \
 	    else echo "survivor cases fault: $$phase NOT caught (exit $$status)"; exit 1; fi; \
 	done
+
+# Directed cases of the STATUS events across a core reset, on the RTL with its assertions, in build/status-reset-cases
+STATUS_RESET_DIR := $(BUILD)/status-reset-cases
+STATUS_RESET_FAULT_DIR := $(STATUS_RESET_DIR)/fault
+STATUS_RESET_BENCH := $(STATUS_RESET_DIR)/obj/status_reset_cases
+STATUS_RESET_FAULT_BENCH := $(STATUS_RESET_FAULT_DIR)/obj/status_reset_cases
+STATUS_RESET_FAULT_PATCH := tests/cases/status_reset_cases_fault.patch
+STATUS_RESET_TEST := model/had_model_pkg.sv tb/had_bench_pkg.sv tests/status_reset_cases/status_reset_cases_tb.sv
+STATUS_RESET_VERILATOR = $(PIN) verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps -DFUNCTIONAL --top-module status_reset_cases_tb -o status_reset_cases
+STATUS_RESET_RUN = $(PIN) timeout 300
+STATUS_RESET_LOST = ERROR STATUS bit $$bit not set, d [2-8], phase [0-7]
+
+.PHONY: status-reset-cases status-reset-cases-fault
+
+# Build the test on the RTL
+$(STATUS_RESET_BENCH): $(RTL_FILES) design.json $(STATUS_RESET_TEST)
+	@mkdir -p $(@D)
+	@echo "status reset cases: building the RTL in Verilator"
+	@$(STATUS_RESET_VERILATOR) --Mdir $(@D) $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(STATUS_RESET_TEST) \
+	    > $(STATUS_RESET_DIR)/build.log 2>&1 || { tail -20 $(STATUS_RESET_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(STATUS_RESET_DIR)/build.log
+
+# Build it on a copy of the RTL whose event stretcher is cleared by the core reset
+$(STATUS_RESET_FAULT_BENCH): $(RTL_FILES) design.json $(STATUS_RESET_TEST) $(STATUS_RESET_FAULT_PATCH)
+	@rm -rf $(STATUS_RESET_FAULT_DIR) && mkdir -p $(@D)
+	@cp -r rtl $(STATUS_RESET_FAULT_DIR)/rtl
+	@patch -s -p1 -N -F0 --no-backup-if-mismatch -d $(STATUS_RESET_FAULT_DIR) < $(STATUS_RESET_FAULT_PATCH) \
+	    || { echo "status reset cases: $(STATUS_RESET_FAULT_PATCH) does not apply"; exit 1; }
+	@echo "status reset cases: building a copy of the RTL with $(STATUS_RESET_FAULT_PATCH)"
+	@$(STATUS_RESET_VERILATOR) --Mdir $(@D) $(addprefix $(STATUS_RESET_FAULT_DIR)/,$(RTL_FILES)) $(SRAM_MODELS) \
+	    $(CELL_MODELS) $(STATUS_RESET_TEST) > $(STATUS_RESET_FAULT_DIR)/build.log 2>&1 \
+	    || { tail -20 $(STATUS_RESET_FAULT_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(STATUS_RESET_FAULT_DIR)/build.log
+
+# Run every bit, delay and phase
+status-reset-cases: $(STATUS_RESET_BENCH)
+	@set -o pipefail; $(STATUS_RESET_RUN) $(STATUS_RESET_BENCH) 2>&1 | tee $(STATUS_RESET_DIR)/run.log | grep -v "^- "; \
+	    status=$$?; if [ $$status -ne 0 ] || ! grep -q "^status reset cases: PASS" $(STATUS_RESET_DIR)/run.log; then \
+	        echo "status reset cases: FAIL (exit $$status)"; exit 1; fi
+
+# Show that each bit alone fails on the patched copy, where the core reset cuts the pulse short. The error limit is
+# raised so that the pulse assertion reports and the run goes on to read STATUS. Every ERROR line must be a lost bit.
+status-reset-cases-fault: $(STATUS_RESET_FAULT_BENCH)
+	@for bit in 0 1 2 3; do \
+	    log=$(STATUS_RESET_FAULT_DIR)/bit$$bit.log; \
+	    $(STATUS_RESET_RUN) $(STATUS_RESET_FAULT_BENCH) +bits=$$bit +verilator+error+limit+10000 > $$log 2>&1; \
+	    status=$$?; grep -m 2 "ERROR" $$log; \
+	    if [ $$status -ne 0 ] && grep -q "$(STATUS_RESET_LOST)" $$log \
+	        && ! grep "ERROR" $$log | grep -vq "$(STATUS_RESET_LOST)" \
+	        && grep -q "Assertion failed in .*\.event_pulse_whole" $$log \
+	        && grep -q "^status reset cases: FAIL" $$log; then \
+	        echo "status reset cases fault: bit $$bit seen lost at a core reset, with event_pulse_whole failing"; \
+	    else echo "status reset cases fault: bit $$bit NOT caught (exit $$status)"; exit 1; fi; \
+	done
