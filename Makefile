@@ -8,14 +8,11 @@ CONFIG := signoff/colonsay_had.toml
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
-include eco/eco.mk
 
 .PHONY: help ci bench-signoff mutants coverage
 
 help:
-	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream, floor, control, survivor and threshold cases, the patched testbench of release 3.1.1, flow to placement, equivalence, early sign-off)"
-	@echo "make eco-sources eco-synth  release 3.1.1's patched copy of the RTL, model and testbench, and its synthesis"
-	@echo "make eco-bench   the patched testbench's runs on the patched RTL"
+	@echo "make ci          checks run on every landing (bench in both simulators, mutants, coverage, model, stream, floor, control, survivor and STATUS reset cases, flow to placement, equivalence, early sign-off)"
 	@echo "make bench-signoff  sign-off's design and bench checks on the RTL"
 	@echo "make model-test  the reference model's own tests"
 	@echo "make gds views   the layout from synthesis to GDS, and the hand-off views"
@@ -36,6 +33,6 @@ coverage:
 # Everything CI runs, in order
 ci: tools-present bench-signoff bench-four-state mutants coverage model-test stream-cases stream-cases-fault \
     floor-cases floor-cases-fault control-cases control-cases-fault survivor-cases survivor-cases-fault \
-    threshold-cases threshold-cases-fault eco-bench \
+    status-reset-cases status-reset-cases-fault \
     sram-lead-fault electrical-fault flow-ci flow-check-fault equivalence early check-floorplan check-floorplan-fault \
     spare-placed spare-placed-fault

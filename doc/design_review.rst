@@ -1014,3 +1014,41 @@ synthesizes with the release's script to 74,451 cells and 15,689
 flip-flops, against 74,255 and 15,689 for the unpatched RTL in the same
 build. Synthesis is not incremental, so that difference is not the count of
 spare cells that the ECO needs.
+
+Release 3.2: STATUS events at a core reset
+------------------------------------------
+
+Release 3.2 is release 3.1 with one change in the RTL. The stretcher that
+widens each core event into its STATUS pulse (``had_config.sv``) is cleared
+by the register reset, released on ``clk_core`` by its own synchronizer
+(``u_status_reset_sync``), where release 3.1 cleared it by the core reset.
+The row below is the case that the change mends. ``tests/README.rst`` gives
+the results of its tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - A core event (STATUS bits 0 to 3) whose beat is accepted at
+       ``clk_core`` edge k, with ``rst_core_n`` asserted between edges
+       k + d and k + d + 1 for d of 2 to 4. The core reset cleared the
+       stretcher inside the pulse's four high cycles, so the pulse could fall
+       between two ``clk_cfg`` edges and the event never reached STATUS. With
+       the stretcher on the core reset, as in release 3.1, each bit was lost
+       in 6 or 7 of 8 phases at d = 2 and in 1 or 2 at d = 4.
+     - wrong results
+     - The stretcher is cleared by the register reset alone, so a pulse
+       that has started stays high for four cycles through a core reset,
+       which ``event_pulse_whole`` asserts. The event of a beat accepted
+       fewer than two cycles before ``rst_core_n`` is asserted is still
+       cleared in the intake's registers and lost with the image in flight.
+     - ``make status-reset-cases``: each bit 0 to 3 set for every d from 2
+       to 8 at eight phases (224 of 224 cases), with the other bits clear;
+       ``make status-reset-cases-fault`` clears the stretcher by the core
+       reset and must see each bit lost and ``event_pulse_whole`` fail
