@@ -1,6 +1,13 @@
 Release 3.1.1 sources
 =====================
 
+The files here build and sign off release 3.1.1 at its commit, d4f8eef,
+where the main ``Makefile`` includes ``eco/eco.mk`` and ``make signoff``
+runs the configurations now kept in ``eco/signoff/``. Release 3.2 is a new
+layout of release 3.1's function with the STATUS mend, and it needs none of
+them, so later commits keep them in the tree but neither build nor run
+them. Check out d4f8eef to run any target below.
+
 Release 3.1.1 is a metal-only ECO on release 3.1's routed database. At the
 register port it refuses a ``THRESHOLD`` write whose bits 7:0 are 0, as an
 out-of-range write, and ``ID`` reads 0x48414402. Nothing else changes
@@ -50,8 +57,9 @@ target               time    what it does, and its result
 ===================  ======  ========================================================================
 
 The directed cases of the refusal are in ``tests/threshold_cases/``, with
-their targets in ``eco/verify.mk`` (``tests/README.rst``). ``make ci`` runs
-them and ``eco-bench``, and ``eco-bench-fault`` is run by hand. The patched
+their targets in ``eco/verify.mk`` (``tests/README.rst``). At d4f8eef
+``make ci`` runs them and ``eco-bench``, and ``eco-bench-fault`` is run by
+hand. The patched
 testbench is not run in four states.
 
 Layout
@@ -101,6 +109,7 @@ by the new wires: while a branch is routed, its net's old pins are taken
 off it, so the held vias on those pins mark shorts that the layout does not
 have.
 
-``signoff/colonsay_had_eco_160.toml`` and ``signoff/colonsay_had_eco.toml``
-sign off release 3.1.1 at both grades against the patched RTL's netlist,
-with the ``[frozen]`` table of ``signoff/colonsay_had_eco.layout.toml``.
+``colonsay_had_eco_160.toml`` and ``colonsay_had_eco.toml`` sign off
+release 3.1.1 at both grades against the patched RTL's netlist, with the
+``[frozen]`` table of ``colonsay_had_eco.layout.toml``. At d4f8eef the three
+files are in ``signoff/``, and later commits keep them in ``eco/signoff/``.

@@ -1,3 +1,4 @@
+# Release 3.1.1, run at commit d4f8eef from signoff/ (eco/README.rst)
 # Colonsay-HAD sign-off configuration of release 3.1.1, the metal-only ECO on release 3.1, at
 # the 160 MHz grade: the grade's locked limits (clk_core at 6.25 ns)
 
