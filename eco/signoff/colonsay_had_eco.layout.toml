@@ -1,5 +1,5 @@
-# Release 3.1.1, run at commit d4f8eef from signoff/ (eco/README.rst)
 # Release 3.1.1's layout: the metal-only ECO on release 3.1's routed layout
+# It runs at commit d4f8eef, which keeps it in signoff/ (eco/README.rst)
 
 # Equivalence runs against the patched RTL, synthesized with release 3.1's script
 [files]

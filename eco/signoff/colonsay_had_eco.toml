@@ -1,6 +1,6 @@
-# Release 3.1.1, run at commit d4f8eef from signoff/ (eco/README.rst)
 # Colonsay-HAD sign-off configuration of release 3.1.1, the metal-only ECO on release 3.1, at
 # the requirements' limits (clk_core at 140 MHz)
+# It runs at commit d4f8eef, which keeps it in signoff/ (eco/README.rst)
 
 include = ["signoff/colonsay_had.limits.toml", "signoff/colonsay_had.common.toml", "eco/signoff/colonsay_had_eco.layout.toml",
            "signoff/grade_140.toml", "signoff/colonsay_had.power.toml", "signoff/decks_$decks.toml"]
