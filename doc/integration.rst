@@ -446,10 +446,11 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` are active low. Each is asserted
-asynchronously and released through a two-stage synchronizer in its own
-domain, ``rst_core_n`` in ``clk_core`` and ``rst_cfg_n`` in ``clk_cfg``. You
-can therefore assert and release either one at any time with respect to
-the clocks, and the two are independent.
+asynchronously and released through a two-stage synchronizer in each domain
+that it resets. ``rst_core_n`` is released in ``clk_core``, and ``rst_cfg_n``
+in ``clk_cfg`` and also in ``clk_core``, for the STATUS events on their way
+from the core. You can therefore assert and release either one at any time
+with respect to the clocks, and the two are independent.
 
 ==============  ============  =======================================  ===========================================
 reset           domain        while asserted                           after release

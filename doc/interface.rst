@@ -8,11 +8,14 @@ rising edge of ``clk_core``. The register port is a request/acknowledge port
 on ``clk_cfg``. This document gives what you see at the ports, and the outcome
 wherever two requests can meet.
 The integration notes give the pins' places, the port budgets and the hand-off views.
-It describes releases 3.0, 3.1 and 3.1.1. The ports, the register map and
-everything seen at them in releases 3.0 and 3.1 are those of release 2.0.1,
-which added the ``FLOOR`` register to release 2.0. Release 3.1.1 refuses a
-``THRESHOLD`` write whose multiple is 0 and reads a new ``ID``, and nothing
-else changes. Where release 2.0 or release 3.1.1 differs, the text says so.
+It describes releases 3.0, 3.1, 3.1.1 and 3.2. The ports, the register map
+and everything seen at them in releases 3.0 and 3.1 are those of release
+2.0.1, which added the ``FLOOR`` register to release 2.0. Release 3.2 behaves
+as release 3.1, except that a core reset no longer loses a STATUS event that
+is already on its way (see STATUS). Release 3.1.1 refuses a ``THRESHOLD``
+write whose multiple is 0 and reads a new ``ID``, and nothing else changes.
+Release 3.2 does not contain that change. Where release 2.0 or release 3.1.1
+differs, the text says so.
 
 Ports
 -----
@@ -42,7 +45,8 @@ port                  dir  width  clock     function
 ``cfg_addr``          in   4      clk_cfg   register address
 ``cfg_wdata``         in   32     clk_cfg   write data
 ``cfg_ack``           out  1      clk_cfg   one-cycle acknowledge
-``cfg_rdata``         out  32     clk_cfg   read data, valid with ``cfg_ack``, else 0
+``cfg_rdata``         out  32     clk_cfg   read data in a read's acknowledge cycle,
+                                            else 0
 ``scan_en``           in   1      shift     scan shift enable
 ``test_mode``         in   1      static    test mode: reset pins pass straight
                                             through the synchronizers and clock gates
@@ -80,11 +84,13 @@ travel with each pixel through the pipeline.
 ``s_pix_tready`` is high except in these cases:
 
 * during a core reset, and after it until the reset basis is written and the
-  shadow copy holds the current register values;
+  shadow copy holds the current register values, at most 41 cycles after the
+  later of the two releases while both clocks run;
 * on a pixel's last beat (beat 63), until 160 cycles have passed since the
   previous pixel's last beat was accepted;
 * on a pixel's last beat, while the four-entry score FIFO has no room for the
-  pixel, counting the pixels in flight.
+  pixel, counting the pixels in flight. The beat can be accepted from the
+  third cycle after the score take that makes room.
 
 ``s_pix_tready`` depends on the beat position, not on ``s_pix_tvalid``. Gaps
 in ``s_pix_tvalid`` of any length and at any beat position are allowed and
@@ -128,7 +134,8 @@ latency from a pixel's last beat to its score is 167 cycles while
 ``m_score_tready`` is high, the same for every pixel and at either grade. A
 beat held with ``m_score_tready`` low keeps its data and side bands stable until taken. The
 four-entry FIFO absorbs backpressure, and the intake stops at a pixel's last
-beat before the FIFO could overflow, so no score is lost.
+beat before the FIFO could overflow, so no score is lost. A score waiting in
+the FIFO is valid in the cycle after the previous score is taken.
 
 Register port
 -------------
@@ -139,8 +146,16 @@ cycle after the acknowledge, a ``cfg_req`` that is still high is a new
 request. Reads are acknowledged in the cycle after the request is seen.
 Writes of a value in range to ``LINE_LENGTH``, ``RANK``, ``THRESHOLD`` and
 ``FLOOR`` are acknowledged only once the core's shadow copy holds the new
-value, at once while the core is in reset. Other writes are acknowledged in
-the cycle after the request.
+value. While the core runs, this takes at most 9 ``clk_cfg`` cycles after
+the request (8 at 160 MHz), including the wait for the previous write's
+transfer to finish. A write that waits for the transfer that follows a reset
+takes at most 21 cycles (19 at 160 MHz). The first request after
+``rst_cfg_n`` ends can take that long, since it waits for the transfer of
+the reset values. While the core is in reset, these writes are acknowledged
+in the cycle after the request, from 8 ``clk_cfg`` cycles after
+``rst_core_n`` is asserted. One made earlier in the reset can wait for the
+transfer that the reset cuts short. Other writes are acknowledged in the
+cycle after the request.
 
 ========  ===============  ====  ==========  ==========================================
 address   register         type  reset       contents
@@ -149,7 +164,7 @@ address   register         type  reset       contents
 1         ``LINE_LENGTH``  RW    256         pixels per line, 256 to 1,024, in 10:0
 2         ``RANK``         RW    8           background rank, 1 to 8, in 3:0
 3         ``THRESHOLD``    RW    0x18        threshold multiple, Q4.4, in 7:0 (1 to
-                                                 255 from release 3.1.1)
+                                                 255 in release 3.1.1)
 4         ``STATUS``       W1C   0           sticky events, see below
 5         ``FLOOR``        RW    0           flag floor, in 30:0 (from release 2.0.1)
 6 to 15                    RO    0           reads give 0, writes are ignored
@@ -166,7 +181,8 @@ write is acknowledged in the cycle after the request. Bits 31:8 are still
 ignored, so writes of 0x100 and 0xFFFFFF00 are refused too, and 0x1FF writes
 0xFF. A multiple of 0 would reduce the flag rule to a score above ``FLOOR``,
 which at its reset value of 0 flags nearly every pixel once the line's
-reference is valid. Releases 3.0 and 3.1 take a write of 0 and behave so.
+reference is valid. Releases 3.0, 3.1 and 3.2 take a write of 0 and behave
+so.
 
 ``FLOOR`` is the score that a pixel must exceed to be flagged, in addition to
 the threshold rule of the specification. Every value from 0 to 2^31 - 1 is in
@@ -179,18 +195,19 @@ The register map is that of release 2.0.1, which added ``FLOOR``. In
 release 2.0, address 5 behaves as addresses 6 to 15: it reads 0, and a write
 to it is ignored and acknowledged in the cycle after the request.
 
-========================  ==========
-release                   ``ID``
-========================  ==========
-2.0, 2.0.1, 3.0 and 3.1   0x48414401
-3.1.1                     0x48414402
-========================  ==========
+============================  ==========
+release                       ``ID``
+============================  ==========
+2.0, 2.0.1, 3.0, 3.1 and 3.2  0x48414401
+3.1.1                         0x48414402
+============================  ==========
 
-You tell release 2.0 from releases 2.0.1, 3.0 and 3.1 by writing a value
-other than 0 to address 5, reading it back, and then writing the floor you
-want. Releases 2.0.1, 3.0 and 3.1 behave alike at every port and register,
-so software needs no test to tell them apart. Release 3.1.1 is told apart
-by its ``ID``.
+You tell release 2.0 from releases 2.0.1, 3.0, 3.1 and 3.2 by writing a
+value other than 0 to address 5, reading it back, and then writing the floor
+you want. Releases 2.0.1, 3.0 and 3.1 behave alike at every port and
+register. Release 3.2 differs from them only in that a core reset no longer
+loses a STATUS event already on its way (see STATUS), and software needs no
+test to tell these four apart. Release 3.1.1 is told apart by its ``ID``.
 
 =====  ======================================================================
 bit    STATUS event
@@ -204,8 +221,14 @@ bit    STATUS event
 =====  ======================================================================
 
 Writing 1 to a STATUS bit clears it. An event in the same cycle as its clear
-leaves the bit set. Core events reach STATUS about four ``clk_cfg`` cycles
-after they happen.
+leaves the bit set. A core event is set in STATUS at most four ``clk_cfg``
+cycles after the ``clk_core`` edge that accepts its beat. An event that comes
+fewer than eight ``clk_core`` cycles after another of the same bit waits for
+the pulse that carries the first one across, and can take up to eight
+``clk_core`` cycles more. This matters when the bit is cleared between the
+two. An event of a beat accepted fewer than two ``clk_core`` cycles before
+``rst_core_n`` is asserted is lost with the image in flight, and every
+earlier event reaches STATUS.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -213,9 +236,9 @@ Where requests meet
 A write in this table is a write of ``LINE_LENGTH``, ``RANK``, ``THRESHOLD``
 or ``FLOOR`` whose value is in range. Each ``FLOOR`` row gives its case as the
 flags show it. A refused write is a write to ``THRESHOLD`` whose bits 7:0 are
-0 (0, 0x100 and 0xFFFFFF00 among them). The rows of a refused write hold
-from release 3.1.1 on. In releases 3.0 and 3.1 such a write is an ordinary
-write of the multiple 0 and follows the other rows.
+0 (0, 0x100 and 0xFFFFFF00 among them). The rows of a refused write hold in
+release 3.1.1 alone. In releases 3.0, 3.1 and 3.2 such a write is an
+ordinary write of the multiple 0 and follows the other rows.
 
 .. list-table::
    :header-rows: 1
@@ -246,16 +269,18 @@ write of the multiple 0 and follows the other rows.
        floor or every pixel against the new one, never against a value made
        of bits of both.
    * - a write while the core is in reset
-     - acknowledged at once; the core takes the value when it leaves reset,
-       before its first beat
+     - acknowledged without a transfer, in the cycle after the request once
+       the register port has seen the reset (see Register port). The core
+       takes the value when it leaves reset, before its first beat.
    * - a refused write while the core is in reset, and one in the first
        ``clk_cfg`` cycle after ``rst_core_n`` ends
      - acknowledged in the cycle after the request, with STATUS bit 4 set.
        The core takes the kept value with the other registers when it
        leaves reset, and the first image after the reset uses it.
    * - a ``FLOOR`` write while the core is in reset
-     - acknowledged at once. The core takes the floor when it leaves reset,
-       before its first beat, and the first image after the reset uses it.
+     - acknowledged as any write while the core is in reset. The core takes
+       the floor when it leaves reset, before its first beat, and the first
+       image after the reset uses it.
    * - ``rst_cfg_n`` during a write
      - the write is lost and the register returns to its reset value, which
        reaches the shadow as a normal transfer after the reset ends; if the

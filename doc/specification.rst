@@ -24,7 +24,11 @@ and the RTL is checked against the model. Release 2.0.1 added the floor as
 an ECO on release 2.0; from release 3.0 it is part of the RTL, model and
 testbench. Release 3.1 keeps release 3.0's RTL and adds spare cells to the
 layout (floorplan), and release 3.1.1 is a metal-only ECO on release 3.1
-whose register port refuses a threshold multiple of 0.
+whose register port refuses a threshold multiple of 0. Release 3.2 has the
+function of release 3.1, except that the STATUS event stretcher is cleared
+by the register reset instead of the core reset (clocking), so a core reset
+no longer loses an event already on its way to STATUS. Release 3.2 does not
+contain the refusal of release 3.1.1.
 
 The reference documents (the FPGA detector of this kind) describe a
 line-by-line subspace detector whose fixed-point sizing and threshold rule
@@ -80,7 +84,7 @@ Gram-Schmidt working entry     20-bit signed
 E                              31-bit unsigned
 q_k                            25-bit signed, 8 fractional bits
 score                          31-bit unsigned
-threshold multiple             8-bit unsigned, Q4.4 (1.5 after reset), 1 to 255 from
+threshold multiple             8-bit unsigned, Q4.4 (1.5 after reset), 1 to 255 in
                                release 3.1.1
 floor                          31-bit unsigned (0 after reset), release 2.0.1
 =============================  ==========================================================
@@ -158,9 +162,9 @@ A score is at most ``E``, which is at most ``128 * 4095^2 = 2,146,435,200``,
 below ``2^31 - 1``, so ``F = 2^31 - 1`` flags nothing. The floor changes no
 score. Like ``M``, it is taken at each image start and travels with each
 frame. With ``M`` at 0 and ``F`` at 0, every pixel with a score above 0 is
-flagged once the reference is valid. From release 3.1.1 the register port
+flagged once the reference is valid. In release 3.1.1 the register port
 refuses a write of ``M`` whose bits 7:0 are 0 (interface document), so
-``M`` lies between 1 and 255 unless a scan test left it at 0 without a
+there ``M`` lies between 1 and 255 unless a scan test left it at 0 without a
 register reset afterwards.
 
 A line's reference is valid when the line it came from was scored entirely
@@ -756,7 +760,8 @@ start exactly 160 cycles apart at full rate, and the latency from the last
 beat to the score is the same for every pixel. While ``m_score_tready`` is
 high, nothing else stalls the pipeline. A score FIFO of four entries takes
 output backpressure, and the intake accepts a pixel's last beat only while
-the FIFO has room for every pixel in flight.
+the FIFO has room for every pixel in flight, from the third cycle after the
+score take that makes room.
 
 Latency
 ~~~~~~~
@@ -788,14 +793,16 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` are asserted asynchronously and released
-through a two-stage synchronizer in their own domain. While ``test_mode`` is
-1 each synchronizer passes its pin straight through, so that shifting a 0
-through its flops cannot reset the design.
+through two-stage synchronizers. ``rst_core_n`` is released on ``clk_core``.
+``rst_cfg_n`` is released on ``clk_cfg`` for the register file and, through
+``u_status_reset_sync``, on ``clk_core`` for the STATUS event stretcher.
+While ``test_mode`` is 1 each synchronizer passes its pin straight through,
+so that shifting a 0 through its flops cannot reset the design.
 
 The functional constraints bound each reset pin to one ``clk_core`` period
 and skip the removal (hold) check on it. This is safe because, with
 ``test_mode`` at 0, each pin reaches only the asynchronous reset inputs of
-its synchronizer's two flops, whose first stage takes a constant 1. A
+its synchronizers' flops, whose first stages take a constant 1. A
 release that misses the removal window can only leave the first stage
 metastable or late by one cycle, which the second stage absorbs, so the
 design leaves reset one cycle later at most. Sign-off's crossings check
@@ -805,21 +812,28 @@ and the testbench's ``resets`` run checks the first access after each
 release against a bound, not an exact cycle.
 
 A reset of ``clk_core`` alone returns the detector to its reset state and
-loses the image in flight, the scores in the FIFO and the running step.
-While it lasts, ``s_pix_tready`` and ``m_score_tvalid`` are low. After it
-ends, the core writes the reset basis and zero means into the SRAMs and
-takes the current register values from ``clk_cfg`` before it accepts a beat,
-and it then discards beats until one carries ``s_pix_tuser``. The registers on
-``clk_cfg`` keep their values. A write made while the core is in reset is
-acknowledged at once and reaches the core with that transfer.
+loses the image in flight, the scores in the FIFO and the running step. An
+event of a beat accepted fewer than two ``clk_core`` cycles before
+``rst_core_n`` is asserted is lost with the image in flight, and every
+earlier event reaches STATUS. While the reset lasts, ``s_pix_tready`` and
+``m_score_tvalid`` are low. After it ends, the core writes the reset basis
+and zero means into the SRAMs and takes the current register values from
+``clk_cfg`` before it accepts a beat, and it then discards beats until one
+carries ``s_pix_tuser``. With both clocks running, ``s_pix_tready`` rises at
+most 41 cycles after ``rst_core_n`` is released, or after the release of
+``rst_cfg_n`` where that comes later. The registers on ``clk_cfg`` keep
+their values. A write made while the core is in reset is acknowledged in the
+cycle after its request, from 8 ``clk_cfg`` cycles after ``rst_core_n`` is
+asserted, and reaches the core with that transfer.
 
 A reset of ``clk_cfg`` alone returns the registers to their reset values,
-clears STATUS and holds ``cfg_ack`` low. The core keeps running with its
-shadow copy. After the reset ends, the reset values cross to the shadow as a
-normal transfer, so they apply at the next image start as if they had been
-written. The crossing's data come from a holding register without reset that
-changes only between completed transfers, so a reset in the middle of a
-transfer can never show the core a mixture of two values.
+clears STATUS together with the events on their way to it, and holds
+``cfg_ack`` low. The core keeps running with its shadow copy. After the
+reset ends, the reset values cross to the shadow as a normal transfer, so
+they apply at the next image start as if they had been written. The
+crossing's data come from a holding register without reset that changes
+only between completed transfers, so a reset in the middle of a transfer can
+never show the core a mixture of two values.
 
 Clocking
 --------
@@ -872,8 +886,12 @@ crossing carries the register values to the core as a four-phase handshake
 on two-stage synchronizers, with the data held stable in a holding register
 while a request is up. STATUS events cross the other way as pulses held
 high for four core cycles and low for four, which ``clk_cfg`` counts by
-their rising edges. Toggles would not serve, since a core reset returns a
-toggle to 0 and two events within one ``clk_cfg`` period would cancel.
+their rising edges. An event that comes while its bit's pulse runs is held
+pending until that pulse ends. The stretcher that forms the pulses and its
+pending events are cleared by the register reset released on ``clk_core``
+(resets), not by the core reset, so a core reset never cuts a pulse short.
+Toggles would not serve, since two events within one ``clk_cfg`` period
+would cancel.
 
 Floorplan
 ---------
