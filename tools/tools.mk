@@ -442,17 +442,24 @@ survivor-cases-fault: $(SURVIVOR_FAULT_BENCH)
 	    else echo "survivor cases fault: $$phase NOT caught (exit $$status)"; exit 1; fi; \
 	done
 
-# Directed cases of the STATUS events across a core reset, on the RTL with its assertions, in build/status-reset-cases
+# Directed cases of the STATUS events across a core reset and a register reset, on the RTL with its assertions, in
+# build/status-reset-cases
 STATUS_RESET_DIR := $(BUILD)/status-reset-cases
 STATUS_RESET_FAULT_DIR := $(STATUS_RESET_DIR)/fault
+STATUS_RELEASE_FAULT_DIR := $(STATUS_RESET_DIR)/release-fault
 STATUS_RESET_BENCH := $(STATUS_RESET_DIR)/obj/status_reset_cases
 STATUS_RESET_FAULT_BENCH := $(STATUS_RESET_FAULT_DIR)/obj/status_reset_cases
+STATUS_RELEASE_FAULT_BENCH := $(STATUS_RELEASE_FAULT_DIR)/obj/status_reset_cases
 STATUS_RESET_FAULT_PATCH := tests/cases/status_reset_cases_fault.patch
+STATUS_RELEASE_FAULT_PATCH := tests/cases/status_reset_release_fault.patch
 STATUS_RESET_TEST := model/had_model_pkg.sv tb/had_bench_pkg.sv tests/status_reset_cases/status_reset_cases_tb.sv
 STATUS_RESET_VERILATOR = $(PIN) verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps -DFUNCTIONAL --top-module status_reset_cases_tb -o status_reset_cases
 STATUS_RESET_RUN = $(PIN) timeout 300
 STATUS_RESET_LOST = ERROR STATUS bit $$bit not set, d [2-8], phase [0-7]
+STATUS_RELEASE_EARLY = ERROR status_rst_n high after the first clk_core edge after rst_cfg_n rose
+STATUS_RELEASE_KEPT = ERROR STATUS bit [02] set after a release between two events
+STATUS_WINDOW_LOST = ERROR STATUS bit 2 not set after a register reset, .*, past the bound of 35.00 ns
 
 .PHONY: status-reset-cases status-reset-cases-fault
 
@@ -476,18 +483,33 @@ $(STATUS_RESET_FAULT_BENCH): $(RTL_FILES) design.json $(STATUS_RESET_TEST) $(STA
 	    || { tail -20 $(STATUS_RESET_FAULT_DIR)/build.log; exit 1; }
 	@grep "Walltime" $(STATUS_RESET_FAULT_DIR)/build.log
 
-# Run every bit, delay and phase
+# Build it on a copy of the RTL whose u_status_reset_sync has no reset on its first stage
+$(STATUS_RELEASE_FAULT_BENCH): $(RTL_FILES) design.json $(STATUS_RESET_TEST) $(STATUS_RELEASE_FAULT_PATCH)
+	@rm -rf $(STATUS_RELEASE_FAULT_DIR) && mkdir -p $(@D)
+	@cp -r rtl $(STATUS_RELEASE_FAULT_DIR)/rtl
+	@patch -s -p1 -N -F0 --no-backup-if-mismatch -d $(STATUS_RELEASE_FAULT_DIR) < $(STATUS_RELEASE_FAULT_PATCH) \
+	    || { echo "status reset cases: $(STATUS_RELEASE_FAULT_PATCH) does not apply"; exit 1; }
+	@echo "status reset cases: building a copy of the RTL with $(STATUS_RELEASE_FAULT_PATCH)"
+	@$(STATUS_RESET_VERILATOR) --Mdir $(@D) $(addprefix $(STATUS_RELEASE_FAULT_DIR)/,$(RTL_FILES)) $(SRAM_MODELS) \
+	    $(CELL_MODELS) $(STATUS_RESET_TEST) > $(STATUS_RELEASE_FAULT_DIR)/build.log 2>&1 \
+	    || { tail -20 $(STATUS_RELEASE_FAULT_DIR)/build.log; exit 1; }
+	@grep "Walltime" $(STATUS_RELEASE_FAULT_DIR)/build.log
+
+# Run every part, bit, delay and phase
 status-reset-cases: $(STATUS_RESET_BENCH)
 	@set -o pipefail; $(STATUS_RESET_RUN) $(STATUS_RESET_BENCH) 2>&1 | tee $(STATUS_RESET_DIR)/run.log | grep -v "^- "; \
 	    status=$$?; if [ $$status -ne 0 ] || ! grep -q "^status reset cases: PASS" $(STATUS_RESET_DIR)/run.log; then \
 	        echo "status reset cases: FAIL (exit $$status)"; exit 1; fi
 
-# Show that each bit alone fails on the patched copy, where the core reset cuts the pulse short. The error limit is
-# raised so that the pulse assertion reports and the run goes on to read STATUS. Every ERROR line must be a lost bit.
-status-reset-cases-fault: $(STATUS_RESET_FAULT_BENCH)
+# Show that each bit alone fails on the first patched copy, where the core reset cuts the pulse short. The error
+# limit is raised so that the pulse assertion reports and the run goes on to read STATUS. Every ERROR line must be a
+# lost bit. Then show that the release part fails on the second copy, both at status_rst_n and in STATUS, with no
+# other ERROR line, and that the register reset cases fail on the RTL when their bound is cut to 35 ns.
+status-reset-cases-fault: $(STATUS_RESET_FAULT_BENCH) $(STATUS_RELEASE_FAULT_BENCH) $(STATUS_RESET_BENCH)
 	@for bit in 0 1 2 3; do \
 	    log=$(STATUS_RESET_FAULT_DIR)/bit$$bit.log; \
-	    $(STATUS_RESET_RUN) $(STATUS_RESET_FAULT_BENCH) +bits=$$bit +verilator+error+limit+10000 > $$log 2>&1; \
+	    $(STATUS_RESET_RUN) $(STATUS_RESET_FAULT_BENCH) +parts=core_reset +bits=$$bit +verilator+error+limit+10000 \
+	        > $$log 2>&1; \
 	    status=$$?; grep -m 2 "ERROR" $$log; \
 	    if [ $$status -ne 0 ] && grep -q "$(STATUS_RESET_LOST)" $$log \
 	        && ! grep "ERROR" $$log | grep -vq "$(STATUS_RESET_LOST)" \
@@ -496,3 +518,20 @@ status-reset-cases-fault: $(STATUS_RESET_FAULT_BENCH)
 	        echo "status reset cases fault: bit $$bit seen lost at a core reset, with event_pulse_whole failing"; \
 	    else echo "status reset cases fault: bit $$bit NOT caught (exit $$status)"; exit 1; fi; \
 	done
+	@log=$(STATUS_RELEASE_FAULT_DIR)/release.log; \
+	    $(STATUS_RESET_RUN) $(STATUS_RELEASE_FAULT_BENCH) +parts=release +max_errors=1000 > $$log 2>&1; status=$$?; \
+	    grep -m 1 "$(STATUS_RELEASE_EARLY)" $$log; grep -m 1 "$(STATUS_RELEASE_KEPT)" $$log; \
+	    early=$$(grep -c "$(STATUS_RELEASE_EARLY)" $$log); kept=$$(grep -c "$(STATUS_RELEASE_KEPT)" $$log); \
+	    other=$$(grep "ERROR" $$log | grep -v "$(STATUS_RELEASE_EARLY)" | grep -vc "$(STATUS_RELEASE_KEPT)"); \
+	    if [ $$status -ne 0 ] && [ $$early -gt 0 ] && [ $$kept -gt 0 ] && [ $$other -eq 0 ] \
+	        && grep -q "^status reset cases: FAIL" $$log; then \
+	        echo "status reset cases fault: stretcher released at the first clk_core edge, seen at status_rst_n after $$early releases and in STATUS after $$kept pairs"; \
+	    else echo "status reset cases fault: release at the first clk_core edge NOT caught (exit $$status, $$other other ERROR lines)"; \
+	        exit 1; fi
+	@log=$(STATUS_RESET_DIR)/window_bound.log; \
+	    $(STATUS_RESET_RUN) $(STATUS_RESET_BENCH) +parts=register_reset +bits=2 +window_bound=35 > $$log 2>&1; status=$$?; \
+	    grep -m 1 "ERROR" $$log; \
+	    if [ $$status -ne 0 ] && grep -q "$(STATUS_WINDOW_LOST)" $$log && ! grep "ERROR" $$log | grep -vq "$(STATUS_WINDOW_LOST)" \
+	        && grep -q "^status reset cases: FAIL" $$log; then \
+	        echo "status reset cases fault: bit 2 seen lost after a bound cut to 35 ns"; \
+	    else echo "status reset cases fault: bound of 35 ns NOT caught (exit $$status)"; exit 1; fi
