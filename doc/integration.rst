@@ -15,42 +15,42 @@ specifies the ports and registers, and the specification gives the
 algorithm, floorplan and clocking. These notes give what you need to place,
 connect, time and test the macro in the chip.
 
-Releases 3.1 and 3.1.1
-----------------------
+Release 3.2
+-----------
 
-Release 3.1 is a new layout of release 3.0's RTL, built from synthesis with
-spare cells placed among the logic (spare cells). Its function, ports,
-registers, scores, flags, the throughput of one pixel every 160 cycles and
-the latency of 167 cycles are those of release 3.0, and its ``ID`` reads
-0x48414401 as before. The outline is recomputed at 46% utilization with the
-spares counted, so the macro grows slightly and its pins and straps move.
+Release 3.2 is a new layout, from synthesis on, of release 3.1's function
+with one mend. The STATUS event stretcher is cleared by the register reset,
+released on ``clk_core`` through a synchronizer of its own
+(``u_status_reset_sync``), instead of by the core reset, so a core reset no
+longer loses an event already on its way to STATUS (interface document,
+STATUS). The ports, registers, scores, flags, the throughput of one pixel
+every 160 cycles and the latency of 167 cycles are those of release 3.1, a
+``THRESHOLD`` write of 0 is taken as in release 3.1, and ``ID`` reads
+0x48414401 as before. The outline is recomputed at 46% utilization with
+the spares counted, so the macro is 1.44 um wider than release 3.1's and
+its pins move.
 
-Release 3.1.1 is a metal-only ECO on release 3.1's routed database. The
-register port refuses a ``THRESHOLD`` write whose bits 7:0 are 0, and
-``ID`` reads 0x48414402. The cells, their places and every mask below
-Metal1 are those of release 3.1, and only metal and via masks from Metal1
-to Metal4 change (release 3.1.1).
+Release 3.1.1, a metal-only ECO on release 3.1 that refuses a
+``THRESHOLD`` multiple of 0 and reads ``ID`` 0x48414402, is not part of
+release 3.2 (release 3.1.1).
 
-Each layout is signed off at two ``clk_core`` grades, each against the
+The layout is signed off at two ``clk_core`` grades, each against the
 locked limits of its own sign-off configuration.
 
-=======  =======  ========  ====================  =====================================  ================
-release  grade    period    latency (167 cycles)  sign-off configuration                 limits
-=======  =======  ========  ====================  =====================================  ================
-3.1      160 MHz  6.25 ns   1,043.75 ns           ``signoff/colonsay_had_160.toml``      the grade's own
-3.1      140 MHz  7.142 ns  1,192.7 ns            ``signoff/colonsay_had.toml``          the requirements'
-3.1.1    160 MHz  6.25 ns   1,043.75 ns           ``signoff/colonsay_had_eco_160.toml``  the grade's own
-3.1.1    140 MHz  7.142 ns  1,192.7 ns            ``signoff/colonsay_had_eco.toml``      the requirements'
-=======  =======  ========  ====================  =====================================  ================
+=======  ========  ====================  =================================  ================
+grade    period    latency (167 cycles)  sign-off configuration             limits
+=======  ========  ====================  =================================  ================
+160 MHz  6.25 ns   1,043.75 ns           ``signoff/colonsay_had_160.toml``  the grade's own
+140 MHz  7.142 ns  1,192.7 ns            ``signoff/colonsay_had.toml``      the requirements'
+=======  ========  ====================  =================================  ================
 
 Each configuration is assembled from parts. ``signoff/colonsay_had.common.toml``
-holds what every configuration shares: the test modes' clocks and budgets,
+holds what both configurations share: the test modes' clocks and budgets,
 the SRAM macro, the structure allowances, the crossings and the outline
-goals. ``signoff/colonsay_had.layout.toml`` names release 3.1's netlist,
-layout and committed views, and ``signoff/colonsay_had_eco.layout.toml``
-names release 3.1.1's, with its frozen layers and its own targets.
-``signoff/grade_160.toml`` and ``signoff/grade_140.toml`` set the grade of
-the functional SDC and the scan ports' functional budget. The locked limits
+goals. ``signoff/colonsay_had.layout.toml`` names release 3.2's netlist,
+layout and committed views. ``signoff/grade_160.toml`` and
+``signoff/grade_140.toml`` set the grade of the functional SDC and the scan
+ports' functional budget. The locked limits
 (``signoff/colonsay_had_160.limits.toml``, ``signoff/colonsay_had.limits.toml``),
 the supply feed points (``signoff/colonsay_had.power.toml``) and the rule
 decks complete each one. Both grades give the ports the same budgets in
@@ -58,49 +58,43 @@ nanoseconds, since the neighbours' delays come from their own cells and
 wires and not from the period. They differ in the ``clk_core`` period and
 in the bounds taken from it: the crossings between the two clocks, the
 reset inputs and the functional budget of the scan ports. You can clock the
-chip at either grade with the same views.
+chip at either grade with the same views. Release 3.1.1's configurations
+are kept in ``eco/signoff/`` as the record of commit d4f8eef, where they
+run from ``signoff/`` (earlier releases).
 
-``make signoff`` runs the configurations of ``SIGNOFF_CONFIGS`` one after
-the other, not side by side, because release 3.0's two sign-offs side by
-side needed more than the 47 GB of the build machine and the kernel stopped
-one of them. The peak memory of each run is sampled and written to its log
-in ``build/signoff-logs``. By default the list holds release 3.1's two
-configurations. To sign off release 3.1.1 as well, name all four::
+``make signoff`` builds the layout and views where they are out of date
+(``make gds views``), then runs the two configurations of
+``SIGNOFF_CONFIGS`` one after the other, not side by side, because release
+3.0's two sign-offs side by side needed more than the 47 GB of the build
+machine and the kernel stopped one of them. The peak memory of each run is
+sampled and written to its log in ``build/signoff-logs``. After the
+sign-offs it runs the project's own checks on the same layout: the scan
+shift, four states, the floorplan check, the spare report, the model check
+and the wells rules.
 
-    make signoff SIGNOFF_CONFIGS="signoff/colonsay_had_160.toml signoff/colonsay_had.toml \
-        signoff/colonsay_had_eco_160.toml signoff/colonsay_had_eco.toml"
-
-With an ECO configuration in the list, ``make signoff`` first builds the
-ECO's layout and views (``make eco-synth eco-gds eco-views``) and runs the
-project's own checks on that layout too.
-
-Release 3.1's sign-off figures were not yet available when these notes were
-written. A figure that was measured on release 3.0's layout, and not yet on
-release 3.1's, names release 3.0. Every figure of these notes describes
-release 3.1's layout unless it names another release, and release 3.1.1
-keeps them except at the register port.
+Every figure of these notes describes release 3.2's layout unless it names
+another release.
 
 Hand-off views
 --------------
 
-Release 3.1 hands over the files below. The LEF and both Liberty models
+Release 3.2 hands over the files below. The LEF and both Liberty models
 are committed in ``release/``, each opening with a line that names the
 commit of the sources they were built from, and the rest is rebuilt from
 the checkout. Sign-off's ``rebuilt`` check holds the committed files equal
-to a rebuild in both of release 3.1's configurations. ``make gds views``
+to a rebuild in both of release 3.2's configurations. ``make gds views``
 builds the GDS and final database in ``build/flow/final`` and the views in
 ``build/flow/views``, running synthesis and the layout flow first where
 they are out of date, and setting ``FLOW_DIR`` moves the two folders.
 ``make release-views`` copies the LEF and models into ``release/`` and
 refuses sources with uncommitted changes.
 
-Release 3.1.1's views are built after release 3.1's, with
-``make eco-synth eco-gds eco-views``, into ``build/eco/final`` and
-``build/eco/views`` under the same file names. ``make eco-release-views``
-copies its LEF and models into ``release/3.1.1/``, and the ECO
-configurations' ``rebuilt`` check compares them with a rebuild.
-``release/3.1.1/`` is not committed yet, so that check fails until it is. The views of releases 2.0, 2.0.1 and 3.0 stay in their own
-commits (earlier releases).
+``release/3.1.1/`` holds release 3.1.1's LEF and models as committed at
+d4f8eef. At that commit ``make eco-synth eco-gds eco-views`` builds them
+into ``build/eco/final`` and ``build/eco/views``, and the ECO
+configurations' ``rebuilt`` check compares them with a rebuild. No target
+of a later commit builds or checks them. The views of releases 2.0, 2.0.1,
+3.0 and 3.1 stay in their own commits (earlier releases).
 
 =====================================  ======================================================
 file                                   contents
@@ -131,7 +125,7 @@ The functional SDC takes the ``clk_core`` period from the grade. Set
 ``HAD_GRADE`` to 160 or 140, as a Tcl variable or in the environment,
 before you read it, since it stops with an error without a known grade.
 The shift and capture SDCs do not depend on the grade. The SDCs of
-releases 3.1 and 3.1.1 are those of release 3.0.
+releases 3.1, 3.1.1 and 3.2 set the same constraints as release 3.0's.
 
 Each corner is written in a separate run of the place and route tool from
 the final database, so that neither model takes the other corner's delays.
@@ -146,13 +140,13 @@ The check reads the LEF and the model into a wrapper of one instance,
 applies the functional SDC with the block's external arrival and required
 times at every data port, and compares each port's setup and hold slack
 with the block's (own checks, "Liberty model check"). Every difference must
-lie within 0.05 ns. On release 3.1's layout, with the models of the
-160 MHz grade, the largest was 0.025 ns at the slow corner and 0.022 ns at
+lie within 0.05 ns. On release 3.2's layout, with the models of the
+160 MHz grade, the largest was 0.027 ns at the slow corner and 0.023 ns at
 the fast one, both on the setup of ``s_pix_tlast``, where the model was
 pessimistic. The same input had the largest hold difference, read
-0.024 ns better than the block at the slow corner and 0.019 ns better at
-the fast one, on hold slacks of 0.523 and 0.154 ns. The model read the
-hold of ``s_pix_tvalid`` up to 0.013 ns better, and that of every other
+0.026 ns better than the block at the slow corner and 0.019 ns better at
+the fast one, on hold slacks of 0.538 and 0.182 ns. The model read the
+hold of ``s_pix_tvalid`` up to 0.012 ns better, and that of every other
 input at most 0.002 ns better. The outputs agreed within 6 ps. Keep at
 least that much hold margin at ``s_pix_tlast`` and ``s_pix_tvalid``.
 
@@ -165,6 +159,44 @@ SDC sources the shift SDC from its own folder.
 
 Take all views from one release and one build. They describe one routed
 layout, and a new run of the flow changes them.
+
+Changing from release 3.1 to 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 needs no change in software, on the register bus or on the
+streams. A core event now reaches STATUS when ``rst_core_n`` is asserted
+two or more ``clk_core`` cycles after the beat that caused it, where
+release 3.1 could lose it at two to four cycles. An event of a beat
+accepted fewer than two cycles before the reset is lost with the image in
+flight, as before (interface document, STATUS). ``ID`` reads 0x48414401 in
+both releases, and software need not tell them apart. The layout is new,
+so take every view of release 3.2 and none of release 3.1's:
+
+* The die grows by 1.44 um in width, from 2,965.92 x 1,867.32 um to
+  2,967.36 x 1,867.32 um. The supply straps and the 703 feed points of each
+  supply stay where they were. The signal pins keep their sides and
+  layers, but 153 of the 165 move (outline and pins). The east edge's
+  pins move with the edge and along it, ``rst_core_n`` moves from
+  x 853.82 um to 1,411.58 um beside the register port, ``scan_in[0]``
+  moves from beside ``scan_en`` to the other scan inputs at x 2,153.66 um,
+  and the pixel inputs take a new order along the west edge.
+* The netlist holds two more flip-flops, the two stages of
+  ``u_status_reset_sync`` on ``clk_core``, which release ``rst_cfg_n`` for
+  the STATUS event stretcher. They form a third reset crossing beside the
+  synchronizers of ``rst_core_n`` and of ``rst_cfg_n`` on ``clk_cfg``. The
+  block's SDC bounds the path from ``rst_cfg_n`` to them to one
+  ``clk_core`` period without a hold check, and the models carry a setup
+  arc from ``rst_cfg_n`` to ``clk_core`` beside the one to ``clk_cfg``, so
+  your timing tool checks ``rst_cfg_n`` against both clocks (resets). In
+  test mode the new synchronizer passes its pin straight through, as the
+  other two do.
+* The Liberty models, netlist and SPEF describe the new layout, and the
+  clock insertion delays and the models' minimum periods change (clocks).
+* The scan chains are stitched again. They hold 15,691 registers, and
+  chains 2 and 5 are one register longer than in release 3.1. Their order
+  changes, so scan patterns must be generated again (test mode and scan).
+* The 1,400 spare cells are placed again in the same 50 groups, and none
+  is in use (spare cells).
 
 Changing from release 3.0 to 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,10 +222,11 @@ Its layout is new, so take every view of release 3.1 and none of release
 Changing from release 3.1 to 3.1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Software must expect a ``THRESHOLD`` write whose bits 7:0 are 0 to be
-refused and to set STATUS bit 4, and it tells release 3.1.1 apart by its
-``ID`` (release 3.1.1). The streams, the clocks and every other register
-behave as in release 3.1.
+Release 3.1.1 is built, and its views are kept, at commit d4f8eef (earlier
+releases). Software must expect a ``THRESHOLD`` write whose bits 7:0 are 0
+to be refused and to set STATUS bit 4, and it tells release 3.1.1 apart by
+its ``ID`` (release 3.1.1). The streams, the clocks and every other
+register behave as in release 3.1.
 
 For the chip's database, release 3.1.1 changes the masks of Metal1 to
 Metal4 and of Via1 to Via3 inside the macro and nothing else. Replace the
@@ -202,14 +235,23 @@ GDS, the netlist, both SPEF files and both Liberty models with release
 obstructions below Metal5 follow the changed wires, so a floorplan made
 with release 3.1's LEF stands. Time the register port again with release
 3.1.1's models. The scan chains are those of release 3.1, in the same
-order.
+order, but the register port's logic changes, so patterns made for
+release 3.1 can expect other capture values there. Generate them again
+from release 3.1.1's netlist.
 
 Changing from earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 2.0.1, software needs no change either, since releases 3.0
-and 3.1 keep its register map and ports, but take every view of release
-3.1.
+From release 3.1.1, software must no longer count on the refusal. Release
+3.2 takes a ``THRESHOLD`` write whose bits 7:0 are 0 as a multiple of 0,
+which with ``FLOOR`` at its reset value of 0 flags nearly every pixel, and
+its ``ID`` reads 0x48414401 (interface document). The layout changes as
+it does from release 3.1, since release 3.1.1 keeps release 3.1's outline
+and pins.
+
+From release 2.0.1 or 3.0, software needs no change either, since releases
+3.0 to 3.2 keep its register map and ports, but take every view of release
+3.2.
 
 If you come from release 2.0, note also that ``cfg_wdata[30:11]`` feed
 ``FLOOR`` from release 2.0.1 on. Drive all of ``cfg_wdata[30:0]`` from the
@@ -219,16 +261,21 @@ other than 0 to address 5 and reading it back (interface document).
 Earlier releases
 ----------------
 
-Releases 2.0 and 2.0.1 were signed off at 140 MHz alone, and release 3.0
-at 160 MHz and 140 MHz. Release 2.0.1 is release 2.0 with ``FLOOR``, made
-as an ECO on release 2.0's routed database, and release 3.0 is a new layout
-of release 2.0.1's function. Their views, their integration notes with
+Releases 2.0 and 2.0.1 were signed off at 140 MHz alone, and releases 3.0,
+3.1 and 3.1.1 at 160 MHz and 140 MHz. Release 2.0.1 is release 2.0 with
+``FLOOR``, made as an ECO on release 2.0's routed database, release 3.0 is
+a new layout of release 2.0.1's function, release 3.1 a new layout of
+release 3.0's function with spare cells, and release 3.1.1 a metal-only ECO
+on release 3.1 (release 3.1.1). Their views, their integration notes with
 their own figures and their make targets stay in their release commits,
 and make rebuilds each release from a checkout of its commit.
 
 =======  ========  =======================  ======================================
 release  commit    committed views          rebuild, then sign off
 =======  ========  =======================  ======================================
+3.1.1    d4f8eef   ``release/3.1.1/``       ``make signoff``, for releases 3.1.1
+                                            and 3.1
+3.1      5c0a123   ``release/``             ``make signoff``
 3.0      d37a1f3   ``release/``             ``make gds views``, then ``make signoff``
 2.0.1    3494a93   ``release/2.0.1/``       ``make gds views eco-gds eco-views``,
                                             then ``make signoff``
@@ -244,6 +291,20 @@ That commit's ``make signoff`` starts the two sign-offs side by side, which
 can exhaust a machine of 47 GB, as noted above, so give it the machine
 alone.
 
+In the checkout of 5c0a123, ``make signoff`` builds release 3.1's layout
+and views, signs them off at both grades in turn and runs their own checks.
+Its release run passed in 56 minutes on eight CPUs (run record "Release
+3.1: spare cells").
+
+In the checkout of d4f8eef, ``make signoff`` builds release 3.1's layout
+and, with ``make eco-synth eco-gds eco-views``, release 3.1.1's ECO on it
+in ``build/eco``. It then signs off release 3.1.1
+(``signoff/colonsay_had_eco_160.toml``, ``signoff/colonsay_had_eco.toml``)
+and release 3.1 at both grades, and runs the own checks on each layout.
+Release 3.1.1's two configurations passed sign-off in full with
+``--record`` (run record "Release 3.1.1: a metal-only ECO on the spare
+cells"), but no release run from a clean checkout of d4f8eef was made.
+
 In the checkout of 3494a93, ``make gds views`` builds release 2.0's layout,
 whose sources that commit holds frozen, and ``make eco-gds eco-views`` runs
 the ECO on it into ``build/eco``. ``make signoff`` then signs off release
@@ -258,37 +319,37 @@ Outline and pins
 
 The macro is a rectangle of class ``BLOCK``, with its origin at the lower
 left corner, its long side along the data flow from west to east, and its
-core sized at 46% utilization near 1.6:1. Release 3.1's macro is
-2,965.92 x 1,867.32 um (5.54 mm2), against 2,955.84 x 1,859.76 um in
-release 3.0, and release 3.1.1 keeps it. The core sits 10.08 um inside the
-west and east edges and 11.34 um inside the north and south edges. Signal
-pins are 0.20 x 0.72 um rectangles on the boundary, on Metal3 on the west
-and east edges and on Metal4 on the north and south edges. The positions
-below are the pins' lower left corners, read from the PINS section of
-release 3.1's routed DEF. The committed LEF gives the same.
+core sized at 46% utilization near 1.6:1. Release 3.2's macro is
+2,967.36 x 1,867.32 um (5.54 mm2), 1.44 um wider than release 3.1's
+2,965.92 x 1,867.32 um. The core sits 10.08 um inside the west and east
+edges and 11.34 um inside the north and south edges. Signal pins are
+0.20 x 0.72 um rectangles on the boundary, on Metal3 on the west and east
+edges and on Metal4 on the north and south edges. The positions below are
+the pins' lower left corners, read from the PINS section of release 3.2's
+routed DEF. The committed LEF gives the same.
 
 =====  ======  =========================================================  ========================
 side   layer   pins                                                       position (um)
 =====  ======  =========================================================  ========================
-north  Metal4  ``clk_core``                                               x 1,483.10
-north  Metal4  ``clk_cfg``                                                x 1,506.62
-north  Metal4  ``rst_cfg_n``                                              x 1,451.90
-north  Metal4  ``rst_core_n``                                             x 853.82
-north  Metal4  ``cfg_req``, ``cfg_we``, ``cfg_addr[3:0]``,                x 1,478.78 to 1,589.18
+north  Metal4  ``clk_core``                                               x 1,483.58
+north  Metal4  ``clk_cfg``                                                x 1,497.98
+north  Metal4  ``rst_cfg_n``                                              x 1,428.86
+north  Metal4  ``rst_core_n``                                             x 1,411.58
+north  Metal4  ``cfg_req``, ``cfg_we``, ``cfg_addr[3:0]``,                x 1,467.26 to 1,581.50
                ``cfg_wdata[10:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``
 north  Metal4  ``cfg_wdata[31]``, not read                                x 801.02
-north  Metal4  ``cfg_wdata[30:11]``, not read in release 2.0              x 1,521.98 to 1,565.18
-west   Metal3  ``s_pix_tdata[27:16]``, ``s_pix_tdata[11:0]``,             y 479.96 to 1,529.12
+north  Metal4  ``cfg_wdata[30:11]``, not read in release 2.0              x 1,507.58 to 1,557.50
+west   Metal3  ``s_pix_tdata[27:16]``, ``s_pix_tdata[11:0]``,             y 474.08 to 1,534.16
                ``s_pix_tvalid``, ``s_pix_tlast``, ``s_pix_tuser``,
                ``s_pix_tready``
 west   Metal3  ``s_pix_tdata[31:30]``, not read                           y 142.28 to 143.12
 west   Metal3  ``s_pix_tdata[29:28]``, ``s_pix_tdata[15:12]``, not read   y 1,715.60 to 1,724.84
-east   Metal3  ``m_score_tdata[31:0]``, ``m_score_tvalid``,               y 1,433.36 to 1,576.16
+east   Metal3  ``m_score_tdata[31:0]``, ``m_score_tvalid``,               y 1,445.12 to 1,565.24
                ``m_score_tlast``, ``m_score_tuser``, ``m_score_tready``
-south  Metal4  ``test_mode``                                              x 1,417.34
-south  Metal4  ``scan_out[7:0]``                                          x 1,477.82 to 1,488.38
-south  Metal4  ``scan_en``, ``scan_in[0]``                                x 801.02, 801.98
-south  Metal4  ``scan_in[7:1]``                                           x 2,154.62 to 2,165.18
+south  Metal4  ``test_mode``                                              x 1,387.58
+south  Metal4  ``scan_out[7:0]``                                          x 1,477.82 to 1,487.42
+south  Metal4  ``scan_en``                                                x 801.02
+south  Metal4  ``scan_in[7:0]``                                           x 2,153.66 to 2,166.14
 =====  ======  =========================================================  ========================
 
 The inputs marked as not read are the bits that the interface document
@@ -297,7 +358,7 @@ reads none of ``cfg_wdata[30:11]`` either. They have no timing arcs in the
 models, and you can either drive them from the bus or tie them. The bits
 that release 2.0 does not read lie among the rest of the register port, so
 the register bus reaches the north edge in one place. Only
-``cfg_wdata[31]``, which no release reads, lies about 680 um west of the
+``cfg_wdata[31]``, which no release reads, lies about 670 um west of the
 port.
 
 The block's signals use Metal1 to Metal5 and its supply straps TopMetal1.
@@ -316,9 +377,9 @@ One supply pair, ``VDD`` and ``VSS``, feeds the whole macro. Each SRAM's
 inside the block. The supply pins are the vertical TopMetal1 straps of the
 block's grid, and every strap is part of the pin. The grid script draws
 them at the width and pitch below across the whole outline, so their count
-and length follow the outline. The table gives release 3.1's straps, read
-from the SPECIALNETS section of its routed DEF. Release 3.0 had 36 ``VDD``
-straps, and the taller die lengthens them all.
+and length follow the outline. The table gives release 3.2's straps, read
+from the SPECIALNETS section of its routed DEF. They are those of release
+3.1, since the die is as tall and its extra width takes no strap.
 
 =====  =======  =====  ==============  =================  ==================
 net    straps   width  pitch per net   centre x (um)      y (um)
@@ -332,11 +393,11 @@ run over the cells and the SRAMs and join every SRAM's Metal4 supply
 stripes, and Metal1 rails run along every row.
 
 On the sustained workload of the testbench (run ``workload``, a pixel every
-160 ``clk_core`` cycles), sign-off's power check read 109.8 mW on release
-3.0 at 160 MHz and 96.0 mW at 140 MHz, at the typical corner (1.20 V,
-25 C). The clock network takes 32.4 and 28.4 mW of these. Release 3.1's
-power was not yet read. Its spare flip-flops add 100 clock sinks and hold
-their state, and its spare gates do not switch. The 160 MHz configuration
+160 ``clk_core`` cycles), sign-off's power check read 112.2 mW on release
+3.2 at 160 MHz and 98.1 mW at 140 MHz, at the typical corner (1.20 V,
+25 C). The clock network takes 34.1 and 29.9 mW of these, with the 100
+spare flip-flops among its sinks. The spare flip-flops hold their state,
+and the spare gates do not switch. The 160 MHz configuration
 holds the block to at most 117 mW on this workload at 160 MHz. Size your
 supply for the slow and fast corners on your own, since no power was
 computed there.
@@ -345,24 +406,24 @@ Connect the straps from your TopMetal2 grid. The block's static IR drop is
 judged against a limit of 3% with the block fed where horizontal TopMetal2
 straps at a 100 um pitch cross every TopMetal1 strap, at y = 50, 150 and so
 on up the outline. ``make power-sources`` writes these feed points into
-``signoff/colonsay_had.power.toml``, which every configuration reads. On
-release 3.1's outline they are 703 on each supply, up to y = 1,850 um, a
-row more than release 3.0 had, since the die is taller. On the sustained
-workload at the typical corner, sign-off read an IR drop of at most 0.088%
-at 160 MHz and 0.077% at 140 MHz on release 3.0, and release 3.1's was not
-yet read. That result holds only if your grid feeds the block at least this
-densely. With sparser or differently placed straps, the IR drop must be
-judged again with your own feed points.
+``signoff/colonsay_had.power.toml``, which both configurations read. On
+release 3.2's outline they are 703 on each supply, up to y = 1,850 um, as
+on release 3.1's. On the sustained workload at the typical corner,
+sign-off read an IR drop of at most 0.074% at 160 MHz and 0.065% at
+140 MHz on release 3.2. That result holds only if your grid feeds the
+block at least this densely. With sparser or differently placed straps,
+the IR drop must be judged again with your own feed points.
 
 Fill and density
 ----------------
 
 The block carries filler cells in every free site of its rows but no metal
 or active fill. Sign-off runs the kit's main rules on the layout. The extra
-rules ran once on release 3.0's layout, in a run of their own: 862 rules,
-no marker outside the SRAMs, in 4,492 s (run record "Release 3.0: the
-160 MHz grade"). They were not run on release 3.1's or 3.1.1's layout. No
-density rule is run, since the kit's density rules are judged on a chip after its fill. The chip's fill
+rules ran in a run of their own on the layouts of releases 3.0 and 3.1,
+with 862 rules and no marker outside the SRAMs (run records "Release 3.0:
+the 160 MHz grade" and "Release 3.1: spare cells"). They were not run on
+the layouts of releases 3.1.1 and 3.2. No density rule is run, since the
+kit's density rules are judged on a chip after its fill. The chip's fill
 must therefore bring every layer inside the block's outline to the kit's
 density windows: Activ and GatPoly, Metal1 to Metal5, TopMetal1 and
 TopMetal2. Run it on the merged GDS with the block in place, so that it
@@ -396,8 +457,8 @@ clock          frequency    functional    shift and     uncertainty, setup
 =============  ===========  ============  ============  ===================
 
 The committed models carry a ``minimum_period`` arc on each clock pin. In
-release 3.1's models it is 5.849 ns at the slow corner and 2.537 ns at the
-fast one on ``clk_core``, and 5.033 and 2.426 ns on ``clk_cfg``.
+release 3.2's models it is 5.944 ns at the slow corner and 2.570 ns at the
+fast one on ``clk_core``, and 3.853 and 1.961 ns on ``clk_cfg``.
 
 In the functional mode the two clocks are asynchronous. Every path between
 them ends in a synchronizer or in a register loaded under a synchronized
@@ -417,30 +478,29 @@ bounds that lead from the SRAM's Liberty at the 160 MHz period, between its
 input hold on one side and its input setup and read path on the other, and
 checks it once the tree is built. ``make clock-report`` measures the
 insertion delays on the routed database with the SPEF of its views. On
-release 3.1's layout it gave the following. The register counts include
+release 3.2's layout it gave the following. The register counts include
 the spare flip-flops, 98 on ``clk_core`` and 2 on ``clk_cfg``, which are
 clocked from each clock's ungated net (spare cells).
 
 =============  ======  =========  ==================================  ========
 clock          corner  registers  insertion delay, mean (range) (ns)  skew (ns)
 =============  ======  =========  ==================================  ========
-``clk_core``   slow    15,613     2.405 (2.245 to 2.598)              0.354
-``clk_core``   fast    15,613     1.053 (0.977 to 1.144)              0.167
-``clk_cfg``    slow    176        2.442 (2.430 to 2.465)              0.035
-``clk_cfg``    fast    176        1.033 (1.027 to 1.042)              0.014
+``clk_core``   slow    15,615     2.707 (2.457 to 2.850)              0.393
+``clk_core``   fast    15,615     1.178 (1.076 to 1.250)              0.174
+``clk_cfg``    slow    176        2.691 (2.679 to 2.717)              0.038
+``clk_cfg``    fast    176        1.137 (1.132 to 1.147)              0.015
 =============  ======  =========  ==================================  ========
 
-In release 3.1 the SRAM clock pins see the clock at 1.327 to 1.512 ns at
-the slow corner, 0.941 to 1.086 ns ahead of their lanes' registers, and at
-0.574 to 0.705 ns at the fast corner, 0.400 to 0.460 ns ahead. The clock
-tree stage's own check read leads of 1.056 to 1.236 ns at the slow corner
+In release 3.2 the SRAM clock pins see the clock at 1.670 to 1.765 ns at
+the slow corner, 0.965 to 1.121 ns ahead of their lanes' registers, and at
+0.722 to 0.796 ns at the fast corner, 0.411 to 0.476 ns ahead. The clock
+tree stage's own check read leads of 1.087 to 1.265 ns at the slow corner
 on estimated wires. The 156 ``clk_core`` registers at the ports lie within
-0.156 ns of the mean arrival at the slow corner and within 0.072 ns at the
-fast one, and the 94 ``clk_cfg`` port registers within 0.023 ns and
-0.009 ns. The models carry the insertion delay on both clock pins
+0.191 ns of the mean arrival at the slow corner and within 0.087 ns at the
+fast one, and the 94 ``clk_cfg`` port registers within 0.026 ns and
+0.011 ns. The models carry the insertion delay on both clock pins
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that your clock
-tree can balance the macro against its neighbours. Release 3.1.1 keeps
-release 3.1's clock tree, which its sign-off holds frozen.
+tree can balance the macro against its neighbours.
 
 Resets
 ------
@@ -460,9 +520,10 @@ reset           domain        while asserted                           after rel
                               the scores in the FIFO and the running   ``clk_cfg``, then discards beats until one
                               step. ``s_pix_tready`` and               carries ``s_pix_tuser``
                               ``m_score_tvalid`` are low
-``rst_cfg_n``   ``clk_cfg``   the registers return to their reset      the reset values cross to the core as a
-                              values, STATUS is cleared and            normal transfer and apply at the next
-                              ``cfg_ack`` is low                       image start
+``rst_cfg_n``   ``clk_cfg``,  the registers return to their reset      the reset values cross to the core as a
+                ``clk_core``  values, STATUS is cleared with the       normal transfer and apply at the next
+                              events on their way to it, and           image start
+                              ``cfg_ack`` is low
 ==============  ============  =======================================  ===========================================
 
 The order of release is free. At power-up, assert both resets, start both
@@ -484,8 +545,10 @@ The chip must provide the following:
 The block's SDC gives each reset pin zero input delay against its own clock
 and bounds the path from the pin into the block to one ``clk_core`` period
 (6.25 ns at 160 MHz, 7.142 ns at 140 MHz), without a hold check. The models
-carry this as a setup arc from each reset pin to its own clock. While
-``test_mode`` is 1, each synchronizer passes its pin straight through.
+carry this as a setup arc from each reset pin to the clock of each domain
+that it resets, so ``rst_cfg_n`` has one to ``clk_cfg`` and one to
+``clk_core``. While ``test_mode`` is 1, each synchronizer passes its pin
+straight through.
 
 Timing budgets at the ports
 ---------------------------
@@ -544,20 +607,21 @@ toggles in functional use and carries no meaning.
 Every flip-flop of the function is a scan flip-flop in one of eight chains,
 from ``scan_in[i]`` to ``scan_out[i]``, which the flow stitches by location
 and balances. The 100 spare flip-flops are of the scan type too, but they
-are on no chain and their scan enables are tied low (spare cells). The order of every chain is in
-``build/flow/scan_chains.txt``. Release 3.1 has 15,689 scan flip-flops, as
-release 3.0 had, in the chains below, and release 3.1.1 keeps release 3.1's
-chains and their order.
+are on no chain and their scan enables are tied low (spare cells). The
+order of every chain is in ``build/flow/scan_chains.txt``. Release 3.2 has
+15,691 scan flip-flops in the chains below, the two of
+``u_status_reset_sync`` (on chain 3) added to the 15,689 of releases 3.0
+and 3.1.
 
 =====  ========================  ======================================
-chain  registers in 3.1          clocks
+chain  registers in 3.2          clocks
 =====  ========================  ======================================
 0      1,961                     ``clk_core``
 1      1,961                     ``clk_core``
-2      1,961                     ``clk_core``
+2      1,962                     ``clk_core``
 3      1,961                     ``clk_core``
 4      1,961                     ``clk_core``
-5      1,961                     ``clk_core``
+5      1,962                     ``clk_core``
 6      1,961                     ``clk_core``
 7      1,962                     ``clk_core``, then a lockup latch
                                  (``sg13g2_dllrq_1``), then ``clk_cfg``
@@ -566,8 +630,7 @@ chain  registers in 3.1          clocks
 Chain 7 passes to ``clk_cfg`` through its lockup latch and ends in the
 ``clk_cfg`` domain. Its registers after the latch are the register file
 with ``FLOOR`` and its holding register, the register side of the crossing
-and its reset synchronizer, 174 in release 3.1 after 1,788 on
-``clk_core``. To test:
+and its reset synchronizer, 174 after 1,788 on ``clk_core``. To test:
 
 #. Hold ``rst_core_n`` and ``rst_cfg_n`` at 1, since a reset during the test
    would clear the chains.
@@ -582,9 +645,9 @@ and its reset synchronizer, 174 in release 3.1 after 1,788 on
    domains as ordinary paths, which holds only while the clocks are in
    phase.
 #. Set ``scan_en`` to 1 and shift as many cycles as the longest chain has
-   registers (1,962 in release 3.1) to load or unload every chain. For a
-   capture, set it to 0 after the last shift edge, give one clock edge, and
-   set it to 1 again after that edge.
+   registers (1,962) to load or unload every chain. For a capture, set it
+   to 0 after the last shift edge, give one clock edge, and set it to 1
+   again after that edge.
 #. After the test, assert and release ``rst_core_n`` before any functional
    use. The lanes' control word registers and the slot decoder's counters
    and pass registers hold whatever the last shift or capture left, and such
@@ -594,11 +657,11 @@ and its reset synchronizer, 174 in release 3.1 after 1,788 on
    reset basis and means, as after any core reset.
 #. Assert ``rst_cfg_n`` as well, before ``rst_core_n`` is released.
    The register file sits on chain 7 and also keeps the last shift's bits,
-   so ``THRESHOLD`` can hold 0, which no write can set from release 3.1.1
-   on, ``LINE_LENGTH`` and ``RANK`` can hold values out of range, and
-   ``FLOOR`` any value. The core takes these values when it leaves reset
-   (design review, T1). The register reset returns them to their reset
-   values.
+   so ``LINE_LENGTH`` and ``RANK`` can hold values out of range, and
+   ``THRESHOLD`` and ``FLOOR`` any value. That includes a ``THRESHOLD`` of
+   0 in release 3.1.1, where no write can set it. The core takes these
+   values when it leaves reset (design review, T1). The register reset
+   returns them to their reset values.
 
 ``scan_en`` reaches the scan multiplexers through a buffer tree that a flow
 stage of its own builds once the chains are stitched
@@ -612,7 +675,7 @@ beside the ``scan_en`` pin drives the root. Eight is the kit's Liberty
 fanout limit, which sign-off checks. Each buffer is the smallest
 ``sg13g2_buf`` cell whose drive resistance times its estimated load stays
 within 0.2 ns at the slow corner, so small cells serve the short leaf nets
-and ``sg13g2_buf_16`` the long nets across the die. For release 3.1's
+and ``sg13g2_buf_16`` the long nets across the die. For release 3.2's
 layout the stage built the following tree:
 
 =====  =====  ===============  ==================================================
@@ -621,11 +684,11 @@ level  cells  loads each       cells by type
 1      1      the root         ``sg13g2_buf_16`` beside the pin
 2      1      4                ``sg13g2_buf_16``, the root
 3      4      7 or 8           ``sg13g2_buf_16``
-4      31     8 at most        30 ``sg13g2_buf_8``, 1 ``sg13g2_buf_4``
-5      246    8 at most        164 ``sg13g2_buf_4``, 80 ``sg13g2_buf_2``,
+4      31     8 at most        30 ``sg13g2_buf_8``, 1 ``sg13g2_buf_16``
+5      246    8 at most        161 ``sg13g2_buf_4``, 83 ``sg13g2_buf_2``,
                                2 ``sg13g2_buf_8``
-6      1,962  8 scan enables   1,799 ``sg13g2_buf_2``, 161 ``sg13g2_buf_4``,
-              at most          2 ``sg13g2_buf_8``
+6      1,962  8 scan enables   1,807 ``sg13g2_buf_2``, 152 ``sg13g2_buf_4``,
+              at most          3 ``sg13g2_buf_8``
 =====  =====  ===============  ==================================================
 
 The stage marks the tree's cells and nets ``dont_touch``, so no later repair
@@ -633,15 +696,15 @@ resizes, removes or buffers them. On release 3.0 the routed layout held the
 same 2,245 cells. The stage also measures the tree's shortest delay at the
 fast corner and adds delay cells before the root while that is under
 0.3 ns, so that the scan enables keep their hold against the registers'
-clock spread. Release 3.1's tree takes 1.369 ns there on placement
-estimates and needs none. The ECO
-of release 2.0.1 had hung its 217 new scan flip-flops on release 2.0's
-tree through 33 buffers of its own, in 8 levels.
+clock spread. Release 3.2's tree takes 1.323 ns there on placement
+estimates and needs none. The ECO of release 2.0.1 had hung its 217 new
+scan flip-flops on release 2.0's tree through 33 buffers of its own, in 8
+levels.
 
 The capture mode times ``scan_en`` at 25 MHz with a 12 ns budget at the
 port (``make scan-enable-report``, the same script on each release's
-routed database). It was not run on release 3.1's layout, so the table
-ends at release 3.0.
+routed database). It was not run on the layouts of releases 3.1 and 3.2,
+so the table ends at release 3.0.
 
 =======  ===========================  =====================  ===================
 release  delay from the port, slow    setup slack, slow      hold slack, slow
@@ -655,21 +718,18 @@ release  delay from the port, slow    setup slack, slow      hold slack, slow
 In release 2.0.1 the latest arrival and the smallest hold slack were at the
 ECO's new flip-flops. The capture mode also times every functional path and
 every crossing between the two clocks at 25 MHz, both corners. On release
-3.0 sign-off read a worst setup slack of 18.41 ns in that mode at the slow
-corner, and a worst hold slack of 0.294 ns at the slow corner and 0.079 ns
+3.2 sign-off read a worst setup slack of 18.26 ns in that mode at the slow
+corner, and a worst hold slack of 0.315 ns at the slow corner and 0.084 ns
 at the fast one. These are the same at both grades, since the mode does not
-depend on the grade. Release 3.1's figures were not yet read.
+depend on the grade.
 
 ``make scan-shift`` checks the shift on the routed netlist in Verilator,
 with both clocks in phase at 25 MHz, by shifting 0011 through all eight
 chains and comparing every ``scan_out`` bit after the chain's length. The
 SRAMs are in no chain, and no test patterns are handed over. On release
-3.1's routed netlist it passed with 31,599 bits checked over 5,910 cycles.
-Patterns made for release 3.0 do not fit release 3.1, whose chains are
-stitched again, so generate them for release 3.1. Release 3.1.1 keeps the
-chains, but the register port's logic changes, so patterns made for
-release 3.1 can expect other capture values there. Generate them again
-from release 3.1.1's netlist.
+3.2's routed netlist it passed with 31,597 bits checked over 5,910 cycles.
+Patterns made for an earlier release do not fit release 3.2, whose chains
+are stitched again, so generate them from release 3.2's netlist.
 
 SRAMs
 -----
@@ -696,14 +756,13 @@ The middle SRAMs of each column stand 6 um apart, with their array halves
 facing. ``make wells`` runs the kit's wells rules on the whole GDS, inside
 the SRAMs' own layout too, and ``make signoff`` runs it last. They found no
 marker on the GDS of release 2.0 (run record "Release 2.0: lane state in
-the SRAM, a designed scan enable tree, a smaller outline"), of release
-2.0.1 or of release 3.0, and sign-off's DRC reported none. A run on
-release 3.1's GDS was stopped before it ended, so release 3.1 has no result
-yet. Release 1.0 stood the pair 2 um apart, and sign-off's DRC, which keeps
-the kit's SRAMs as black boxes, then kept their facing array n-wells
-without the taps and reported 1,032 markers of ``NW.b1`` inside them. The real layout of 1.0 had none either, so your
-chip's DRC will report none at these SRAMs (run record "Release 1.1: no
-wells marker at the SRAMs, a faster testbench").
+the SRAM, a designed scan enable tree, a smaller outline"), of releases
+2.0.1, 3.0, 3.1 and 3.2, and sign-off's DRC reported none. Release 1.0
+stood the pair 2 um apart, and sign-off's DRC, which keeps the kit's SRAMs
+as black boxes, then kept their facing array n-wells without the taps and
+reported 1,032 markers of ``NW.b1`` inside them. The real layout of 1.0 had
+none either, so your chip's DRC will report none at these SRAMs (run record
+"Release 1.1: no wells marker at the SRAMs, a faster testbench").
 
 The SRAM's Liberty that the flow reads, from the ihp-sg13g2 platform of
 OpenROAD-flow-scripts, gives the read data pins ``A_DOUT`` a
@@ -718,9 +777,9 @@ Liberty in ``libs.ref`` gives 0.064, which is the same limit.
 Spare cells
 -----------
 
-Release 3.1 places 50 groups of spare cells among the logic, so that a
-later fix can be made on the routed layout by changing metal and via masks
-alone. Every group holds the same 21 spares and 7 tie cells, 28 cells in
+From release 3.1 on, the layout holds 50 groups of spare cells among the
+logic, so that a later fix can be made on the routed layout by changing
+metal and via masks alone. Every group holds the same 21 spares and 7 tie cells, 28 cells in
 all, so the layout holds 1,400 spare cells with 18,688 um2 of cell area,
 which the outline counts.
 
@@ -773,7 +832,7 @@ groups                                     count  place                         
 A grid group stands where the cells leave room. In each tile the flow
 takes the point, clear of the unit groups, whose cell density over a 60 um
 window lies nearest the core's mean, and it skips tiles where that density
-lies outside 0.10 to 0.75. In release 3.1, 54 tiles qualified against a
+lies outside 0.10 to 0.75. In release 3.2, 56 tiles qualified against a
 mean of 0.34, and the 33 nearest the mean got a group, each at least
 150 um from the others.
 
@@ -792,11 +851,10 @@ fails on a group count or a group mix other than the plan's, a spare input
 that is not on a tie cell of its own group at the level in the table above,
 a spare output that drives a net, a spare clock that does not come from its
 domain's port through buffers, and a lane or unit with no group within
-150 um. On
-release 3.1's routed layout it passed with 50 groups and 1,400 cells. The
-nearest group lay 33.5 to 41.3 um from each lane's centroid and 1.3 to
-5.4 um from each spine unit's, and at least a whole group's mix of spares
-lay within 150 um of each.
+150 um. On release 3.2's routed layout it passed with 50 groups and
+1,400 cells, none of them in use. The nearest group lay 32.1 to 55.3 um
+from each lane's centroid and 1.5 to 5.7 um from each spine unit's, and at
+least a whole group's mix of spares lay within 150 um of each.
 
 A fix on the spares maps the changed logic onto the spares of the nearest
 group. It takes each used input off its tie net, joins it to the logic it
@@ -809,10 +867,9 @@ and Via4, which hold the grid. A net with a wire on one of these layers
 keeps its whole wiring and gets a new branch below them, since rerouting
 it would change a frozen layer. The antenna rule must hold on the changed
 routes without a diode, since a diode would change the base layers.
-Release 3.1.1 used eleven spares of the ``register_port`` group, and the
-other 1,389 remain. That group still has its two flip-flops, two NAND2, a
-NOR2, an AOI21, both OAI21, the XOR2 and the XNOR2, and the
-``synchronizers`` group stands about 67 um away.
+Release 3.1.1 made its fix this way on eleven spares of release 3.1's
+``register_port`` group (release 3.1.1). Release 3.2 does not contain that
+fix, and all of its 1,400 spares are free.
 
 Release 3.1.1
 -------------
@@ -831,8 +888,9 @@ behave as in release 3.1.
 The change is made on eleven spares of the ``register_port`` group: three
 NOR2, two NAND2, two inverters, an AOI21, two MUX2 and the buffer, which
 keeps the ``THRESHOLD`` address decode within the library's fanout of 8.
-It touches 28 nets, 17 existing and 11 new. ``make eco-masks`` compares the routing of every
-net before and after the ECO and lists the masks that change.
+It touches 28 nets, 17 existing and 11 new. At commit d4f8eef,
+``make eco-masks`` compares the routing of every net before and after the
+ECO and lists the masks that change.
 
 =======================================================  =============
 layers                                                   release 3.1.1
@@ -842,15 +900,18 @@ Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4         changed
 Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2     unchanged
 =======================================================  =============
 
-Release 3.1.1 is built on release 3.1's routed database with
-``make gds views`` followed by ``make eco-synth eco-gds eco-views``, which
-work in ``build/eco``. Its LEF keeps release 3.1's pins and outline, and
-its Liberty models differ from release 3.1's in the timing of the register
-port. The SDCs are the same. Sign-off holds the layout to release 3.1's
-cells, places, ports, pins, outline and clock tree and to the frozen layers
-above, with no cell added, removed, moved or resized and at most 28 nets
-rerouted (``signoff/colonsay_had_eco.layout.toml``). The ECO's full
-sign-off had not been run when these notes were written.
+At commit d4f8eef, release 3.1.1 is built on release 3.1's routed database
+with ``make gds views`` followed by ``make eco-synth eco-gds eco-views``,
+which work in ``build/eco`` (earlier releases). Its LEF keeps release
+3.1's pins and outline, and its Liberty models differ from release 3.1's in
+the timing of the register port. The SDCs are the same. Sign-off holds the
+layout to release 3.1's cells, places, ports, pins, outline and clock tree
+and to the frozen layers above, with no cell added, removed, moved or
+resized and at most 28 nets rerouted (``colonsay_had_eco.layout.toml``, in
+``signoff/`` at that commit and in ``eco/signoff/`` at later ones). Both
+configurations of release 3.1.1 passed that sign-off in full, with every
+frozen item unchanged and 28 nets rerouted (run record "Release 3.1.1: a
+metal-only ECO on the spare cells").
 
 What the views do not carry
 ---------------------------
@@ -863,7 +924,7 @@ What the views do not carry
   the netlist and SPEF with ``colonsay_had_shift.sdc`` or
   ``colonsay_had_capture.sdc``.
 * The models read some inputs' hold better than the block does. In release
-  3.1 that was up to 0.024 ns at ``s_pix_tlast`` and 0.013 ns at
+  3.2 that was up to 0.026 ns at ``s_pix_tlast`` and 0.012 ns at
   ``s_pix_tvalid``, as noted under hand-off views.
 * The models know nothing of the spare cells. The netlist, the DEF and the
   GDS hold them.

@@ -228,7 +228,9 @@ the pulse that carries the first one across, and can take up to eight
 ``clk_core`` cycles more. This matters when the bit is cleared between the
 two. An event of a beat accepted fewer than two ``clk_core`` cycles before
 ``rst_core_n`` is asserted is lost with the image in flight, and every
-earlier event reaches STATUS.
+earlier event reaches STATUS. After a register reset, an event accepted at
+least four ``clk_cfg`` cycles after ``rst_cfg_n`` is released always reaches
+STATUS, and an earlier one can be lost while the register file settles.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -828,7 +828,9 @@ asserted, and reaches the core with that transfer.
 
 A reset of ``clk_cfg`` alone returns the registers to their reset values,
 clears STATUS together with the events on their way to it, and holds
-``cfg_ack`` low. The core keeps running with its shadow copy. After the
+``cfg_ack`` low. An event accepted at least four ``clk_cfg`` cycles after
+``rst_cfg_n`` is released always reaches STATUS, and an earlier one can be
+lost while the register file settles. The core keeps running with its shadow copy. After the
 reset ends, the reset values cross to the shadow as a normal transfer, so
 they apply at the next image start as if they had been written. The
 crossing's data come from a holding register without reset that changes
@@ -926,23 +928,26 @@ aspect ratio of 1.6. The 10% is the growth measured from that area to the
 routed cell area on the first outline, which had allowed 18% (1,802,971 to
 1,979,250 um2, 9.8%); with 18% that layout ended at 43.6% after routing.
 The outline limit is a die of at most 6,060,000 um2. The table gives the
-figures of release 3.1's layout, which release 3.1.1 keeps. Release 3.0
-had the same cell area without spares and a die of 2,955.84 x 1,859.76 um.
+figures of release 3.2's layout. Release 3.1, synthesized without the
+STATUS reset synchronizer, had 1,577,418 um2 after the scan swap, a core of
+2,945.76 x 1,844.64 um and a die of 2,965.92 x 1,867.32 um, which release
+3.1.1 keeps. Release 3.0 had release 3.1's cell area without spares and a
+die of 2,955.84 x 1,859.76 um.
 
 ==========================================  ==========================================
 size                                        value
 ==========================================  ==========================================
-cell area after the scan swap               1,577,418 um2
-with 10% for tree and repair                1,735,159 um2
+cell area after the scan swap               1,578,599 um2
+with 10% for tree and repair                1,736,459 um2
 spare groups (50 x 28 cells)                18,688 um2
-planned cell area                           1,753,848 um2
+planned cell area                           1,755,147 um2
 SRAMs (8 x 784.48 x 118.78 um)              745,444 um2
-core                                        2,945.76 x 1,844.64 um (5.43 mm2)
-die                                         2,965.92 x 1,867.32 um (5,538,322 um2)
-routed utilization without fill             45.9% (1,750,807 um2 of cells)
+core                                        2,947.20 x 1,844.64 um (5.44 mm2)
+die                                         2,967.36 x 1,867.32 um (5,541,011 um2)
+routed utilization without fill             46.0% (1,753,917 um2 of cells)
 die margin around the core (x, y)           10.08 um, 11.34 um
 lane channel between two SRAMs              784.48 x 681.76 um
-spine between the SRAM columns              1,376.80 um wide
+spine between the SRAM columns              1,378.24 um wide
 gap between the middle SRAMs                6.0 um
 SRAM halo for placement (x, y)              6 um, 12 um
 Metal1 rails                                0.44 um, every row (3.78 um)

@@ -63,7 +63,7 @@ Layout and sign-off
 -------------------
 
 The flow ran from synthesis to the GDS and views in 1 min 55 s on eight
-threads. The two added flops grew the outline at 46% by one site column,
+threads. The two added flops grew the outline at 46% by three placement sites (1.44 um),
 to 2,967.36 x 1,867.32 um. A clean checkout of cf5d231 built the same DEF
 byte for byte, and both configurations were signed off there in turn with
 ``--record``, eight threads each:
@@ -114,11 +114,24 @@ Mutants
 
 Sign-off's draw on release 3.2 replaced release 3.0's survivor on the core
 reset synchronizer's first stage with the same mutant on
-``u_status_reset_sync`` (survivor 12: its first stage never reset). The
-locked testbench does not see it, since it only shortens the stretcher's
-release by one ``clk_core`` cycle while the register file still ignores
-edges after its own reset. The survivors and their answers are in
-``tb/README.rst``.
+``u_status_reset_sync`` (survivor 12: its first stage never reset, so the
+stretcher leaves the register reset one ``clk_core`` edge early). A lone
+event is still lost there, because the register file ignores edges for
+three ``clk_cfg`` cycles after its own release. Two events of bit 0 or 2 on
+beats accepted at the last edge before the release and the next one show
+it: the early stretcher holds the second as pending and its pulse is
+counted. The ``release`` part of the STATUS reset cases checks that pair
+and the synchronizer's two-edge release, and fails on a copy with that
+flop's reset removed (``tests/cases/status_reset_release_fault.patch``).
+The locked testbench does not drive that sequence. ``tb/README.rst`` lists
+every survivor with its answer.
+
+The ``register_reset`` part measures the window after a register reset:
+events accepted up to 43.66 ns (2.18 ``clk_cfg`` cycles) after the release
+of ``rst_cfg_n`` were lost in 143 of 720 cases, and every event from
+44.15 ns on reached STATUS. The RTL gives 3 ``clk_cfg`` cycles less
+2 ``clk_core`` cycles (45.7 ns at 140 MHz), and a late synchronizer one
+cycle more, so the interface document states four cycles.
 
 Not run and noticed
 -------------------
@@ -126,9 +139,6 @@ Not run and noticed
 * The extra-rule DRC was not run on release 3.2's layout. It ran on
   release 3.1's (862 rules, no marker), and release 3.2 uses the same flow
   and cells.
-* An event accepted in the first few ``clk_cfg`` cycles after ``rst_cfg_n``
-  is released can be lost, since the register file ignores edges while it
-  settles. Releases 3.1 and 3.2 behave alike there.
 * A reading of the crossing found that at 160 MHz a core reset shorter than
   one ``clk_cfg`` period might leave a write's acknowledge ahead of the
   shadow until a second transfer. The core takes no beat until that
