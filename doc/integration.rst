@@ -70,7 +70,9 @@ machine and the kernel stopped one of them. The peak memory of each run is
 sampled and written to its log in ``build/signoff-logs``. After the
 sign-offs it runs the project's own checks on the same layout: the scan
 shift, four states, the floorplan check, the spare report, the model check
-and the wells rules.
+and the wells rules. Release 3.2 is commit c299ce9, whose release run
+passed at both grades with the release bars in 63 minutes on eight CPUs
+(run record "Release 3.2: STATUS events across a core reset").
 
 Every figure of these notes describes release 3.2's layout unless it names
 another release.

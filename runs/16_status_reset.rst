@@ -109,6 +109,32 @@ wire length and the clock tree differ with the whole new placement, as
 between any two layouts of this design (run-to-run spread about 0.1 ns).
 The IR drop's worst point moved to a denser spot, far within the 3% limit.
 
+Release run
+-----------
+
+Release 3.2 is commit c299ce9. ``make signoff THREADS=8 CPUS=0-7`` on a
+fresh clone of it with an empty build folder, with nothing else running,
+built the layout (the DEF equal byte for byte to the developers') and
+signed off both grades in turn with the release bars, then ran the own
+checks, in 63 min 16 s:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS colonsay_had_160: 31 passed; not applicable: frozen, levels, faults
+    peak memory: colonsay_had_160: 24.6 GiB resident in its processes, machine 24.8 of 47.2 GiB used
+    SIGNOFF PASS colonsay_had: 31 passed; not applicable: frozen, levels, faults
+    peak memory: colonsay_had: 22.9 GiB resident in its processes, machine 23.2 of 47.2 GiB used
+    scan shift: PASS, 8 chains, 31597 bits checked over 5910 cycles
+    four state: PASS, 296 samples of five control outputs, none X or Z
+    check floorplan: PASS
+    spare report: PASS, 50 groups of the planned mix, ...
+    model check: PASS at the slow corner
+    model check: PASS at the fast corner
+    wells: PASS, 0 markers over 9 rules
+
 Mutants
 -------
 

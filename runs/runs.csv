@@ -42,3 +42,4 @@ BD extra-rule DRC on the release 3.1 layout,signoff drc with the extra rules,,,,
 BE release 3.1 from a clean checkout,make signoff (release bars; 160 and 140 MHz in turn),0.360,0.000,0.081,0,0,2496251,14_spares.rst
 CA release 3.1.1 metal-only ECO on the spares,signoff (ECO at 160 and 140 MHz),0.360,0.000,0.082,0,0,2496251,15_metal_eco.rst
 DA release 3.2 STATUS mend laid out from synthesis,signoff (160 and 140 MHz),0.247,0.000,0.084,0,0,2499361,16_status_reset.rst
+DB release 3.2 from a clean checkout,make signoff (release bars; 160 and 140 MHz in turn),0.247,0.000,0.084,0,0,2499361,16_status_reset.rst
